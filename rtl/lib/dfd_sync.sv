@@ -1,0 +1,15 @@
+// Two-stage synchronizer for one level signal
+module dfd_sync (
+    input  logic clk,
+    input  logic d,
+    output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule

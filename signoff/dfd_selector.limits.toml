@@ -1,0 +1,26 @@
+# Selector partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 2.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
