@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and who worked concrete cases through it. A second set of cases was raised later
+by reading the plan and requirements. Each fault that held is listed here with its fix and
+the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - At 5 columns a clock an active bank is read every 6 or 7 clocks. A 10-beat row
+       burst of the next tile into that bank meets two reads in most alignments, so a
+       single skid register either loses a beat or stalls TREADY with a slot free.
+     - serious
+     - Reads are issued just in time, at least 6 clocks apart, and each bank has a write
+       queue.
+     - Bench ``workload``: front end at one beat a clock with no gaps over several tiles,
+       every tile checked against the model. RTL assertions in the tile input: no queue
+       overflows, and TREADY is high whenever a slot is free.
+   * - R2
+     - A registered ``depth_tready`` repeats a word in the cycle after a stall ends. A
+       registered ``scan_en`` sits in a chain and shifts with it.
+     - serious
+     - ``depth_tready`` drives the output register's load enable directly. ``scan_en``
+       and ``test_mode`` reach their loads unregistered.
+     - Bench ``stalls`` (random and long stalls, 225 words a tile, no repeat). Scan shift
+       simulation through every chain (with the first full layout pass).
+   * - R3
+     - Software disables the engine and writes a zone threshold while a tile still runs.
+       A core that reads the fabric registers directly uses a torn value.
+     - serious
+     - Configuration writes get ERROR unless the engine is disabled and no request is
+       pending. The core copies the configuration into shadows at an enable.
+     - Bench ``config_while_running``. The crossing check lists the shadow load as
+       qualified.
+   * - R4
+     - After one commit both toggles are 1. A fabric reset alone returns the request
+       toggle to 0, and the core sees a commit that nobody issued. A core reset alone
+       replays the last commit.
+     - serious
+     - Both ends of every handshake are reset by either reset, through reset
+       synchronizers. A request in flight at a reset is lost. Commits during a core reset
+       get ERROR.
+     - Bench ``core_reset`` and ``fab_reset``: each reset alone in mid-commit and in
+       mid-traffic, then results against the model with the kernels software believes
+       are loaded.
+   * - R5
+     - ``ahb_hresetn`` rises and the master issues a write in the next cycle. Behind a
+       two-stage synchronizer the address phase is captured in reset and the write is
+       dropped with OKAY.
+     - serious
+     - ``ahb_hresetn`` is timed as a ``fab_clk`` input and passes one port register.
+     - Bench ``reset_first_cycle``.
+   * - R6
+     - A selector that fills the core height blocks every top wire to the east I/O
+       channel (depth registers, their clock, reset, scan and the credit).
+     - serious
+     - Selector about 55 x 176 um, with a 12 um top channel along its south edge into the
+       east channel, which carries the clock branch.
+     - Floorplan check of channels and pin sides, top global route with no overflow, and
+       the flat clock report with the depth registers inside the skew limit.
+   * - R7
+     - The SRAM field alone draws about 2.4 W/mm², near 1.9% drop, over a 1.5% share for
+       the top.
+     - serious
+     - The IR budget is shared as 2.5% in the top and 0.5% in each partition. The top
+       states its feed points.
+     - ``signoff`` ir at every level, and the sum of the top's and the worst partition's
+       drop in the README.
+   * - R8
+     - A 23,000-cell slice with RVT clock buffers needs about 330 ps of insertion, not
+       200 ps.
+     - minor
+     - Partition share 330 ps, top share 265 ps, the top balanced to the partitions'
+       timing views.
+     - Flat clock report across the hierarchy after the first full pass.
+   * - C1
+     - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
+       engine is still disabled and idle, so the write is accepted while the core is still
+       sending kernel 5, and every slice stores a mixed kernel. Enable, disable and a
+       configuration write in successive transfers race the shadow copy the same way.
+     - serious
+     - From an accepted CTRL change or commit until the core's acknowledge returns,
+       PENDING is 1, and writes to staging, configuration, CTRL and KERNEL_COMMIT get
+       ERROR.
+     - Bench ``config_while_running`` (commit then a staging write in the next transfer;
+       enable then a configuration write).
+   * - C2
+     - Port delays need a clock reference. Counted from the ``core_clk`` pin, the depth
+       register clocked up to 595 ps late misses the 418 ps that the output budget leaves.
+       Counted from the block's own latency, timing closes but integration is not told
+       that the neighbours must be clocked to match.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers, as the
+       sign-off constraints define them. The integration notes give that arrival at each
+       corner as the latency that the front end and depth refinement must match.
+     - Not built yet: the arrival is measured after clock tree synthesis and entered in
+       the integration notes; the clock check at sign-off holds port registers near
+       their mean.
+   * - C3
+     - With HSEL, HTRANS and HREADY behind port registers, HREADYOUT is loaded before any
+       logic has seen the transfer, so either a read ends with old data and a forbidden
+       write gets OKAY, or an IDLE transfer gets a wait state.
+     - serious
+     - HSEL, HTRANS[1] and HREADY are decoded directly into the HREADYOUT register, which
+       rests high and falls only for an accepted transfer.
+     - Bench: IDLE transfers with HSEL high get no wait state, in every run that uses
+       the AHB master.
+   * - C4
+     - Nothing realigns the tile input after a core reset in mid-tile. A front end that
+       keeps its place sends beat 701 as the first beat of a tile, and every later tile
+       mixes two tiles while the depth stream still looks healthy.
+     - serious
+     - ``tile_tuser`` marks a frame's first beat and ``tile_tlast`` a tile's last. After a
+       reset or an enable the input discards beats until ``tile_tuser``.
+     - Bench ``realign``.

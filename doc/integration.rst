@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+These notes are for the team that places the engine in the camera ISP. The block is one
+hard macro, dfd_top, delivered as GDS, a LEF abstract, Liberty timing views, a netlist,
+SPEF and its SDC. Its ports and registers are specified in the interface specification.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Neighbour
+     - Clock
+   * - Tile stream (AXI4-Stream in)
+     - west
+     - front end (shading correction and downscaler)
+     - core_clk
+   * - Depth stream (AXI4-Stream out)
+     - east
+     - depth refinement
+     - core_clk
+   * - AHB-Lite slave
+     - south
+     - fabric interconnect
+     - fab_clk
+   * - core_clk, core_rst_n
+     - southwest corner
+     - camera clock controller
+     -
+   * - Scan ports, scan_en, test_mode
+     - south
+     - test controller
+     - both
+
+Clocks and port timing
+----------------------
+
+``core_clk`` is 1.125 GHz and ``fab_clk`` 500 MHz, asynchronous to each other. The port
+budgets (356 ps on the tile stream, 444 ps on the depth stream, 1.0 ns each way on AHB)
+count from the mean clock arrival at the block's port registers, not from the clock pin.
+The front end and depth refinement must therefore clock their own port registers with the
+same latency from the camera clock controller's output as the engine's port registers
+have from ``core_clk``. That latency is measured after clock tree synthesis at each corner
+and given in the table below; until the first routed run it is not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tile port registers
+     - Depth port registers
+   * - SS, 0.63 V, 100 C
+     - not measured yet
+     - not measured yet
+   * - FF
+     - not measured yet
+     - not measured yet
+
+Resets
+------
+
+Both clocks must run during either reset. ``core_rst_n`` may be asserted and released at
+any time, for at least 16 ``core_clk`` cycles. ``ahb_hresetn`` is released on a rising
+``fab_clk`` edge, as AHB-Lite requires, and is held for at least 4 ``fab_clk`` cycles.
+What each reset does alone is in the interface specification.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. The static IR budget is 3% a
+rail, of which 0.5% is used inside the partitions and 2.5% in the top, so the SoC grid must
+deliver the supply at the block's top straps with no further drop. The feed points are
+given in the floorplan document.

@@ -1,0 +1,241 @@
+Depth-from-defocus engine: design plan
+======================================
+
+The engine estimates depth from the blur difference between the two half-images of a
+dual-pixel sensor. For every 4x4 window of output pixels it finds which of sixteen
+candidate blur kernels, applied to the left half-image, best reproduces the right
+half-image. The winner's radius and focus position give the depth, and its margin over the
+runner-up gives the confidence. It runs on the core clock at 1.125 GHz in ASAP7 and is
+built as one top level with twelve SRAMs, four identical slice partitions and one selector
+partition. What the ports and registers do is specified in the interface specification;
+this document explains how the design does it.
+
+Data flow
+---------
+
+A 2016x1512 frame arrives as 34 x 26 tiles of 64x64 pixels of each half. Neighbouring
+tiles overlap by four pixels, which gives a two-pixel halo around a 60x60 output tile. A
+row of 64 packed 10-bit pixels is 640 bits, exactly 10 beats of the 64-bit tile stream, so
+a tile is 1,280 beats.
+
+The tile input writes a tile into the bank array while the previous tile is processed
+(ping-pong). Each tile is processed in four passes. In a pass the column reader scans
+output rows 2 to 61 and sends 64 columns a row, one a clock, so a pass is
+60 x 64 = 3,840 clocks and a tile 15,360. With 884 tiles a frame that is 82.8 frames/s at
+1.125 GHz. A column is 72 bits: the five left pixels of rows y-2 to y+2 at column x, the
+right pixel of row y at column x-2, and 12 tag bits.
+
+Each slice shifts the columns into a 5x5 window, multiplies it by its current kernel,
+takes the absolute difference from 256 times the right pixel, and sums it over 4x4
+windows. A window completes every 4 clocks along a window row, so a slice sends a burst of
+15 window costs every 256 clocks. In pass p, slice s uses kernel (zone, focus p, radius s),
+so four passes of four slices give the sixteen candidates. The zone is chosen once a tile
+from the tile centre's squared distance to the optical centre, against three programmed
+thresholds.
+
+The selector keeps each window's four costs of passes 0 to 2 in three cost memories. In
+pass 3 it reads the three stored words of the window, adds the four live costs, and adds to
+each candidate a penalty of the programmed weight times the radius distance to the radius
+chosen for the left window, and the same for the upper window. A neighbour's term is left
+out at a frame edge and when the neighbour's confidence is below a programmed threshold.
+The minimum wins, and the confidence is the runner-up total minus the minimum. Results
+leave on the 32-bit depth stream, 225 a tile. The upper-row memory keeps the results of the
+bottom window row of every tile in the tile row above (34 x 15 = 510 entries, four to a
+64-bit word).
+
+Kernels are loaded over AHB into a staging buffer in the fabric domain and committed. The
+commit crosses to the core, which sends the kernel on the broadcast as four kernel beats of
+50 bits while the engine is idle. All four slices write it at the same address, so every
+slice holds all 64 kernels.
+
+The depth stream can stall. The sequencer starts a pass-3 window row only when the 32-word
+depth buffer has room for the 15 results of every window row in flight, so a stall never
+reaches the slices or the selector.
+
+Sizing parameter
+----------------
+
+``COLUMNS_PER_CLOCK`` in ``dfd_pkg`` is the number of kernel columns a slice evaluates each
+clock. At 5 a slice takes one column a clock. At 3 or 4 it needs two clocks a column, the
+sequencer sends a column every second clock, and the engine gives 41 frames/s. The setting
+is 5, chosen at the first synthesis as the value that comes nearest the planned cell counts
+(see the README for the counts).
+
+Levels, units and memories
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+     - Cells (planned)
+     - Macros
+     - Routing up to
+   * - dfd_top
+     - tile input, bank array, column reader and launch register, sequencer, bus
+       stations, depth output, AHB register block, clock-domain crossings, reset
+       synchronizers
+     - 12,000
+     - 12 x fakeram_256x64
+     - M7
+   * - dfd_slice (4 instances)
+     - kernel store and kernel register, convolution array, difference and window
+       accumulators, cost output
+     - 23,000 each
+     - fakeram7_64x256
+     - M5
+   * - dfd_selector
+     - cost store, penalty, minimum and runner-up, neighbour context, result output
+     - 19,000
+     - 3 x fakeram_256x64, fakeram7_128x64
+     - M6
+
+Every SRAM sits behind a wrapper, and we use our own simulation models, because the kit
+ships empty stubs for fakeram7_64x256 and fakeram7_128x64 and its fakeram_256x64 model ORs
+each write into the old word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Contents
+   * - Tile banks, fakeram_256x64
+     - 12
+     - Left banks L0 to L5 and right banks R0 to R5. Row r of a half-tile lives in bank
+       r mod 6, so any five consecutive left rows are in five different banks. Address is
+       the slot, then (r div 6) x 10 + word, at most 110 words a slot.
+   * - Kernel store, fakeram7_64x256
+     - 1 a slice
+     - Word k is kernel (zone, focus, radius), 25 coefficients of 8 bits.
+   * - Cost store, fakeram_256x64
+     - 3
+     - Word w is window w (0 to 224) of pass p, four 16-bit costs.
+   * - Upper row, fakeram7_128x64
+     - 1
+     - Results of the window row above, across the frame.
+
+A word of a tile bank is 6.4 pixels, so each active bank is read about once every 6.4
+clocks. The reader issues each bank's reads just in time, at least 6 clocks apart. A
+10-beat row burst of the next tile into a bank that is being read can meet two reads, so
+each bank has a write queue that drains before the bank is written again 50 beats later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Domain
+   * - core_clk
+     - core_clk
+     - 0.889 ns
+     - 10 ns
+     - everything but the AHB block
+   * - fab_clk
+     - fab_clk
+     - 2.0 ns
+     - 10 ns
+     - AHB register block and its side of the crossings
+
+The two clocks are asynchronous. The kit's scan flops have no asynchronous reset, so every
+register is reset synchronously and both clocks run during reset. ``core_rst_n`` has no
+defined phase and passes a two-stage reset synchronizer. ``ahb_hresetn`` is released on a
+``fab_clk`` edge, as AHB-Lite defines it, so it is timed as a ``fab_clk`` input under the
+AHB budget and passes one port register only; the block leaves reset in the cycle in which
+the first address phase can arrive. The partitions take a registered reset from the top,
+pipelined with the broadcast.
+
+Three things cross between the clocks:
+
+* Configuration is written only while the engine is disabled and no request is pending.
+  At an enable the core copies it into shadow registers, so no tile sees a mix of old and
+  new settings.
+* Enable, disable and kernel commit requests use one request and acknowledge handshake of
+  toggle synchronizers. The payload is held static while the request is pending.
+* Status is a snapshot that crosses by its own request and acknowledge handshake.
+
+Both ends of every handshake are reset by either reset, each side taking the other
+domain's reset through a reset synchronizer. A request in flight at a reset is lost.
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 100 MHz. Scan is full (every flop but synchronizer first stages), no
+chain mixes the clocks, and every level has its own chains, stitched to the top's scan
+ports. Clock gates are ICGx1 cells behind a wrapper, with their test enable on
+``scan_en``.
+
+Ports at the top
+----------------
+
+Every top-level port is registered at the top next to its pin, with these exceptions:
+
+* ``depth_tready`` drives the depth output register's load enable directly, because a
+  registered ready would repeat a word when a stall ends.
+* ``scan_en`` and ``test_mode`` reach their loads unregistered, because a scan flop on them
+  would shift with the chains.
+* ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are decoded directly into the
+  HREADYOUT register, so that HREADYOUT rests high and falls only for an accepted
+  transfer. With those inputs behind a port register, HREADYOUT would have to be loaded
+  before any logic had seen the transfer, and either an IDLE transfer would get a wait
+  state (which AHB-Lite forbids) or a read would end with old data.
+
+Top-level buses
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Path
+     - Stations
+     - Latency
+   * - Broadcast
+     - 72
+     - launch register to the four slices
+     - one in the spine at each slice column
+     - 2 cycles to the slice input register, equal at all four
+   * - Cost 0 to 3
+     - 64 + valid
+     - slice output register to selector input register
+     - one each, next to the selector
+     - 2 cycles, equal for all four
+   * - Partition reset
+     - 1
+     - top synchronizer to the partitions
+     - as the broadcast
+     - 2 cycles
+   * - Result
+     - 34
+     - selector to the depth output buffer at the east edge
+     - as needed
+     - counted in the credit
+
+The bus plan gives each bus its layers, stations and expected delay, and the partitions'
+port budgets.
+
+Clock tree and power
+--------------------
+
+``core_clk`` enters at the southwest corner. A top trunk runs to the centre of the slice
+quad and splits there to the four slice clock pins, the selector, the east I/O channel and
+back to the SRAM field. The budget across the hierarchy is 595 ps of insertion and 100 ps
+of skew, shared as 330 ps and 40 ps inside a partition and 265 ps in the top to a
+partition's clock pin, with the top's own sinks balanced against the partitions' latency
+from their timing views.
+
+The static IR budget of 3% a rail is shared as 2.5% in the top and 0.5% in each partition,
+because the top carries every level's current across the die and its SRAM field draws
+about 2.4 W/mm² on its own. Each partition's grid reaches its top routing layer, where its
+supply pins are straps, and the top joins them from the layers above.
+
+Vt
+--
+
+RVT is the first flavour and sets flops and clock buffers. LVT and SLVT are for speed,
+and SLVT stays at most 32% of cells at each level and overall.

@@ -1,0 +1,127 @@
+Verification
+============
+
+Reference model and test data
+-----------------------------
+
+The reference model in ``model/dfd_model.py`` is written from the interface specification
+alone (sections Tile stream, Depth stream and Computation). It takes a frame's tiles in
+stream order from tile (0, 0), each as a 64x64 left and a 64x64 right half-tile, together
+with the 64 kernels and the configuration (OX, OY, ZONE0 to ZONE2, WEIGHT and
+CONF_THRESHOLD). It returns the 225 depth words of every tile in output order. The window
+costs are computed with numpy for a whole tile at once. The decision then walks the windows
+in raster order, because each window needs the radius and confidence of its left and upper
+neighbours, which may sit in the previous tile or in the tile row above.
+
+Every tile result also keeps its zone and the 27-bit costs of all 16 candidates, and can
+pack the 64-bit cost beat that slice ``s`` sends for a window in pass ``p`` of a given
+frame. We read the slice id as the radius, so that beat carries the cost of candidate
+``4 p + s``. Slice and selector testbenches can therefore check their own ports against the
+same model.
+
+Generators
+~~~~~~~~~~
+
+The testbench and the model make the same pixels and kernels from a few seeds, so a case
+file needs to carry only the configuration and the expected depth words. All arithmetic is
+on unsigned 32-bit words, modulo 2^32.
+
+.. code-block:: text
+
+   mix(x):        x ^= x >> 16; x *= 0x7FEB352D; x ^= x >> 15; x *= 0x846CA68B; x ^= x >> 16
+   pixel(seed, tile, half, row, col)
+                = mix(seed ^ mix(tile*131072 + half*65536 + row*256 + col)) >> 22
+   coefficient(kseed, kshift, k, n)
+                = mix(kseed ^ (k*32 + n)) >> kshift
+
+``tile`` counts tiles from the frame's first, ``half`` is 0 for the left half-tile and 1 for
+the right, and ``row`` and ``col`` index the 64x64 half-tile. ``k`` is the kernel address
+and ``n = 5 i + j`` the tap. A ``kshift`` of 24 gives full 8-bit coefficients and larger
+shifts give smaller ones. For example, ``mix(1)`` is 0x688990C0 and
+``pixel(0x1234, 0, 0, 0, 0)`` is 865.
+
+Case files
+~~~~~~~~~~
+
+A case is a file ``tests/cases/NAME.hex`` that ``$readmemh`` reads directly, with one
+32-bit word per line in hex and no comments. The testbench loads every kernel through
+KERNEL_DATA and KERNEL_COMMIT, writes the configuration, enables the engine and sends
+tiles 0 to N-1 of one frame, then compares every depth word with the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0, 1, 2
+     - seed, kseed, kshift
+   * - 3, 4
+     - OX, OY
+   * - 5, 6, 7
+     - ZONE0, ZONE1, ZONE2
+   * - 8, 9
+     - WEIGHT, CONF_THRESHOLD
+   * - 10
+     - Number of tiles N
+   * - 11 to 15
+     - 0
+   * - 16 onwards
+     - 225 N depth words, tile by tile in output order
+
+The cases are written by ``python3 model/make_cases.py``, which also prints a summary of
+each one. Apart from ``zones``, the cases put the optical centre at the frame centre
+(OX = 1020, OY = 780). Thresholds ZONE0 to ZONE2 are 1,300,000, 1,500,000 and 2,000,000
+in ``workload`` and ``saturate``, and 600,000, 1,000,000 and 1,400,000 in ``frame_edge``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Tiles
+     - Seeds and kshift
+     - WEIGHT, CONF_THRESHOLD
+     - Purpose
+   * - workload
+     - 4
+     - 0x1234, 0x1, 29
+     - 96, 250
+     - General traffic. LEFT_USED, UPPER_USED and LOW_CONFIDENCE are each set on 43 to
+       54 % of the windows, five candidates win at least a dozen windows, and the tiles
+       fall in zones 2, 1, 1 and 0.
+   * - saturate
+     - 2
+     - 0xBEEF, 0x1, 24
+     - 64, 20
+     - Full-range coefficients. C saturates at 65,535 on 96 % of the candidate costs,
+       which leaves many ties, and cost bits 0 to 25 all toggle.
+   * - frame_edge
+     - 36
+     - 0x5A5A, 0x5EED, 29
+     - 160, 120
+     - The first tile row and tiles (0, 1) and (1, 1), which take their upper neighbours
+       from the row above (24 of their 30 top windows use that term). The tiles cover all
+       four zones.
+   * - zones
+     - 4
+     - 0x0F0F, 0xC0FFEE, 29
+     - 80, 100
+     - Centre (30, 30) gives d2 = 0, 3600, 14400 and 32400 on tiles 0 to 3. ZONE0 to ZONE2
+       are 32400, 14400 and 3600, so every threshold is met with equality and the list is
+       in descending order. The tiles land in zones 0, 1, 2 and 3 only if each threshold
+       is counted with ``>=``.
+
+No case sets bit 26 of a window cost, because uniform 10-bit pixels keep every window
+below 2^26 (the largest in ``saturate`` is about 37.5 million). CONFIDENCE reaches at most
+17,065 in the cases, so its saturation is checked only by the model tests.
+
+Model tests
+~~~~~~~~~~~
+
+``tests/test_model.py`` pins the model to small examples worked by hand: the generators
+against reference values, a centre tap of 128 that halves the left half-tile, the filter
+orientation, a window cost and its C, the kernel address of each zone, saturation of C,
+the penalty terms, ties (the lowest candidate wins), saturation of CONFIDENCE, the
+threshold at equality, neighbours at the frame edges and across tile boundaries, zone
+thresholds at equality and out of order, and the bit layouts of the depth word and the
+cost beat. It also regenerates every case from its header, compares the result with the
+file, and checks that each case still covers what the table above claims.
