@@ -335,7 +335,9 @@ CTRL while a request is pending, so the core reads them as static data.
 * Commit: the core sends the kernel to all four slices, which write it at the address,
   and acknowledges. A kernel written while the engine runs is therefore impossible.
 
-Kernels are used from the next tile that starts after the commit is acknowledged.
+Kernels are used from the next tile that starts after the commit is acknowledged. A
+commit in flight at either reset is lost, and the kernel at its address may hold a mix of
+old and new coefficients, so software must commit that kernel again after the reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
