@@ -114,13 +114,16 @@ module dfd_ahb_regs
   assign transfer_error = (size != 3'd2) | (address[1:0] != 2'd0) | !listed | write_refused;
 
   // Read multiplexer
+  // ENABLE and PENDING clear one edge after CORE_RESET rises, so a read in that cycle
+  // masks them to keep the three bits consistent.
   always_comb begin
     read_data = '0;
     listed = 1'b1;
     case (word)
-      WORD_CTRL: read_data[0] = enable;
+      WORD_CTRL: read_data[0] = enable & !core_reset;
       WORD_STATUS: read_data = {core_tile_count, 9'd0, core_tag_error, core_frame_error,
-                                core_busy, core_running, core_reset, pending, enable};
+                                core_busy, core_running, core_reset, pending & !core_reset,
+                                enable & !core_reset};
       WORD_CENTRE: read_data = {4'd0, centre_y, 4'd0, centre_x};
       WORD_ZONE0: read_data[23:0] = zone0;
       WORD_ZONE1: read_data[23:0] = zone1;
