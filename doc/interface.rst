@@ -294,7 +294,9 @@ Unlisted bits read as 0 and are ignored on a write. STATUS fields:
   its depth words have not all left. FRAME_ERROR: the tile stream's flags disagreed with
   the count. TAG_ERROR: the four slices' cost beats of a window disagreed. TILE_COUNT:
   output tiles completed since the last enable, wrapping. The core clears the two error
-  flags and the count at each enable.
+  flags and the count at each enable. After a fabric reset the snapshot fields read 0
+  until the core's first snapshot arrives, so a read in the first cycle after the reset
+  sees the whole register at 0.
 
 Transfers
 ~~~~~~~~~

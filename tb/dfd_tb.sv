@@ -1044,6 +1044,14 @@ module dfd_tb;
     longint interval;
     run_case();
     if (tlast_cycles.size() >= 2) begin
+      // Every tile after the first follows its predecessor with no gap
+      for (int tile = 1; tile < tlast_cycles.size(); tile++) begin
+        interval = tlast_cycles[tile] - tlast_cycles[tile - 1];
+        if (interval != longint'(15360 * dfd_pkg::CLOCKS_PER_COLUMN)) begin
+          fail($sformatf("tile %0d ended %0d clocks after tile %0d, expected %0d", tile, interval, tile - 1,
+                         15360 * dfd_pkg::CLOCKS_PER_COLUMN));
+        end
+      end
       interval = tlast_cycles[tlast_cycles.size() - 1] - tlast_cycles[tlast_cycles.size() - 2];
       $display("FIGURE tile_cycles %0d", interval);
     end else begin
@@ -1386,6 +1394,18 @@ module dfd_tb;
     wait_transfer(ids[2], outcome, data);
     check_response(outcome, RESPONSE_OKAY, "third transfer after a fabric reset");
     if (data != (case_zone[0] & ZONE_MASK)) fail($sformatf("ZONE0 reads %08x, expected %08x", data, case_zone[0] & ZONE_MASK));
+
+    // Fabric reset, then STATUS at once: the core's first snapshot is still on its way, so
+    // the register shows its reset value
+    fork
+      fab_reset_pulse(4);
+    join_none
+    wait (!ahb_hresetn);
+    wait_fab_cycles(1);
+    push_transfer(1'b0, STATUS, '0, 3'd2, 1'b1, ids[0]);
+    wait_transfer(ids[0], outcome, data);
+    check_response(outcome, RESPONSE_OKAY, "first STATUS read after a fabric reset");
+    if (data != '0) fail($sformatf("STATUS reads %08x in the first cycle after a fabric reset, expected 0", data));
     configure();
 
     // Core reset, then a commit as soon as CORE_RESET reads 0
