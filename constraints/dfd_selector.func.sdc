@@ -1,0 +1,55 @@
+# dfd_selector functional mode (ps, fF)
+
+set_units -time ps -capacitance fF
+
+# core_clk
+create_clock -name core_clk -period 889 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The memories have one Liberty view for every corner, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# Functional mode holds scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# Port environment
+# The partition's views are written without a driving cell, because write_timing_model would add its delay to every arc
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets: the top's share of the cycle at these pins, from the bus plan
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Cost beats from the slices, penalty settings and reset from the top
+set inputs [get_ports {cost*_valid cost*_data[*] core_rst_n}]
+set_input_delay {*}$outside -max 200 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set settings [get_ports {cfg_weight[*] cfg_conf_threshold[*]}]
+set_input_delay {*}$outside -max 450 $settings
+set_input_delay {*}$outside -min 0 $settings
+
+# Depth words and tag errors to the top
+set outputs [get_ports {res_valid res_data[*] res_last}]
+set_output_delay {*}$outside -max 150 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -max 500 [get_ports stat_tag_error]
+set_output_delay {*}$outside -min 0 [get_ports stat_tag_error]
+
+# Scan chains
+set_input_delay {*}$outside -max 444 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,240 @@
+Top-level floorplan
+===================
+
+The top is a 361 x 184 um rectangle, long side east to west, that follows the data. Tiles
+enter at the west edge, are written into twelve SRAM banks, and leave the bank field as
+columns on the broadcast, which runs east along a spine between two rows of slices. The
+slices' costs run east along the same spine into the selector, and the depth words leave
+at the east edge. AHB, the clock entry and the test ports are on the south edge.
+
+.. list-table:: West to east
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Width (um)
+     - Contents
+   * - West I/O channel
+     - 2.16 to 17.28
+     - 15.12
+     - tile pins and their input registers
+   * - West bank column
+     - 17.28 to 34.00
+     - 16.72
+     - banks 8 to 11 (R2 to R5), MY, pins east
+   * - Bank channel
+     - 34.00 to 50.54
+     - 16.54
+     - write queues and hold buffers of eight banks
+   * - Middle bank column
+     - 50.54 to 67.26
+     - 16.72
+     - banks 4 to 7 (L4, L5, R0, R1), R0, pins west
+   * - East bank column
+     - 67.39 to 84.11
+     - 16.72
+     - banks 0 to 3 (L0 to L3), MY, pins east
+   * - Reader channel
+     - 84.11 to 100.66
+     - 16.54
+     - queues of banks 0 to 3, column reader, launch register
+   * - Slice quad
+     - 100.66 to 289.87
+     - 189.22
+     - slices 0 and 1 (west), 2 and 3 (east), around the spine
+   * - Selector
+     - 289.87 to 343.87
+     - 54.00
+     - the selector partition, R0
+   * - East I/O channel
+     - 343.87 to 358.99
+     - 15.12
+     - result stations, depth buffer, depth pins
+
+.. list-table:: South to north in the slice quad and the selector
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+     - Height (um)
+   * - Channel under the slices and the selector
+     - 2.16 to 12.96
+     - 10.80
+   * - South slice row (slices 0 and 2, R0)
+     - 12.96 to 90.72
+     - 77.76
+   * - Spine
+     - 90.72 to 101.52
+     - 10.80
+   * - North slice row (slices 1 and 3, MX)
+     - 101.52 to 179.28
+     - 77.76
+   * - Strip over the north slices
+     - 179.28 to 181.44
+     - 2.16
+   * - Selector
+     - 12.96 to 181.44
+     - 168.48
+
+The SRAM field is 83.4 um wide. Its banks hang from the core's top edge at a pitch of
+43.2 um, so the four rows sit at y = 138.24, 95.04, 51.84 and 8.64 um with 1.2 um between
+them. The field's south end (2.16 to 8.64 um) joins the channel under the slices, and the
+AHB block, the control block and the clock-domain crossings are placed there and in the
+bank channels above it.
+
+Sizes
+-----
+
+The partitions' sizes come from their own floorplans, each at its utilisation (53% in the
+slice, 55% in the selector), and the script reads them from the partitions' views, so the
+numbers in this document move with them. They are given here for the present views: a
+slice of 94.61 x 77.76 um and a selector of 54.00 x 168.48 um. With the first estimate of
+108 x 88 um for a slice the same rules give a die of about 389 x 192 um.
+
+The die width is the sum of the regions above and a core margin of 2.16 um on each side,
+with each macro rounded up to the 0.432 um grid:
+
+  2.16 + 15.12 + 83.38 + 2 x 94.61 + 54.00 + 15.12 + 2.16 = 361.15 um
+
+The height is set by the taller of the slice quad and the selector with its channel:
+
+  2 x 77.76 + 10.8 = 166.32 um against 10.8 + 168.48 = 179.28 um
+
+so the selector sets it at 2.16 + 179.28 + 2.16 = 183.6 um. When the selector's column is
+the taller by at least a channel, the slices rise by the channel under the selector, which
+then runs west under the slices to the SRAM field. The 2.16 um left over the north slices
+holds only one band of rows once the halo is taken.
+
+The die is 0.0663 mm2. The partitions and SRAMs take 46,950 um2 of the 63,970 um2 core,
+and the top's own rows about 15,000 um2. Synthesis gives the top about 15,500 cells
+(5,400 flops), about 3,400 um2 once the flops carry scan, so the top's rows start near a
+quarter full and leave room for hold buffers at the SRAM inputs and for repair.
+
+Grid and spacing rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro's lower left corner is on a 0.432 um grid in x (eight sites and nine M5
+tracks) and a 2.16 um grid in y (eight rows and 45 M4 tracks). On that grid a mirrored
+slice keeps its pins (M5, on its north edge) on track, and an SRAM keeps its M4 pins on
+track in either orientation. The SRAMs are R0 or MY and the slices R0 or MX.
+
+Each macro has a 1.08 um halo without rows. The flow's tap step removes rows shorter than
+14 um, so every channel that must hold cells is at least 14 um wide inside the halos:
+15.12 um for the I/O channels and 16.54 um for the bank channels. The spine and the
+channel under the slices and the selector carry only stations, repeaters and the clock,
+and are 10.8 um wide, the largest step of the 2.16 um grid under the 12 um limit for plain
+channels. Their rows run the full length of the channel, so the tap rule does not remove
+them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span (um)
+     - Layer
+   * - South, southwest corner
+     - ``core_clk``, ``core_rst_n``
+     - 2.2 to 16.3
+     - M5
+   * - South
+     - ``fab_clk``, ``ahb_hresetn``, ``ahb_*``
+     - 17.3 to 100.7
+     - M5
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``
+     - under the selector, 289.9 to 343.9
+     - M5
+   * - West
+     - ``tile_*``
+     - from the field's south end to 2 um under the top
+     - M4
+   * - East
+     - ``depth_*``
+     - 60 um centred on the spine
+     - M4
+
+The north edge has no pins. Pins are spread evenly over their span in port order. The
+depth pins are kept close together because ``depth_tready`` loads every depth port
+register and read pointer directly, after 444 ps outside. The placement script moves those
+registers, their input logic and the port buffers into the east I/O channel beside the
+pins, because global placement otherwise spreads the depth buffer along the spine.
+
+Partition orientation and pins
+------------------------------
+
+Each slice has all its pins in the middle half of its north edge, with ``col_data`` in
+the west part, clock and reset at the centre and the cost pins in the east part. The south
+slices are R0 and the north slices MX, so all four face the spine, and the station for a
+slice column sits in the spine between the north and south slice of that column. The
+selector is R0, with its cost and configuration pins on its west edge, its result and tag
+error pins on its east edge facing the east I/O channel, and its clock, reset and scan pins
+on its south edge. Its cost pins should sit at the spine's height; in the present view they
+are about 50 um higher, so the last hop of each cost bus climbs over slice 3.
+
+The slices route up to M5 and the selector up to M6, so the top crosses the slices on M6 and
+M7 and the selector on M7 only. No top wire crosses the selector east to west, which is why
+the clock branch, reset, test signals and credit reach the east I/O channel through the
+channel under the slices and the selector. The bus plan gives each bus's route, stations
+and delay.
+
+Clock entry
+-----------
+
+``core_clk`` enters at the southwest corner. Its trunk runs east along the field's south
+end, north through the reader channel and east along the spine to the centre of the slice
+quad (about 290 um), where it splits to the four slices, the selector, the east I/O channel
+and back to the SRAM field. The branch to the east I/O channel can also run straight east
+along the channel under the slices and the selector, which is the shorter way. ``fab_clk``
+enters beside the AHB pins and only clocks the AHB block.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails in the top's rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - channels and over the SRAMs (joined to their M4 supply bars)
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - everywhere but the selector; joined to the slices' M5 straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - everywhere; joined to the selector's M6 straps; the block's supply pins
+
+Vias between M6 and M7 are placed at a cut pitch of 78 nm, because the default array
+breaks the kit's V6 spacing rule. The top's grid ends on M7, the top routing layer, so
+nothing of the block lies above M7.
+
+The SoC feeds VDD and VSS from its own M8 straps, which cross the block at a pitch of
+21.6 um in y. The feed points are therefore every M7 strap of a net at y = 10.8 + 21.6 j um
+(j = 0 to 7 on the present die), and these are the power sources for the IR analysis.
+
+The highest current density is in the SRAM field, with 36 mW from twelve banks on
+0.0150 mm2 (2.4 W/mm2). An M7 strap of 0.544 um has 0.74 ohm/um, and between two feed
+points it carries at most 0.8 mA over 21.6 um, which drops 1.6 mV (0.23% of 0.7 V). The
+M6 and M5 straps and the rails add less than that again, so the top is expected to stay
+well under its 2.5% budget, with the partitions' 0.5% on top. If the SoC can feed the
+block only at bumps 50 um apart, the same grid is expected to drop about 1.5%, and M8 and
+M9 straps would then be added over the block.

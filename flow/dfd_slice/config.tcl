@@ -1,0 +1,29 @@
+# Slice partition settings, by stage
+
+# synthesis
+set clock_period 889
+set synth_blackboxes {}
+
+# floorplan
+set utilisation 0.53
+set aspect_ratio [expr {88.0 / 108.0}]
+set core_margin 1.08
+set macro_halo 2.16
+set pin_sides {
+  north {*}
+}
+
+# routing
+set top_layer M5
+
+# power grid: straps as {layer width spacing pitch offset}
+set pdn_pin_layer M5
+set pdn_straps {
+  {M5 0.12 0.072 1.984 1.0}
+}
+
+# placement
+set place_density 0.62
+set scan_chains {
+  {core_clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}
+}

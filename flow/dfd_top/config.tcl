@@ -1,0 +1,47 @@
+# Top level settings, by stage
+
+# synthesis
+set clock_period 889
+set synth_blackboxes {dfd_slice dfd_selector}
+
+# partition views, written from the partitions' placed databases; PARTITION_VIEWS can point elsewhere
+set views_root [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "$repo_dir/build/%s/views"}]
+foreach partition {dfd_slice dfd_selector} {
+  set views [format $views_root $partition]
+  lappend extra_lefs $views/$partition.lef
+  foreach corner {SS FF TT} {
+    lappend extra_libs($corner) $views/${partition}_$corner.lib
+  }
+}
+
+# floorplan
+# The die comes from the partitions in this level's floorplan.tcl; utilisation is the expected
+# share of the core under macros and cells, which the floorplan check holds it to
+set utilisation 0.77
+set aspect_ratio 0.5
+set core_margin 2.16
+set macro_halo 1.08
+set io_channel 15.12
+set bank_channel 16.2
+set spine 10.8
+set selector_channel 10.8
+set pin_sides {
+  west {tile_*}
+  east {depth_*}
+  south {core_clk core_rst_n fab_clk ahb_* scan_* test_mode}
+}
+
+# routing
+set top_layer M7
+
+# power grid: straps as {layer width spacing pitch offset}
+set pdn_pin_layer M7
+set pdn_straps {
+  {M5 0.12 0.072 5.4 1.5}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.096 10.8 1.0}
+}
+
+# placement
+set place_density 0.6
+set scan_chains {{core_clk {scan_in[10] scan_in[11]} {scan_out[10] scan_out[11]}} {fab_clk {scan_in[12]} {scan_out[12]}}}

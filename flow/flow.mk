@@ -1,0 +1,76 @@
+# Physical flow: make LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place, LEVEL-views
+#
+# A stage reruns when the sha256 of its inputs differs from the one kept beside its output. File dates
+# are not used, because the checkout is laid anew each session while build/ survives.
+
+THREADS ?= 4
+FLOW_BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+FLOW_LEVELS := dfd_slice dfd_selector dfd_top
+
+# RTL by level
+FLOW_LIB_RTL := rtl/dfd_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+dfd_slice_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/slice/*.sv)) rtl/dfd_slice.sv
+dfd_selector_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/selector/*.sv)) rtl/dfd_selector.sv
+dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv rtl/dfd_slice.sv rtl/dfd_selector.sv
+
+# Inputs of every stage of a level; LEVEL_INPUTS adds files of its own, such as the views of its blocks
+flow_common = flow/flow.mk flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
+flow_hook = $(wildcard flow/$(1)/$(2).tcl)
+flow_out = $(FLOW_BUILD)/$(1)
+
+# $(call flow_stage,level,stage,output,inputs,command)
+define flow_stage
+	@mkdir -p $(call flow_out,$(1))/logs $(call flow_out,$(1))/reports
+	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(THREADS)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(3) ] && [ "$$(cat $(3).sha256 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1)-$(2): up to date"; \
+	else \
+	  rm -f $(3).sha256; \
+	  echo "$(1)-$(2): running, log in $(call flow_out,$(1))/logs/$(2).log"; \
+	  if env LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=$(abspath $(call flow_out,$(1))) RTL_FILES="$($(1)_RTL)" \
+	      /usr/bin/time -v -o $(call flow_out,$(1))/logs/$(2).time $(5) > $(call flow_out,$(1))/logs/$(2).log 2>&1; then \
+	    echo $$sum > $(3).sha256; \
+	    grep -E "Elapsed|Maximum resident" $(call flow_out,$(1))/logs/$(2).time | sed 's/^\s*/  /'; \
+	  else \
+	    tail -n 30 $(call flow_out,$(1))/logs/$(2).log; \
+	    echo "$(1)-$(2): failed"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+define flow_level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-views
+
+$(1)-synth:
+	$$(call flow_stage,$(1),synth,$(call flow_out,$(1))/1_synth.v,\
+	  $$($(1)_RTL) flow/synth.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),synth),\
+	  $(YOSYS) -c flow/synth.tcl)
+
+$(1)-floorplan: $(1)-synth
+	$$(call flow_stage,$(1),floorplan,$(call flow_out,$(1))/2_floorplan.odb,\
+	  $(call flow_out,$(1))/1_synth.v flow/floorplan.tcl flow/scan.tcl constraints/$(1).func.sdc \
+	  $(call flow_common,$(1)) $(call flow_hook,$(1),floorplan),\
+	  $(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+$(1)-pdn: $(1)-floorplan
+	$$(call flow_stage,$(1),pdn,$(call flow_out,$(1))/3_pdn.odb,\
+	  $(call flow_out,$(1))/2_floorplan.odb flow/pdn.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),pdn),\
+	  $(OPENROAD) -no_init -exit flow/pdn.tcl)
+
+$(1)-place: $(1)-pdn
+	$$(call flow_stage,$(1),place,$(call flow_out,$(1))/4_place.odb,\
+	  $(call flow_out,$(1))/3_pdn.odb flow/place.tcl flow/scan.tcl flow/check_floorplan.py flow/draw_layout.py constraints/$(1).func.sdc \
+	  $(call flow_common,$(1)) $(call flow_hook,$(1),place),\
+	  sh -c '$(OPENROAD) -no_init -exit flow/place.tcl && $(OPENROAD) -no_init -exit -python flow/check_floorplan.py')
+
+# Views for the top, one corner a session
+$(1)-views: $(1)-place
+	$$(call flow_stage,$(1),views,$(call flow_out,$(1))/views/$(1)_TT.lib,\
+	  $(call flow_out,$(1))/4_place.odb flow/abstract.tcl constraints/$(1).func.sdc $(call flow_common,$(1)),\
+	  sh -c 'for corner in SS FF TT; do CORNER=$$$$corner $(OPENROAD) -no_init -exit flow/abstract.tcl || exit 1; done')
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
