@@ -44,3 +44,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Clocks, core_rst_n and the scan ports in functional mode: the reset is bounded by a
+# maximum delay from its synchronizer, and scan_out only carries the chains in shift mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
