@@ -6,8 +6,8 @@ or two clocks. The partitions have no feedthroughs, so a top wire either stays i
 channel or passes over a partition on M6 and M7, which the slices leave free (they route
 up to M5). Repeaters and stations are placed only in the top channels: the spine between
 the two slice rows, the logic channel on the east side of the SRAM field, the channel
-under the selector and the two I/O channels. The selector routes up to M6, so over it the
-top has M7 alone and no top wire crosses it east to west.
+under the slices and the selector, and the two I/O channels. The selector routes up to M6,
+so over it the top has M7 alone and no top wire crosses it east to west.
 
 The lengths below were taken from the first floorplan, with slices of 108 x 88 um: the
 launch register in the reader channel beside the slices at the height of the spine

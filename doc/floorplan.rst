@@ -107,8 +107,9 @@ holds only one band of rows once the halo is taken.
 
 The die is 0.0663 mm2. The partitions and SRAMs take 46,950 um2 of the 63,970 um2 core,
 and the top's own rows about 15,000 um2. Synthesis gives the top about 15,500 cells
-(5,400 flops), about 3,400 um2 once the flops carry scan, so the top's rows start near a
-quarter full and leave room for hold buffers at the SRAM inputs and for repair.
+(5,400 flops), which take about 3,100 um2 once the flops carry scan and placement has
+buffered the ports, so the top's rows are about a fifth full and leave room for hold
+buffers at the SRAM inputs and for the clock tree.
 
 Grid and spacing rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -158,10 +159,10 @@ Pins
      - M4
 
 The north edge has no pins. Pins are spread evenly over their span in port order. The
-depth pins are kept close together because ``depth_tready`` loads every depth port
-register and read pointer directly, after 444 ps outside. The placement script moves those
-registers, their input logic and the port buffers into the east I/O channel beside the
-pins, because global placement otherwise spreads the depth buffer along the spine.
+depth pins are kept within 60 um, because ``depth_tready`` loads every depth port register
+and read pointer directly and leaves them only 390 ps after its 444 ps outside, so the
+depth buffer must sit close to these pins, in the east I/O channel or at the east end of
+the channel under the slices.
 
 Partition orientation and pins
 ------------------------------

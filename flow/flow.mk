@@ -13,7 +13,7 @@ FLOW_LEVELS := dfd_slice dfd_selector dfd_top
 FLOW_LIB_RTL := rtl/dfd_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 dfd_slice_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/slice/*.sv)) rtl/dfd_slice.sv
 dfd_selector_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/selector/*.sv)) rtl/dfd_selector.sv
-dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv rtl/dfd_slice.sv rtl/dfd_selector.sv
+dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv $(sort $(wildcard rtl/slice/*.sv)) rtl/dfd_slice.sv $(sort $(wildcard rtl/selector/*.sv)) rtl/dfd_selector.sv
 
 # Inputs of every stage of a level; LEVEL_INPUTS adds files of its own, such as the views of its blocks
 flow_common = flow/flow.mk flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
