@@ -3,9 +3,9 @@ Runs
 
 One row for each run that reached a stage worth recording. Timing is at SS (0.63 V,
 100 C) in functional mode with 5% OCV and 27 ps setup uncertainty. Before clock tree
-synthesis the clocks are ideal, so hold is reported but not repaired. Area is the placed
-instance area, macros included. Overflow and DRC count are blank where the run stopped
-before global routing.
+synthesis the clocks are ideal, so hold (the worst over the SS and FF corners) is
+reported but not repaired. Area is the placed instance area, macros included. Overflow
+and DRC count are blank where the run stopped before global routing.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ before global routing.
      - Stage reached
      - WNS (ps)
      - TNS (ps)
-     - Hold at FF (ps)
+     - Hold (ps)
      - Overflow
      - DRC
      - Area (um²)
@@ -50,3 +50,53 @@ before global routing.
      -
      - 3,840
      - `p3 slice placement <p3-slice-place.rst>`_
+   * - p4
+     - dfd_top
+     - placement
+     - about -118
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `p4 to p8 top placement <p4-p8-top-place.rst>`_
+   * - p5
+     - dfd_top
+     - placement
+     - -0.7
+     - -0.8
+     - -
+     - -
+     - -
+     - -
+     - `p4 to p8 top placement <p4-p8-top-place.rst>`_
+   * - p6
+     - dfd_top
+     - placement
+     - -458.6
+     - -7,937
+     - -
+     - -
+     - -
+     - 51,399
+     - `p4 to p8 top placement <p4-p8-top-place.rst>`_
+   * - p7
+     - dfd_top
+     - placement
+     - -42.4
+     - -1,353
+     - -
+     - -
+     - -
+     - 51,412
+     - `p4 to p8 top placement <p4-p8-top-place.rst>`_
+   * - p8
+     - dfd_top
+     - placement
+     - +2.1
+     - 0
+     - +4.6
+     - -
+     - -
+     - 51,400
+     - `p4 to p8 top placement <p4-p8-top-place.rst>`_

@@ -36,6 +36,9 @@ module dfd_depth_output
   logic                          buffer_full;
   logic                          load;
   logic                          advance;
+  logic                          read_step;
+  logic [POINTER_BITS:0]         read_pointer_next;
+  logic [DEPTH_BUFFER_WORDS-1:0] read_select_next;
 
   // Buffer words
   for (genvar index = 0; index < DEPTH_BUFFER_WORDS; index++) begin : g_word
@@ -67,18 +70,12 @@ module dfd_depth_output
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      read_select <= DEPTH_BUFFER_WORDS'(1);
       depth_tvalid <= 1'b0;
       word_sent <= 1'b0;
       tile_sent <= 1'b0;
     end else begin
       if (res_valid) begin
         write_pointer <= write_pointer + 1'b1;
-      end
-      if (advance) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_select <= {read_select[DEPTH_BUFFER_WORDS-2:0], read_select[DEPTH_BUFFER_WORDS-1]};
       end
       if (load) begin
         depth_tvalid <= !buffer_empty;
@@ -87,6 +84,24 @@ module dfd_depth_output
       tile_sent <= depth_tvalid & depth_tready & depth_tlast;
     end
   end
+
+  // Read pointers
+  // Like the port registers, they load through a clock gate so that depth_tready stays a
+  // gate enable. The reset loads them through the same gate.
+  assign read_step = advance | !core_rst_n;
+  assign read_pointer_next = core_rst_n ? read_pointer + 1'b1 : '0;
+  assign read_select_next = core_rst_n ? {read_select[DEPTH_BUFFER_WORDS-2:0], read_select[DEPTH_BUFFER_WORDS-1]}
+                                       : DEPTH_BUFFER_WORDS'(1);
+
+  dfd_gated_register #(
+      .WIDTH(POINTER_BITS + 1 + DEPTH_BUFFER_WORDS)
+  ) u_read_pointer (
+      .clk     (core_clk),
+      .enable  (read_step),
+      .scan_en (scan_en),
+      .data_in ({read_pointer_next, read_select_next}),
+      .data_out({read_pointer, read_select})
+  );
 
   // Port registers
   // The read side uses a one-hot copy of the read pointer, because an AND-OR of 32 words is
@@ -98,11 +113,17 @@ module dfd_depth_output
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance) begin
-      {depth_tlast, depth_tdata} <= read_word;
-    end
-  end
+  // depth_tready reaches the port registers only through their clock gate's enable, so that
+  // synthesis cannot fold it into the read multiplexer far from the pins
+  dfd_gated_register #(
+      .WIDTH(DEPTH_BITS + 1)
+  ) u_port (
+      .clk     (core_clk),
+      .enable  (advance),
+      .scan_en (scan_en),
+      .data_in (read_word),
+      .data_out({depth_tlast, depth_tdata})
+  );
 
   // Overflow check
   always_ff @(posedge core_clk) begin
