@@ -125,3 +125,78 @@ threshold at equality, neighbours at the frame edges and across tile boundaries,
 thresholds at equality and out of order, and the bit layouts of the depth word and the
 cost beat. It also regenerates every case from its header, compares the result with the
 file, and checks that each case still covers what the table above claims.
+
+Top-level testbench
+-------------------
+
+``tb/dfd_tb.sv`` drives dfd_top through its ports only, as the front end, the depth sink
+and an AHB-Lite master would, and checks every depth word against a case file. It was
+written from the interface specification. The sign-off tool builds it with Verilator and
+runs it once for each run below (``design.json``), and ``tb/run_bench.sh`` does the same
+by hand. A run passes when its last line is ``BENCH PASS``. RTL assertions in the tile
+input (no write queue overflows, and ``tile_tready`` is high whenever a slot is free) and
+in the depth output (no buffer overflow) fail a run too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - workload
+     - workload
+     - Front end at one beat a clock with no gaps and the sink always ready. Every tile
+       must end exactly 15,360 clocks after the one before, and the run prints
+       ``FIGURE tile_cycles``. It gives the activity for power.
+   * - stalls
+     - workload
+     - Random and long ``depth_tready`` stalls and random ``tile_tvalid`` gaps. Exactly
+       225 words a tile, ``depth_tlast`` on the last, nothing repeated or lost.
+   * - config_while_running
+     - workload
+     - Configuration, staging and commit writes while enabled get ERROR and change
+       nothing. A staging write right after a commit, and a configuration write right
+       after an enable, get ERROR.
+   * - core_reset
+     - workload
+     - ``core_rst_n`` alone in mid-tile and in mid-commit. Port behaviour in reset, the
+       ERROR answers while the core is in reset, then results after re-commit and
+       re-enable.
+   * - fab_reset
+     - zones
+     - ``ahb_hresetn`` alone in mid-traffic and in mid-commit. The tile in progress
+       finishes, the engine then stays idle, and the registers read their reset values.
+   * - reset_first_cycle
+     - workload
+     - An AHB write and a read in the first cycle after each reset ends, and STATUS at 0
+       in the first cycle after a fabric reset.
+   * - reset_min
+     - zones
+     - Both resets at their minimum length, alone and together, at every other cycle
+       offset of an enable's and a commit's handshake, each followed by a checked tile.
+   * - realign
+     - workload
+     - A core reset after beat 700 while the front end keeps its place. The input discards
+       until ``tile_tuser``. A misplaced ``tile_tlast`` and a stray ``tile_tuser`` set
+       FRAME_ERROR without losing the count.
+   * - saturate, frame_edge, zones
+     - as named
+     - Saturated costs, upper neighbours from the tile row above, and four zones.
+
+Known gaps
+~~~~~~~~~~
+
+* ``reset_min`` covers the even or the odd handshake offsets, depending on its seed; the
+  registered run covers one set only, to keep all runs under 40 seconds.
+* TAG_ERROR cannot be provoked from the ports, because all four slices see the same
+  columns, so the selector's tag check and the cost beat's FRAME and TILE_Y fields are
+  not exercised. The mutant runs leave survivors there (``dfd_selector_input``
+  ``tags_differ``, ``dfd_slice_window`` ``frame`` and ``tile_y``). A selector bench that
+  injects disagreeing beats would close this.
+* One selector mutant on a runner-up bit of one decision case survives, because the cases
+  never make that bit decide a confidence.
+* Scan, test mode and ``COLUMNS_PER_CLOCK`` of 3 or 4 are not simulated at the top. The
+  slice's 3 and 4 column modes were checked only in a unit bench that is not part of the
+  repository.
+* All runs together take 30 to 46 seconds depending on the machine's load, against the
+  40 seconds that the sign-off tool asks for.
