@@ -33,7 +33,7 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Helpers for the level's own placement of macros and pins
+# Procedures for the level's own placement of macros and pins
 proc bus_bits {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
