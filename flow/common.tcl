@@ -1,4 +1,4 @@
-# Kit paths, corners and helpers shared by every stage and level
+# Kit paths, corners and procedures shared by every stage and level
 
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
@@ -176,6 +176,21 @@ proc report_stage {stage} {
   puts $file [format "cells %d  RVT %d  LVT %d  SLVT %d  SLVT share %.1f%%" [tcl::mathop::+ {*}[dict values $counts]] \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL] [slvt_share]]
   close $file
+}
+
+# The registers' clock arrivals at SS, without memories and clock gates: max, mean, min and spread in STAGE.clock.rpt.
+# Returns the max and the spread.
+proc report_clock_arrivals {stage clock} {
+  set latencies [lindex [::clock_arrival::measure $clock] 1]
+  set arrivals [lmap {pin corners} $latencies { sta::time_sta_ui [dict get $corners ss] }]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set file [open [report_file $stage.clock.rpt] w]
+  puts $file [format "%s at ss, %d registers: max %.1f ps  mean %.1f ps  min %.1f ps  spread %.1f ps" $clock \
+    [llength $arrivals] $latest [mean_clock_arrival $clock ss] $earliest [expr {$latest - $earliest}]]
+  close $file
+  report_clock_latency -clocks $clock -scenes ss >> [report_file $stage.clock.rpt]
+  return [list $latest [expr {$latest - $earliest}]]
 }
 
 # Every macro inside the core, on the site and row grid, and clear of the others

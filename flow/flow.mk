@@ -1,9 +1,12 @@
-# Physical flow: make LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place, LEVEL-views
+# Physical flow: make LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place, LEVEL-views, LEVEL-cts, LEVEL-route,
+# LEVEL-finish
 #
 # A stage reruns when the sha256 of its inputs differs from the one kept beside its output. File dates
 # are not used, because the checkout is laid anew each session while build/ survives.
 
 THREADS ?= 4
+# Detailed routing may take more threads than the other stages
+ROUTE_THREADS ?= $(THREADS)
 FLOW_BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -19,17 +22,18 @@ dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv $
 flow_common = flow/flow.mk flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)
 flow_out = $(FLOW_BUILD)/$(1)
+stage_threads = $(if $(filter route,$(1)),$(ROUTE_THREADS),$(THREADS))
 
 # $(call flow_stage,level,stage,output,inputs,command)
 define flow_stage
 	@mkdir -p $(call flow_out,$(1))/logs $(call flow_out,$(1))/reports
-	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(THREADS)"; } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(call stage_threads,$(2))"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(3) ] && [ "$$(cat $(3).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1)-$(2): up to date"; \
 	else \
 	  rm -f $(3).sha256; \
 	  echo "$(1)-$(2): running, log in $(call flow_out,$(1))/logs/$(2).log"; \
-	  if env LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=$(abspath $(call flow_out,$(1))) RTL_FILES="$($(1)_RTL)" \
+	  if env LEVEL=$(1) THREADS=$(call stage_threads,$(2)) BUILD_DIR=$(abspath $(call flow_out,$(1))) RTL_FILES="$($(1)_RTL)" \
 	      /usr/bin/time -v -o $(call flow_out,$(1))/logs/$(2).time $(5) > $(call flow_out,$(1))/logs/$(2).log 2>&1; then \
 	    echo $$sum > $(3).sha256; \
 	    grep -E "Elapsed|Maximum resident" $(call flow_out,$(1))/logs/$(2).time | sed 's/^\s*/  /'; \
@@ -42,7 +46,7 @@ define flow_stage
 endef
 
 define flow_level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-views $(1)-cts $(1)-route $(1)-finish
 
 $(1)-synth:
 	$$(call flow_stage,$(1),synth,$(call flow_out,$(1))/1_synth.v,\
@@ -65,6 +69,24 @@ $(1)-place: $(1)-pdn
 	  $(call flow_out,$(1))/3_pdn.odb flow/place.tcl flow/scan.tcl flow/check_floorplan.py flow/draw_layout.py constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),place),\
 	  sh -c '$(OPENROAD) -no_init -exit flow/place.tcl && $(OPENROAD) -no_init -exit -python flow/check_floorplan.py')
+
+$(1)-cts: $(1)-place
+	$$(call flow_stage,$(1),cts,$(call flow_out,$(1))/5_cts.odb,\
+	  $(call flow_out,$(1))/4_place.odb flow/cts.tcl constraints/$(1).func.sdc \
+	  $(call flow_common,$(1)) $(call flow_hook,$(1),cts),\
+	  $(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(1)-route: $(1)-cts
+	$$(call flow_stage,$(1),route,$(call flow_out,$(1))/6_route.odb,\
+	  $(call flow_out,$(1))/5_cts.odb flow/route.tcl constraints/$(1).func.sdc \
+	  $(call flow_common,$(1)) $(call flow_hook,$(1),route),\
+	  $(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(1)-finish: $(1)-route
+	$$(call flow_stage,$(1),finish,$(call flow_out,$(1))/6_final.gds,\
+	  $(call flow_out,$(1))/6_route.odb flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
+	  $(call flow_common,$(1)) $(call flow_hook,$(1),finish),\
+	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
 # Views for the top, one corner a session
 $(1)-views: $(1)-place

@@ -27,3 +27,12 @@ set place_density 0.62
 set scan_chains {
   {core_clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}
 }
+
+# clock tree: budgets at SS, in ps
+set clock_insertion_budget 330
+set clock_skew_budget 40
+# Sink clusters of 10 within 30 um, because smaller and larger ones spread the registers' arrivals further
+set clock_cluster_size 10
+set clock_cluster_diameter 30
+# Hold is repaired 6 ps past zero, because flat timing at the top reads hold inside a block up to 6 ps worse
+set hold_margin 6

@@ -5,7 +5,9 @@ set core [$block getCoreArea]
 # Kernel SRAM flush with the core's south and east edges, pins facing the logic to the west
 set kernel [memory_insts]
 set width [expr {[[$kernel getMaster] getWidth] / double($units)}]
-place_memory $kernel [expr {[$core xMax] / double($units) - $width}] [expr {[$core yMin] / double($units)}] R0
+# The SRAM's M4 pins land on the M4 tracks only when its origin is a multiple of the 48 nm
+# track pitch, which the first row (1.08 um) is not. Four rows up (2.16 um) both grids meet.
+place_memory $kernel [expr {[$core xMax] / double($units) - $width}] [expr {[$core yMin] / double($units) + 1.08}] R0
 
 # Pins in the middle half of the north edge: column in, clock and reset at the centre, cost out
 set pins [concat [bus_bits col_data*] [bus_bits slice_id*] scan_en [bus_bits scan_in*] \

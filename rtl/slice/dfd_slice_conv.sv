@@ -2,10 +2,10 @@
 //
 // Pixel columns shift into a five-column window of left pixels. The partial products of
 // each kernel column are reduced by their own carry-save tree, and the trees' rows are
-// reduced together with -256 R to two rows over two more stages, which one carry-propagate
-// add turns into S - 256 R. At fewer than five kernel columns a clock the window is evaluated
-// in two halves on consecutive clocks, and the second half feeds the first half's two rows
-// back into the last tree.
+// reduced together with -256 R to two rows over two more stages. A carry-propagate add over
+// two more stages, low half first, turns them into S - 256 R. At fewer than five kernel
+// columns a clock the window is evaluated in two halves on consecutive clocks, and the second
+// half feeds the first half's two rows back into the last tree.
 module dfd_slice_conv
   import dfd_pkg::*;
 #(
@@ -227,11 +227,44 @@ module dfd_slice_conv
     end
   end
 
-  // Carry-propagate add and magnitude
+  // Carry-propagate add, low half
+  // The add and the magnitude take two stages, because in one they were the slice's worst
+  // path, with too little slack left for the clock tree.
+  localparam int LOW_BITS = DIFFERENCE_BITS / 2;
+  localparam int HIGH_BITS = DIFFERENCE_BITS - LOW_BITS;
+
+  logic [LOW_BITS:0] low_next;
+  logic [LOW_BITS-1:0] low_sum;
+  logic low_carry;
+  logic [1:0][HIGH_BITS-1:0] high_rows;
+  logic [TAG_BITS-1:0] carry_tag;
+  logic carry_done;
+
+  assign low_next = sum_rows[0][LOW_BITS-1:0] + sum_rows[1][LOW_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    low_sum <= low_next[LOW_BITS-1:0];
+    low_carry <= low_next[LOW_BITS];
+    high_rows[0] <= sum_rows[0][DIFFERENCE_BITS-1:LOW_BITS];
+    high_rows[1] <= sum_rows[1][DIFFERENCE_BITS-1:LOW_BITS];
+    carry_tag <= sum_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_done <= 1'b0;
+    end else begin
+      carry_done <= sum_done;
+    end
+  end
+
+  // High half and magnitude
+  logic [HIGH_BITS-1:0] high_sum;
   logic [DIFFERENCE_BITS-1:0] difference;
   logic negative;
 
-  assign difference = sum_rows[0] + sum_rows[1];
+  assign high_sum = high_rows[0] + high_rows[1] + HIGH_BITS'(low_carry);
+  assign difference = {high_sum, low_sum};
   assign negative = difference[DIFFERENCE_BITS-1];
 
   // A negative difference leaves as its one's complement. The missing +1 is the sign bit,
@@ -239,14 +272,14 @@ module dfd_slice_conv
   always_ff @(posedge clk) begin
     result_magnitude <= difference[DIFFERENCE_BITS-2:0] ^ {(DIFFERENCE_BITS - 1) {negative}};
     result_negative <= negative;
-    result_tag <= sum_tag;
+    result_tag <= carry_tag;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= sum_done;
+      result_valid <= carry_done;
     end
   end
 

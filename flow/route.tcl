@@ -1,0 +1,72 @@
+# Routing: global route with repair, antennas, detailed route
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set_thread_count $threads
+
+set ::clock_tree_built 1
+open_checkpoint 5_cts.odb {SS FF} func
+
+# Global route
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file [report_file route.congestion.rpt] -verbose
+
+if {[file exists $flow_dir/$level/route.tcl]} {
+  source $flow_dir/$level/route.tcl
+}
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file route.congestion_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file route.congestion_timing.rpt]
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_checks -path_delay min -scenes ff -group_path_count 5 > [report_file global_route.hold_ff.rpt]
+
+# Antennas, where the technology has rules
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    set antenna_rules 1
+  }
+}
+if {$antenna_rules} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# Detailed route
+detailed_route -output_drc [report_file route.drc.rpt] -output_maze $build_dir/logs/route.maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# Checks that stop the flow
+set problems {}
+set violations 0
+if {[file exists [report_file route.drc.rpt]]} {
+  set file [open [report_file route.drc.rpt]]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+if {$violations} {
+  lappend problems "$violations routing violations, see [report_file route.drc.rpt]"
+}
+if {![design_is_routed]} {
+  lappend problems "some nets are not routed"
+}
+if {$antenna_rules && [check_antennas -report_file [report_file route.antenna.rpt]]} {
+  lappend problems "antenna violations, see [report_file route.antenna.rpt]"
+}
+if {[llength $problems]} {
+  error "routing checks failed:\n[join $problems \n]"
+}
+
+save_checkpoint 6_route.odb
