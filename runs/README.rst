@@ -100,3 +100,63 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - 51,400
      - `p4 to p8 top placement <p4-p8-top-place.rst>`_
+   * - p9
+     - dfd_slice
+     - placement
+     - +8.8
+     - 0
+     - -13.2
+     - -
+     - -
+     - 3,863
+     - `p9 to r2 slice <p9-r2-slice.rst>`_
+   * - c1
+     - dfd_slice
+     - clock tree
+     - -0.8
+     - -0.8
+     - +3.7
+     - -
+     - -
+     - 4,042
+     - `p9 to r2 slice <p9-r2-slice.rst>`_
+   * - r1
+     - dfd_slice
+     - global route (detailed route stopped)
+     - -1.6
+     - -4.4
+     - +6.0
+     - 0
+     - -
+     - -
+     - `p9 to r2 slice <p9-r2-slice.rst>`_
+   * - p10
+     - dfd_slice
+     - placement
+     - +4.7
+     - 0
+     - -9.2
+     - -
+     - -
+     - 3,863
+     - `p9 to r2 slice <p9-r2-slice.rst>`_
+   * - c2
+     - dfd_slice
+     - clock tree
+     - -4.4
+     - -11.3
+     - +3.2
+     - -
+     - -
+     - 4,058
+     - `p9 to r2 slice <p9-r2-slice.rst>`_
+   * - r2
+     - dfd_slice
+     - detailed route, first pass (running)
+     - -
+     - -
+     - -
+     - 0
+     - 2,489 at 90% of pass 0
+     - -
+     - `p9 to r2 slice <p9-r2-slice.rst>`_

@@ -12,22 +12,22 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 ![dfd_top placed: tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels](runs/p8-top-place.png)
 
 **Status: not signed off.** Every level is synthesized at full size and placed on its
-floorplan. Clock trees, routing, GDS and the full sign-off run are the next pass, so most
-targets below are not measured yet.
+floorplan, and the slice has its first clock tree. Routing, GDS and the full sign-off run
+are the next pass, so several targets below are not measured yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | placed WNS: slice +4.6 ps, selector +37.3 ps, top +2.1 ps (ideal clocks) | p3, p2, p8 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | placed WNS: slice +4.7 ps, selector +37.3 ps, top +2.1 ps (ideal clocks); slice after its clock tree -4.4 ps | p10, p2, p8, c2 |
 | Hold | met at FF | not repaired before the clock tree (placed, ideal clocks: slice -13.3 ps, selector -6.6 ps, top +4.6 ps) | p3, p2, p8 |
 | Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | signoff bench, dfd_top |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | slice 15,891, selector 13,586, top 14,411 after synthesis | p3, p2, p8 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | first synthesis: slice 15,891, selector 13,586, top 14,411; slice 16,051 after its adder split | p3, p2, p8, p10 |
 | COLUMNS_PER_CLOCK | 3 to 5, planned 5 | 5; a trial synthesis of the slice gave 10,768 cells at 3 and 13,025 at 4, further from the plan | first synthesis |
 | SLVT share | at most 32% | slice 0.2%, selector 0.0%, top 0.2% | p3, p2, p8 |
 | Utilisation | slice 53%, selector 55% | 52%, 55% | p3, p2 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um; the I/O channels (15.1 um) and the bank logic channels (16.5 um) hold logic and are not plain | p8 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | not built yet | |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | slice's own tree: 280 ps latest arrival, 32 ps spread at SS (budget 330 and 40); top and flat not built yet | c2 |
 | Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | placement estimates with default activity: slice 0.37%, selector 0.25%, top 0.50% (without the partitions' current) | p3, p2, p8 |
 | Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2 by construction; netlist simulation not run yet | |
 | I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; held by `signoff --early` at every level | CI |
