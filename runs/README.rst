@@ -152,11 +152,11 @@ and DRC count are blank where the run stopped before global routing.
      - `p9 to r2 slice <p9-r2-slice.rst>`_
    * - r2
      - dfd_slice
-     - detailed route, first pass (running)
-     - -
-     - -
-     - -
+     - detailed route
+     - -4.8 (global route)
+     - -24.2
+     - +6.1
      - 0
-     - 2,489 at 90% of pass 0
+     - 0
      - -
      - `p9 to r2 slice <p9-r2-slice.rst>`_

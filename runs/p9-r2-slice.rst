@@ -62,5 +62,18 @@ multiplier array's first stage:
    Design area 4058 um^2 55% utilization.
 
 In r2 the detailed router found an access point for every SRAM pin (no DRT-0418 warning)
-and was still working through its first pass, with 2,489 violations at 90%, when this
-record was written. Its outcome is the next run's first entry.
+and converged in five passes, with 6 threads, in 48 minutes and 8.2 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4345.
+   [INFO DRT-0199]   Number of violations = 598.
+   [INFO DRT-0199]   Number of violations = 441.
+   [INFO DRT-0199]   Number of violations = 74.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 85207 um.
+
+At global route, after repair, setup was -4.75 ps (TNS -24.2 ps) and hold +6.1 ps. The
+routed database has not been timed with extracted parasitics yet, and the finish stage
+(fill, GDS) has not run on it.

@@ -12,8 +12,9 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 ![dfd_top placed: tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels](runs/p8-top-place.png)
 
 **Status: not signed off.** Every level is synthesized at full size and placed on its
-floorplan, and the slice has its first clock tree. Routing, GDS and the full sign-off run
-are the next pass, so several targets below are not measured yet.
+floorplan, and the slice has its first clock tree and a detailed route with no
+violations. GDS, the other levels' trees and routes, and the full sign-off run are the
+next pass, so several targets below are not measured yet.
 
 ## Targets and results
 
