@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 3
 LEVELS := dfd_slice dfd_selector dfd_top
 PARTITIONS := dfd_slice dfd_selector
 PYTHON ?= python3
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 # signoff runs make and Verilator of its own, which must not see this make's job server
 SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff

@@ -19,8 +19,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Functional mode holds scan shift off
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan shift off. The flow reads this file with scan_en left free (flow_scan_free), so
+# that scan_en gets a buffer tree and the shift paths get hold repair.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port environment
 # The partition's views are written without a driving cell, because write_timing_model would add its delay to every arc
@@ -46,3 +49,11 @@ set_input_delay {*}$outside -max 444 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 444 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en in the flow only: a bound for its buffer tree and no hold check, because it is static in functional
+# mode and changes only between shift and capture, long before the next shift edge. The bound is taken from
+# the mean register arrival, while the clock gates that scan_en also reaches are clocked about 150 ps earlier.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}

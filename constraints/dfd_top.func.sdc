@@ -19,9 +19,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Functional mode holds both test controls at 0
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds both test controls at 0. The flow reads this file with the test controls and the scan
+# inputs left free (flow_scan_free), so that they get buffers and the shift paths get hold repair.
+set flow_scan_free [expr {[info exists ::flow_scan_free] && $::flow_scan_free}]
+if {!$flow_scan_free} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -60,8 +63,21 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$fab_outside -max 3000 [get_ports {scan_out[12]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[12]}]
 
-# The test controller holds the scan inputs in functional mode, where scan_en at 0 ignores them anyway
-set_case_analysis 0 [get_ports {scan_in[*]}]
+# The test controller holds the scan inputs in functional mode, where scan_en at 0 ignores them anyway.
+# In the flow, the test controls get a bound for their buffers and no hold check, because they are static in
+# functional mode and change only between shift and capture, long before the next shift edge. The scan inputs
+# keep the shift budget so that their hold is repaired.
+if {$flow_scan_free} {
+  set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+  set_input_delay {*}$core_outside -max 444 $core_scan_in
+  set_input_delay {*}$core_outside -min 0 $core_scan_in
+  set_input_delay {*}$fab_outside -max 444 [get_ports {scan_in[12]}]
+  set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[12]}]
+} else {
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 
 # scan_out carries no data while scan_en is 0, so only the shift-mode file times it
 set_false_path -to [get_ports {scan_out[*]}]

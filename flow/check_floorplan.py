@@ -10,6 +10,7 @@ import sys
 from openroad import Design, Tech
 
 MEMORY_ORIENTATIONS = {"R0", "MY"}
+PARTITION_ORIENTATIONS = {"dfd_slice": {"R0", "MX"}, "dfd_selector": {"R0"}}
 MIN_ROW_WIDTH = 14.0
 REPAIR_ALLOWANCE = 0.10
 
@@ -65,8 +66,12 @@ def check_macros(block, halo, memories, misses):
     for macro in macros:
         name = macro.getName()
         orientation = macro.getOrient()
-        if macro.getMaster().getName() in memories and orientation not in MEMORY_ORIENTATIONS:
+        master = macro.getMaster().getName()
+        if master in memories and orientation not in MEMORY_ORIENTATIONS:
             misses.append(f"{name} is placed {orientation}, not R0 or MY")
+        allowed = PARTITION_ORIENTATIONS.get(master)
+        if allowed and orientation not in allowed:
+            misses.append(f"{name} is placed {orientation}, not {' or '.join(sorted(allowed))}")
         box = macro.getBBox()
         x0, y0 = box.xMin() - keepout, box.yMin() - keepout
         x1, y1 = box.xMax() + keepout, box.yMax() + keepout
@@ -169,11 +174,65 @@ def chain_successors(net, scan_flop):
     return inputs, ports
 
 
+def chain_source(net):
+    """Port that drives a net through buffers and inverters."""
+    for _ in range(64):
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(BUFFER_PREFIXES):
+            return None
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def port_index(name):
+    return name[name.index("[") + 1:-1] if "[" in name else ""
+
+
+def check_partition_chains(block, used_ports, scan_flop, misses):
+    """Each partition chain runs from a top scan_in to the scan_out of the same index."""
+    count = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock() or master.getName() not in PARTITION_ORIENTATIONS:
+            continue
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName()
+            if not pin.startswith("scan_in"):
+                continue
+            label = f"{inst.getName()}/{pin}"
+            output = inst.findITerm(pin.replace("scan_in", "scan_out"))
+            if iterm.getNet() is None or output is None or output.getNet() is None:
+                misses.append(f"{label} or its scan_out is unconnected")
+                continue
+            source = chain_source(iterm.getNet())
+            loads, ports = chain_successors(output.getNet(), scan_flop)
+            if source is None or not source.startswith("scan_in") or loads or len(ports) != 1:
+                misses.append(f"{label} is not stitched between top scan ports ({source}, {ports}, {len(loads)} flops)")
+                continue
+            if port_index(source) != port_index(ports[0]):
+                misses.append(f"{label} runs from {source} to {ports[0]}")
+            for port in (source, ports[0]):
+                if port in used_ports:
+                    misses.append(f"{port} serves more than one chain")
+                used_ports.add(port)
+            count += 1
+    if count:
+        print(f"partition chains {count}")
+
+
 def check_scan(block, chains, scan_flop, misses):
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == scan_flop}
     covered = set()
+    used_ports = set()
     for clock, inputs, outputs in chains:
         for scan_in, scan_out in zip(inputs, outputs):
+            used_ports.update((scan_in, scan_out))
             net = block.findBTerm(scan_in).getNet()
             members = []
             while net is not None:
@@ -203,6 +262,10 @@ def check_scan(block, chains, scan_flop, misses):
     missing = flops - covered
     if missing:
         misses.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    check_partition_chains(block, used_ports, scan_flop, misses)
+    scan_ports = {bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(("scan_in", "scan_out"))}
+    if scan_ports - used_ports:
+        misses.append(f"scan ports on no chain: {', '.join(sorted(scan_ports - used_ports))}")
 
 
 def main():

@@ -87,7 +87,9 @@ proc read_views {corners} {
 }
 
 # Fail on any object that the constraints name and the design lacks
+# The flow leaves scan_en free (flow_scan_free), except when it writes views
 proc read_constraints {mode} {
+  set ::flow_scan_free [expr {!([info exists ::writing_views] && $::writing_views)}]
   set sdc $::repo_dir/constraints/$::level.$mode.sdc
   utl::teeStringBegin
   set failed [catch { read_sdc $sdc } message]

@@ -6,6 +6,26 @@ set_thread_count $threads
 open_checkpoint 4_place.odb {SS FF} func
 estimate_parasitics -placement
 
+# The clock port that a net reaches through buffers alone, or nothing behind a clock gate
+proc clock_port {net} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Memory clock pins off the net
 # The tree builder gives memories a macro tree of their own, clocked well ahead of the registers, so their clock
 # pins leave the net for the build and join the register tree afterwards.
@@ -15,6 +35,10 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set memory_port($pin) [clock_port [$pin getNet]]
+  if {$memory_port($pin) eq ""} {
+    error "no clock port found for [$inst getName]"
+  }
   lappend memory_clocks $pin
   $pin disconnect
 }
@@ -28,26 +52,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_L BU
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# Memories on the leaf net of the nearest register that no clock gate feeds
-proc ungated {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
+# Memories on the leaf net of the nearest register of their own clock that no clock gate feeds
+set units [$block getDbUnitsPerMicron]
 foreach pin $memory_clocks {
   lassign [$pin getAvgXY] found x y
   set ranked {}
@@ -62,22 +68,79 @@ foreach pin $memory_clocks {
   set leaf ""
   foreach item [lsort -integer -index 0 $ranked] {
     set net [[lindex $item 1] getNet]
-    if {[ungated $net]} {
+    if {[clock_port $net] eq $memory_port($pin)} {
       set leaf $net
       break
     }
   }
   if {$leaf eq ""} {
-    error "no ungated register leaf for [[$pin getInst] getName]"
+    error "no ungated register leaf of $memory_port($pin) for [[$pin getInst] getName]"
   }
-  $pin connect $leaf
-  puts "cts: [[$pin getInst] getName]/clk on [$leaf getName]"
+
+  # A buffer of its own beside the leaf's buffer, because the memory's pin and wire on the leaf itself made
+  # every register of that leaf 20 ps late
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set name [string map {. _ \\ "" [ _ ] _} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$name]
+  set net [odb::dbNet_create $block clknet_memory_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {max([[$block getCoreArea] xMin], $x - 2 * $units)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName]/clk beside [$leaf getName]"
 }
 
 # Port budgets from the mean clock arrival
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# Early leaves
+# The tree builder leaves a few small branches (a register or two on an upper level, small gated nets) 20 to 40 ps
+# ahead of the rest. Each leaf net that is more than a third of the skew budget ahead of the median register gets a
+# clock buffer in front of its registers, up to three rounds.
+proc leaf_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend arrivals [$net getName] [list [sta::time_sta_ui [dict get $corners ss]] $pin]
+  }
+  return $arrivals
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [leaf_arrivals]
+  set all [lsort -real [lmap item [concat {*}[dict values $arrivals]] { lindex $item 0 }]]
+  set median [lindex $all [expr {[llength $all] / 2}]]
+  set raised 0
+  dict for {net items} $arrivals {
+    set times [lmap item $items { lindex $item 0 }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean > $median - $clock_skew_budget / 3.0} continue
+    set loads [lmap item $items { lindex $item 1 }]
+    set name [string map {. _ \\ "" [ _ ] _} $net]
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x / double($units) / [llength $loads]}]
+      set y [expr {$y + $load_y / double($units) / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name clkbuf_early_${round}_$name -net_name clknet_early_${round}_$name
+    puts [format "cts: %s at %.1f ps, median %.1f ps, one buffer added" $net $mean $median]
+    incr raised
+  }
+  if {!$raised} break
+  estimate_parasitics -placement
+}
 
 # Timing repair at both corners
 repair_timing -setup -repair_tns 100
@@ -86,8 +149,16 @@ detailed_placement
 optimize_mirroring
 global_connect
 
-# Checks that stop the flow
+# The database is saved ahead of the checks, so that a failed tree can be read; make reruns the stage until
+# the checks pass
 estimate_parasitics -placement
+save_checkpoint 5_cts.odb
+
+# Reports
+report_stage cts
+report_checks -path_delay min -scenes ff -group_path_count 5 > [report_file cts.hold_ff.rpt]
+
+# Checks that stop the flow
 check_constraints cts
 check_placement -verbose
 set problems [check_supplies]
@@ -100,14 +171,10 @@ if {$insertion > $clock_insertion_budget} {
 if {$skew > $clock_skew_budget} {
   lappend problems [format "clock skew %.1f ps is over the budget of %s ps" $skew $clock_skew_budget]
 }
+report_clock_skew -setup >> [report_file cts.clock.rpt]
+report_clock_skew -hold >> [report_file cts.clock.rpt]
 if {[llength $problems]} {
   error "clock tree checks failed:\n[join $problems \n]"
 }
 
-# Reports
-report_stage cts
-report_checks -path_delay min -scenes ff -group_path_count 5 > [report_file cts.hold_ff.rpt]
-report_clock_skew -setup >> [report_file cts.clock.rpt]
-report_clock_skew -hold >> [report_file cts.clock.rpt]
 
-save_checkpoint 5_cts.odb

@@ -4,9 +4,11 @@
 # A stage reruns when the sha256 of its inputs differs from the one kept beside its output. File dates
 # are not used, because the checkout is laid anew each session while build/ survives.
 
+# Thread counts are pinned, because a stage repeats exactly only at the same count
 THREADS ?= 4
-# Detailed routing may take more threads than the other stages
-ROUTE_THREADS ?= $(THREADS)
+ROUTE_THREADS ?= 6
+# Partition views for the top: from the placed database (place, for CI) or from the finished one (final)
+VIEW_STAGE ?= place
 FLOW_BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -20,6 +22,12 @@ dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv $
 
 # Inputs of every stage of a level; LEVEL_INPUTS adds files of its own, such as the views of its blocks
 flow_common = flow/flow.mk flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
+
+# Views of the blocks that a level instantiates, read from the floorplan on
+dfd_top_BLOCKS := dfd_slice dfd_selector
+flow_block_views = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/views/$(block).lef \
+  $(foreach corner,SS FF TT,$(call flow_out,$(block))/views/$(block)_$(corner).lib))
+flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,4_place.odb)
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)
 flow_out = $(FLOW_BUILD)/$(1)
 stage_threads = $(if $(filter route,$(1)),$(ROUTE_THREADS),$(THREADS))
@@ -53,46 +61,47 @@ $(1)-synth:
 	  $$($(1)_RTL) flow/synth.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),synth),\
 	  $(YOSYS) -c flow/synth.tcl)
 
-$(1)-floorplan: $(1)-synth
+$(1)-floorplan: $(1)-synth $(foreach block,$($(1)_BLOCKS),$(block)-views)
 	$$(call flow_stage,$(1),floorplan,$(call flow_out,$(1))/2_floorplan.odb,\
-	  $(call flow_out,$(1))/1_synth.v flow/floorplan.tcl flow/scan.tcl constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/1_synth.v $(call flow_block_views,$(1)) flow/floorplan.tcl flow/scan.tcl constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),floorplan),\
 	  $(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
 $(1)-pdn: $(1)-floorplan
 	$$(call flow_stage,$(1),pdn,$(call flow_out,$(1))/3_pdn.odb,\
-	  $(call flow_out,$(1))/2_floorplan.odb flow/pdn.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),pdn),\
+	  $(call flow_out,$(1))/2_floorplan.odb $(call flow_block_views,$(1)) flow/pdn.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),pdn),\
 	  $(OPENROAD) -no_init -exit flow/pdn.tcl)
 
 $(1)-place: $(1)-pdn
 	$$(call flow_stage,$(1),place,$(call flow_out,$(1))/4_place.odb,\
-	  $(call flow_out,$(1))/3_pdn.odb flow/place.tcl flow/scan.tcl flow/check_floorplan.py flow/draw_layout.py constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/3_pdn.odb $(call flow_block_views,$(1)) flow/place.tcl flow/scan.tcl flow/check_floorplan.py flow/draw_layout.py constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),place),\
 	  sh -c '$(OPENROAD) -no_init -exit flow/place.tcl && $(OPENROAD) -no_init -exit -python flow/check_floorplan.py')
 
 $(1)-cts: $(1)-place
 	$$(call flow_stage,$(1),cts,$(call flow_out,$(1))/5_cts.odb,\
-	  $(call flow_out,$(1))/4_place.odb flow/cts.tcl constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/4_place.odb $(call flow_block_views,$(1)) flow/cts.tcl constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),cts),\
 	  $(OPENROAD) -no_init -exit flow/cts.tcl)
 
 $(1)-route: $(1)-cts
 	$$(call flow_stage,$(1),route,$(call flow_out,$(1))/6_route.odb,\
-	  $(call flow_out,$(1))/5_cts.odb flow/route.tcl constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/5_cts.odb $(call flow_block_views,$(1)) flow/route.tcl constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),route),\
 	  $(OPENROAD) -no_init -exit flow/route.tcl)
 
 $(1)-finish: $(1)-route
 	$$(call flow_stage,$(1),finish,$(call flow_out,$(1))/6_final.gds,\
-	  $(call flow_out,$(1))/6_route.odb flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/6_route.odb $(call flow_block_views,$(1)) flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),finish),\
 	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
-# Views for the top, one corner a session
-$(1)-views: $(1)-place
+# Views for the level above and for hand-off, one corner a session
+$(1)-views: $(if $(filter final,$(VIEW_STAGE)),$(1)-finish,$(1)-place)
 	$$(call flow_stage,$(1),views,$(call flow_out,$(1))/views/$(1)_TT.lib,\
-	  $(call flow_out,$(1))/4_place.odb flow/abstract.tcl constraints/$(1).func.sdc $(call flow_common,$(1)),\
-	  sh -c 'for corner in SS FF TT; do CORNER=$$$$corner $(OPENROAD) -no_init -exit flow/abstract.tcl || exit 1; done')
+	  $(addprefix $(call flow_out,$(1))/,$(flow_view_db)) $(call flow_block_views,$(1)) flow/abstract.tcl \
+	  constraints/$(1).func.sdc $(call flow_common,$(1)),\
+	  sh -c 'for corner in SS FF TT; do VIEW_STAGE=$(VIEW_STAGE) CORNER=$$$$corner $(OPENROAD) -no_init -exit flow/abstract.tcl || exit 1; done')
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

@@ -14,6 +14,10 @@ foreach line [stitch_scan_chains $scan_chains] {
   puts "scan: $line"
 }
 
+# A buffer at every port, the scan outputs included, so that no port meets logic directly. Clock ports are left
+# to the tree.
+buffer_ports -inputs -outputs
+
 if {[file exists $flow_dir/$level/place.tcl]} {
   source $flow_dir/$level/place.tcl
 }

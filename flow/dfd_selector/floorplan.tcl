@@ -12,6 +12,16 @@ proc memory_size {inst} {
   list [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]
 }
 
+# A memory's M4 pins land on the M4 tracks (48 nm pitch) only when its origin is a multiple of 2.16 um, where
+# the track grid and the 0.27 um rows meet
+set memory_grid 2.16
+proc grid_down {value} {
+  expr {floor($value / $::memory_grid + 1e-6) * $::memory_grid}
+}
+proc grid_up {value} {
+  expr {ceil($value / $::memory_grid - 1e-6) * $::memory_grid}
+}
+
 # Cost memories of passes 0 and 1 from the top down and those of pass 2 and the upper row from the bottom
 # up, pins facing west, so that the result pins get a channel to the east edge at mid-height
 set cost_memories {}
@@ -27,18 +37,19 @@ foreach inst [memory_insts] {
 set y $core_top
 foreach inst [lrange $cost_memories 0 1] {
   lassign [memory_size $inst] width height
-  set y [expr {$y - $height}]
+  set y [grid_down [expr {$y - $height}]]
   place_memory $inst [expr {$core_right - $width}] $y R0
 }
 
-set y $core_bottom
+set y [grid_up $core_bottom]
 foreach inst [list $upper_memory [lindex $cost_memories 2]] {
   lassign [memory_size $inst] width height
   place_memory $inst [expr {$core_right - $width}] $y R0
-  set y [expr {$y + $height}]
+  set y [grid_up [expr {$y + $height}]]
 }
 set channel_bottom $y
-set channel_top [expr {$core_top - 2 * [lindex [memory_size [lindex $cost_memories 0]] 1]}]
+set channel_top [lindex [[lindex $cost_memories 1] getLocation] 1]
+set channel_top [expr {$channel_top / double($units)}]
 
 # Cost beats in the middle of the west edge, slice 0 at the top
 set costs {}

@@ -5,7 +5,9 @@ set clock_period 889
 set synth_blackboxes {}
 
 # floorplan
-set utilisation 0.53
+# The core is sized below the specification's 53%, because the clock tree and the hold and setup repair
+# add 5 to 6% to the placed area, and the target is the routed utilisation
+set utilisation 0.505
 set aspect_ratio [expr {88.0 / 108.0}]
 set core_margin 1.08
 set macro_halo 2.16

@@ -45,3 +45,11 @@ set pdn_straps {
 # placement
 set place_density 0.6
 set scan_chains {{core_clk {scan_in[10] scan_in[11]} {scan_out[10] scan_out[11]}} {fab_clk {scan_in[12]} {scan_out[12]}}}
+
+# clock tree: the top's registers at SS, in ps. The partitions' own trees come from their views, whose clock
+# tree paths the tree builder balances against; the flat clock report holds the whole to 595 and 100 ps.
+set clock_insertion_budget 595
+set clock_skew_budget 100
+set clock_cluster_size 10
+set clock_cluster_diameter 30
+set hold_margin 6

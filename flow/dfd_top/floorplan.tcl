@@ -53,6 +53,13 @@ set die_width [snap_up [expr {$selector_x + $selector_width + $io_channel + $cor
 # selector, so that this channel runs west under the slices to the SRAM field.
 set quad_height [expr {2 * $slice_height + $spine}]
 set core_height [expr {max($quad_height, [snap_up [expr {$selector_channel + $selector_height}] $grid_y])}]
+
+# The outline is a 2:1 rectangle. A row of blocks wider than twice the height raises the core, and the width
+# left over goes to the east I/O channel.
+set base_height [expr {[snap_up $core_margin $grid_y] + $core_height + $core_margin}]
+if {$die_width > 2 * [snap_up $base_height $grid_y]} {
+  set core_height [expr {$core_height + [snap_up [expr {$die_width / 2 - $base_height}] $grid_y]}]
+}
 set core_top [expr {[snap_up $core_margin $grid_y] + $core_height}]
 set south_row_y [snap_up $core_margin $grid_y]
 if {$core_height - $quad_height >= $selector_channel} {
@@ -61,6 +68,7 @@ if {$core_height - $quad_height >= $selector_channel} {
 set north_row_y [snap_up [expr {$south_row_y + $slice_height + $spine}] $grid_y]
 set selector_y [snap_down [expr {$core_top - $selector_height}] $grid_y]
 set die_height [snap_up [expr {$core_top + $core_margin}] $grid_y]
+set die_width [expr {2 * $die_height}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
