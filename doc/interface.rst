@@ -295,8 +295,9 @@ Unlisted bits read as 0 and are ignored on a write. STATUS fields:
   the count. TAG_ERROR: the four slices' cost beats of a window disagreed. TILE_COUNT:
   output tiles completed since the last enable, wrapping. The core clears the two error
   flags and the count at each enable. After a fabric reset the snapshot fields read 0
-  until the core's first snapshot arrives, so a read in the first cycle after the reset
-  sees the whole register at 0.
+  until the core's first snapshot arrives, so a read in the first cycle after a fabric
+  reset alone sees the whole register at 0. When the core is in reset too, that read gives
+  CORE_RESET = 1 and every other bit 0.
 
 Transfers
 ~~~~~~~~~
@@ -390,7 +391,9 @@ A core reset alone:
 * clears the core: tile slots, pipelines, partitions and the depth buffer. A tile on the
   depth stream is cut short, without ``depth_tlast``. The kernel memories keep their
   contents.
-* holds ``tile_tready`` and ``depth_tvalid`` at 0;
+* holds ``tile_tready`` and ``depth_tvalid`` at 0 from the fifth ``core_clk`` edge at
+  which ``core_rst_n`` is sampled low. Before that the reset is still in its synchronizer,
+  and a word taken from the depth stream is undefined (at power-up, so is the state);
 * in the fabric domain, clears CTRL.ENABLE and PENDING (a request in flight is lost) and
   sets CORE_RESET until the core is out of reset. Commits and CTRL writes get ERROR
   meanwhile. The configuration and staging registers keep their values.

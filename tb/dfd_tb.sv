@@ -844,7 +844,8 @@ module dfd_tb;
     depth_waiting_data = depth_tdata;
     depth_waiting_last = depth_tlast;
 
-    if (depth_tvalid && depth_tready) check_depth_word(depth_tdata, depth_tlast);
+    // Words taken while the reset settles are undefined (random at power-up)
+    if (depth_tvalid && depth_tready && core_reset_edges == 0) check_depth_word(depth_tdata, depth_tlast);
 
     if (core_reset_edges == RESET_SETTLE) expect_open = 1'b0;
     if (core_reset_edges > RESET_SETTLE) begin

@@ -39,6 +39,8 @@ module dfd_depth_output
   logic                          read_step;
   logic [POINTER_BITS:0]         read_pointer_next;
   logic [DEPTH_BUFFER_WORDS-1:0] read_select_next;
+  logic                          port_load;
+  logic [DEPTH_BITS:0]           port_word;
 
   // Buffer words
   for (genvar index = 0; index < DEPTH_BUFFER_WORDS; index++) begin : g_word
@@ -114,14 +116,19 @@ module dfd_depth_output
   end
 
   // depth_tready reaches the port registers only through their clock gate's enable, so that
-  // synthesis cannot fold it into the read multiplexer far from the pins
+  // synthesis cannot fold it into the read multiplexer far from the pins. The reset loads them
+  // through the same gate and clears depth_tlast, so that no control output is unknown after
+  // reset.
+  assign port_load = advance | !core_rst_n;
+  assign port_word = {read_word[DEPTH_BITS] & core_rst_n, read_word[DEPTH_BITS-1:0]};
+
   dfd_gated_register #(
       .WIDTH(DEPTH_BITS + 1)
   ) u_port (
       .clk     (core_clk),
-      .enable  (advance),
+      .enable  (port_load),
       .scan_en (scan_en),
-      .data_in (read_word),
+      .data_in (port_word),
       .data_out({depth_tlast, depth_tdata})
   );
 
