@@ -38,3 +38,58 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 include flow/flow.mk
+
+# Full sign-off, outside CI (hours): every level to GDS from this checkout with the partitions' views taken
+# from their finished databases, the signoff command at every level, then the project's own checks. Every
+# step runs, and the target fails at the end if any step failed; build/checks/summary.txt lists them.
+SIGNOFF_RUN_CORES ?= 4
+OWN_CHECKS := scan-shift xcheck flat-timing bus-latency targets ir-budget
+CHECK_LOG = build/checks/$(1).log
+
+.PHONY: signoff signoff-build $(LEVELS:%=signoff-%) $(OWN_CHECKS:%=check-%)
+
+signoff:
+	@mkdir -p build/checks
+	@rm -f build/checks/summary.txt
+	@$(MAKE) --no-print-directory signoff-build || echo "build: failed" >> build/checks/summary.txt
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || echo "$$level: SIGNOFF FAIL" >> build/checks/summary.txt; \
+	done
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory check-$$check > build/checks/$$check.log 2>&1; then \
+	    echo "$$check: pass, $$(tail -n 1 build/checks/$$check.log)"; \
+	  else \
+	    echo "$$check: FAIL, see build/checks/$$check.log" | tee -a build/checks/summary.txt; \
+	  fi; \
+	done
+	@if [ -s build/checks/summary.txt ]; then cat build/checks/summary.txt; exit 1; fi
+
+signoff-build:
+	$(MAKE) VIEW_STAGE=final dfd_slice-views dfd_selector-views
+	$(MAKE) VIEW_STAGE=final dfd_top-finish
+
+# OPEN counts as a pass here: every failure that remains is listed in signoff/pending
+$(LEVELS:%=signoff-%): signoff-%:
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	  status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
+
+check-scan-shift:
+	$(PYTHON) tb/scan/run_scan_shift.py
+
+check-xcheck:
+	$(PYTHON) tb/xcheck/run_xcheck.py --top build/dfd_top/6_final.v --slice build/dfd_slice/6_final.v \
+	  --selector build/dfd_selector/6_final.v
+
+check-flat-timing:
+	sta -no_init -exit checks/flat_timing.tcl
+
+check-bus-latency:
+	$(PYTHON) checks/bus_latency/bus_latency.py
+
+check-targets:
+	status=0; for level in $(LEVELS); do openroad -no_init -exit -python checks/targets.py $$level || status=1; done; \
+	  exit $$status
+
+check-ir-budget:
+	$(PYTHON) checks/ir_budget.py

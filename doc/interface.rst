@@ -6,7 +6,9 @@ candidate blur kernels on the left half of each tile and reports, for every 4x4 
 output pixels, the candidate that best reproduces the right half and how clearly it won.
 This document gives everything that can be seen at the ports and registers, and is
 complete enough to build a testbench and a reference model from. All sizes are those of
-``dfd_pkg``.
+``dfd_pkg``. The RTL that it describes is frozen (design plan, section RTL freeze), so a
+change to what is written here now needs a reason from a report, a review or a failing
+test.
 
 Ports
 -----

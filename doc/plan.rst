@@ -121,6 +121,55 @@ clocks. The reader issues each bank's reads just in time, at least 6 clocks apar
 10-beat row burst of the next tile into a bank that is being read can meet two reads, so
 each bank has a write queue that drains before the bank is written again 50 beats later.
 
+Outline
+-------
+
+The outline is fixed at RTL freeze as a 2:1 rectangle of 375.84 x 187.92 um, long side
+east to west, with the tile stream on the west edge, the depth stream on the east edge and
+AHB on the south edge. It follows from the partitions' areas and the top's SRAM field and
+channels, as below. Every size is a multiple of the placement grid (0.432 um across, 2.16
+um up), so that macros and mirrored partitions keep their pins on the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Rule
+   * - Slice
+     - 98.928 x 82.08
+     - cell area after the scan swap at 50.5%, aspect 88:108, a 1.08 um margin. The
+       tree and repair add 5 to 6% of area, so the routed slice lands near 53%
+   * - Selector
+     - 55.296 x 172.8
+     - the same at 52% for 55% routed, aspect 176:55
+   * - Core height
+     - 183.6
+     - the selector and the 10.8 um channel under it (the slice quad, 2 x 82.08 + 10.8 =
+       174.96, is lower and leaves an 8.64 um strip over the north slices)
+   * - Die height
+     - 187.92
+     - core height and a 2.16 um margin on each side
+   * - Fixed columns, west to east
+     - 371.7
+     - I/O channel 15.12, three bank columns of 16.72 with two logic channels of 16.54,
+       two slices, the selector, an east I/O channel of at least 15.12, and the margins
+   * - Die width
+     - 375.84
+     - twice the height. The 4.1 um left over widens the east I/O channel to 19.87 um
+
+A wider row of blocks would raise the core instead, so the ratio holds whichever way the
+partitions grow. ``flow/dfd_top/floorplan.tcl`` computes these sizes from the partitions'
+abstracts, and the floorplan check holds the channels to the plan.
+
+RTL freeze
+----------
+
+The RTL is frozen at the first full pass, whose runs called for one last change (the
+depth port's ``depth_tlast`` is cleared at reset, found by the four-state check). From here
+on, an RTL change needs a reason from a report, a review or a failing test, and the outline
+above stays as it is.
+
 Clocks, resets and modes
 ------------------------
 

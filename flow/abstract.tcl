@@ -1,5 +1,6 @@
 # Views of a level for the level above and for hand-off: LEF abstract and Liberty for one corner (CORNER = SS, FF
-# or TT), from the placed database (VIEW_STAGE = place) or the finished one (final)
+# or TT), from the placed database (VIEW_STAGE = place), the clock tree's (cts, so that the top can start
+# before a partition is routed) or the finished one (final)
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set_thread_count $threads
@@ -15,6 +16,14 @@ if {$stage eq "final"} {
   read_constraints func
   read_spef $build_dir/6_final.spef
   set note "From the finished database: propagated clock, extracted parasitics"
+} elseif {$stage eq "cts"} {
+  read_db $build_dir/5_cts.odb
+  set_dont_use $dont_use_cells
+  set ::clock_tree_built 1
+  read_constraints func
+  set_layers
+  estimate_parasitics -placement
+  set note "Estimate from the clock tree database: propagated clock, placement parasitics"
 } else {
   read_db $build_dir/4_place.odb
   set_dont_use $dont_use_cells

@@ -6,6 +6,9 @@ set_thread_count $threads
 set ::clock_tree_built 1
 open_checkpoint 6_route.odb {SS FF} func
 
+# The final reports read the constraints as sign-off does, with scan_en held at 0 again
+set_case_analysis 0 [get_ports scan_en]
+
 if {[file exists $flow_dir/$level/finish.tcl]} {
   source $flow_dir/$level/finish.tcl
 }

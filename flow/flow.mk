@@ -1,13 +1,15 @@
 # Physical flow: make LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place, LEVEL-views, LEVEL-cts, LEVEL-route,
 # LEVEL-finish
 #
-# A stage reruns when the sha256 of its inputs differs from the one kept beside its output. File dates
-# are not used, because the checkout is laid anew each session while build/ survives.
+# A stage reruns when the sha256 of its inputs, its thread count and its command differs from the one kept
+# beside its output. File dates are not used, because the checkout is laid anew each session while build/
+# survives. This file itself is not an input, so that a change to one rule does not rerun every stage.
 
 # Thread counts are pinned, because a stage repeats exactly only at the same count
 THREADS ?= 4
 ROUTE_THREADS ?= 6
-# Partition views for the top: from the placed database (place, for CI) or from the finished one (final)
+# Partition views for the top: from the placed database (place, for CI), the clock tree's (cts, to start the
+# top early) or the finished one (final)
 VIEW_STAGE ?= place
 FLOW_BUILD ?= build
 YOSYS ?= yosys
@@ -21,13 +23,13 @@ dfd_selector_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/selector/*.sv)) rtl/df
 dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv $(sort $(wildcard rtl/slice/*.sv)) rtl/dfd_slice.sv $(sort $(wildcard rtl/selector/*.sv)) rtl/dfd_selector.sv
 
 # Inputs of every stage of a level; LEVEL_INPUTS adds files of its own, such as the views of its blocks
-flow_common = flow/flow.mk flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
+flow_common = flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
 
 # Views of the blocks that a level instantiates, read from the floorplan on
 dfd_top_BLOCKS := dfd_slice dfd_selector
 flow_block_views = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/views/$(block).lef \
   $(foreach corner,SS FF TT,$(call flow_out,$(block))/views/$(block)_$(corner).lib))
-flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,4_place.odb)
+flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if $(filter cts,$(VIEW_STAGE)),5_cts.odb,4_place.odb))
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)
 flow_out = $(FLOW_BUILD)/$(1)
 stage_threads = $(if $(filter route,$(1)),$(ROUTE_THREADS),$(THREADS))
@@ -35,7 +37,8 @@ stage_threads = $(if $(filter route,$(1)),$(ROUTE_THREADS),$(THREADS))
 # $(call flow_stage,level,stage,output,inputs,command)
 define flow_stage
 	@mkdir -p $(call flow_out,$(1))/logs $(call flow_out,$(1))/reports
-	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(call stage_threads,$(2))"; } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(call stage_threads,$(2))"; \
+	  echo 'COMMAND=$(subst $$,,$(subst ',,$(5)))'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(3) ] && [ "$$(cat $(3).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1)-$(2): up to date"; \
 	else \
@@ -97,7 +100,7 @@ $(1)-finish: $(1)-route
 	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
 # Views for the level above and for hand-off, one corner a session
-$(1)-views: $(if $(filter final,$(VIEW_STAGE)),$(1)-finish,$(1)-place)
+$(1)-views: $(if $(filter final,$(VIEW_STAGE)),$(1)-finish,$(if $(filter cts,$(VIEW_STAGE)),$(1)-cts,$(1)-place))
 	$$(call flow_stage,$(1),views,$(call flow_out,$(1))/views/$(1)_TT.lib,\
 	  $(addprefix $(call flow_out,$(1))/,$(flow_view_db)) $(call flow_block_views,$(1)) flow/abstract.tcl \
 	  constraints/$(1).func.sdc $(call flow_common,$(1)),\

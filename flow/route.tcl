@@ -45,17 +45,33 @@ if {$antenna_rules} {
 }
 
 # Detailed route
+proc routing_violations {} {
+  if {![file exists [report_file route.drc.rpt]]} {
+    return 0
+  }
+  set file [open [report_file route.drc.rpt]]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
 detailed_route -output_drc [report_file route.drc.rpt] -output_maze $build_dir/logs/route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 
+# A few violations left at the end of the router's passes are cleared by running it again on the routed
+# database, which only reroutes around them
+for {set pass 1} {$pass <= 2 && [routing_violations]} {incr pass} {
+  puts "route: [routing_violations] violations left, detailed route again"
+  detailed_route -output_drc [report_file route.drc.rpt] -drc_report_iter_step 5 -verbose 1
+}
+
+# The database is saved ahead of the checks, so that a failed route can be mended by a script; make reruns
+# the stage until the checks pass
+save_checkpoint 6_route.odb
+
 # Checks that stop the flow
 set problems {}
-set violations 0
-if {[file exists [report_file route.drc.rpt]]} {
-  set file [open [report_file route.drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set violations [routing_violations]
 if {$violations} {
   lappend problems "$violations routing violations, see [report_file route.drc.rpt]"
 }
@@ -68,5 +84,3 @@ if {$antenna_rules && [check_antennas -report_file [report_file route.antenna.rp
 if {[llength $problems]} {
   error "routing checks failed:\n[join $problems \n]"
 }
-
-save_checkpoint 6_route.odb

@@ -12,6 +12,8 @@ proc memory_size {inst} {
   list [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]
 }
 
+# Stacked memories keep a halo apart: abutted, a wire at their shared corner broke M4 spacing after
+# detailed routing (r4).
 # A memory's M4 pins land on the M4 tracks (48 nm pitch) only when its origin is a multiple of 2.16 um, where
 # the track grid and the 0.27 um rows meet
 set memory_grid 2.16
@@ -39,13 +41,14 @@ foreach inst [lrange $cost_memories 0 1] {
   lassign [memory_size $inst] width height
   set y [grid_down [expr {$y - $height}]]
   place_memory $inst [expr {$core_right - $width}] $y R0
+  set y [expr {$y - $macro_halo}]
 }
 
 set y [grid_up $core_bottom]
 foreach inst [list $upper_memory [lindex $cost_memories 2]] {
   lassign [memory_size $inst] width height
   place_memory $inst [expr {$core_right - $width}] $y R0
-  set y [grid_up [expr {$y + $height}]]
+  set y [grid_up [expr {$y + $height + $macro_halo}]]
 }
 set channel_bottom $y
 set channel_top [lindex [[lindex $cost_memories 1] getLocation] 1]
