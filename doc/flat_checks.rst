@@ -1,0 +1,164 @@
+Flat checks across the hierarchy
+================================
+
+Each level is signed off on its own, and the top reads the partitions through their timing
+views, so nothing in sign-off times a path that crosses a partition edge with both ends'
+real clock arrivals, or sees the whole clock tree at once. Three project scripts fill that
+gap. They read the final netlists of the top and both partitions and judge the targets of
+the plan that only the assembled design shows: slack across the hierarchy, clock insertion
+and skew from the clock pin to every sink, and the bus latencies.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` runs in OpenSTA. It reads the top's netlist and each
+partition's netlist, links ``dfd_top`` with ``u_slice0`` to ``u_slice3`` and
+``u_selector`` as hierarchical instances, and reads the top's SPEF at the top and each
+partition's SPEF under its instance (``read_spef -path``). OpenSTA joins the parasitics of
+a net that crosses a partition edge, so a bus wire is timed with the top's route and the
+partition's route to its first cell. The session loads one corner and reads the top's
+constraints for one mode with propagated clocks, so the periods, uncertainties and derates
+are those of the top. The memories inside the partitions get the 10% derate of their own
+constraints, which the script takes from the partitions' SDC files.
+
+Every combination of mode (func, shift) and corner (SS, FF) is a session of its own, two
+at a time, because with several corners in one session OpenSTA mixes them. A session
+reports:
+
+* worst and total negative slack, setup and hold, over the whole design;
+* the worst slack at the endpoints of each level, to compare with the level's own run;
+* the worst setup and hold slack of every hop of the top-level buses listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Hops, each timed from register to register
+   * - Broadcast
+     - launch register to each station, station to the input register of each of its two
+       slices (through the slice's ``col_data`` pins)
+   * - Cost 0 to 3
+     - slice output register to its station, station to the selector's input register
+   * - Result
+     - selector to the first station, first to second station, second station to the
+       depth output
+   * - Partition reset
+     - launch to the three stations, each station to the reset register of its
+       partitions
+
+The check fails on any negative slack, and on any hop or check type for which no timed path
+is found, since that means a renamed register, a false path or a broken link. It also
+fails when a level has no netlist or no extracted parasitics. For development before the
+finish stage, ``FLAT_ESTIMATE=1`` writes a netlist and placement estimates from a level's
+latest database, and the results are then marked as estimates.
+
+Note that the top's port budgets count from the mean clock arrival at all registers, and
+flat that mean takes in the partitions' registers. Port slacks here can therefore differ
+from the top's own sign-off by a few picoseconds, and are not the figures that count.
+
+Clock across the hierarchy
+--------------------------
+
+In the SS session of functional mode the script takes the ``core_clk`` arrival at the
+clock pin of every register and memory at every level. A pin's arrival is the midpoint of
+its early and late arrival, as in the flow's own clock reports, so the 5% derate does not
+count as skew. The late arrival is about 5% higher. The insertion is the latest arrival,
+and the spread is the latest minus the earliest. Both are listed for each level, for the
+memories apart from the registers, and for the depth output registers in the east channel
+(``u_depth_output``). The arrival at the first cells behind each partition's clock pin is
+listed too, as the top's share of the insertion (265 ps in the plan, with 330 ps inside a
+partition).
+
+The skew between the clocks of a launch and a capture register is taken from the worst
+path into every endpoint, with CRPR. Only paths from a register to a register or a memory
+count. ``report_clock_skew`` also counts the enable check at each clock gate, where the
+gate sits early in the tree on purpose, so its figure is
+printed for the record and not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit (ps)
+   * - Insertion, latest arrival at any sink
+     - 595
+   * - Spread of arrivals over all sinks
+     - 100
+   * - Setup and hold skew on the worst path into a register
+     - 100
+
+Bus latency in netlist simulation
+---------------------------------
+
+The broadcast must reach every slice's input register at most three cycles after the launch
+register, in the same cycle at all four, and the cost beats must reach the selector's input
+registers at most three cycles after the slice output registers, aligned across the four.
+The plan gives two cycles for each.
+
+``checks/bus_latency/bus_latency.py`` simulates the top's netlist with both partitions'
+netlists in Verilator, driven by the project testbench in its ``workload`` run. The gate
+models are the kit's RVT Verilog models, with the LVT and SLVT cells as aliases of them, our
+own ICGx1 model and the SRAM models. Verilator makes a process of every UDP that wakes on
+any input, the timing checks' notifier included, which made the build run for hours, so
+the flop and latch UDPs are replaced by two-state modules that do the same on a clock
+edge.
+
+A monitor samples, once a clock, the launch register, each slice's ``col_data`` pins and
+input register, each slice's cost output register, the selector's cost pins and its input
+registers. It stops once the selector has seen 45 beats from every slice, about 8,000
+clocks into the run. A flop may hold its bit inverted behind QN, so each bit is matched up
+to inversion. The latency is the lag at which every bit that changes at the source
+reappears at the destination, and the check fails if no lag up to eight cycles fits, if
+more than one does, if fewer than eight bits change, if the lags differ between slices or
+exceed three, or if the selector's four valid pins differ in any cycle. With
+``--extra-station SLICE`` it adds one register to the broadcast of that slice in a copy of
+the top's netlist, which must fail.
+
+Running them
+------------
+
+.. code-block:: text
+
+   sta -no_init -exit checks/flat_timing.tcl
+   python3 checks/bus_latency/bus_latency.py
+
+Both read ``build/LEVEL/6_final.v``, and the flat timing also ``build/LEVEL/6_final.spef``.
+``FLAT_NETLIST_LEVEL`` and ``FLAT_SPEF_LEVEL`` (LEVEL is ``dfd_top``, ``dfd_slice`` or
+``dfd_selector``), ``FLAT_SESSIONS`` and ``FLAT_OUT`` change that for the timing, and
+``--top``, ``--slice``, ``--selector`` and ``--out`` for the simulation. The timing writes a
+report, a log and a summary for each session, and the arrival of every clock sink, to
+``build/flat_checks``. Both exit with 0 when every figure is met, 1 on a miss and 2 when
+they cannot run.
+
+Results
+-------
+
+The flat timing and the clock report need the top's clock tree and extracted parasitics at
+every level, and have not been run on final databases yet. Runs on placed databases with
+placement estimates only show that the scripts work: with no tree in the top, ``core_clk``
+reaches the sinks after 2 to 10 ns. The bus latency depends only on the netlists and was
+measured on the latest netlist of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Netlists
+     - Result
+   * - Bus latency, broadcast
+     - top placed, slice finished, selector after its clock tree
+     - 2 cycles to every slice's input register (1 to its pins), equal at all four
+   * - Bus latency, cost beats
+     - as above
+     - 2 cycles to the selector's input registers (1 to its pins), equal, and the four
+       valid pins agree in every cycle
+   * - Flat timing
+     - not run on final databases
+     -
+   * - Clock across the hierarchy
+     - not run on final databases
+     -
+
+The simulation traced 7,924 clocks and saw 180 selector beats. Its Verilator build takes
+10 to 12 minutes and 1.9 GB, and the run 2 seconds. A flat timing session takes 1.5 to 4
+minutes and 1.3 to 1.7 GB, and all four sessions about 6 minutes.
