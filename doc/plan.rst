@@ -165,8 +165,11 @@ abstracts, and the floorplan check holds the channels to the plan.
 RTL freeze
 ----------
 
-The RTL is frozen at the first full pass, whose runs called for one last change (the
-depth port's ``depth_tlast`` is cleared at reset, found by the four-state check). From here
+The RTL is frozen at the first full pass, whose runs called for two last changes. The depth
+port's ``depth_tlast`` is cleared at reset (found by the four-state check), and the top's
+assertions wait until ``core_rst_n`` has been released at the pin, because gate-level runs
+of a partition start the top's RTL from random state (found by the slice's gate-level
+runs). From here
 on, an RTL change needs a reason from a report, a review or a failing test, and the outline
 above stays as it is.
 

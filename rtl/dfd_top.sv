@@ -126,6 +126,7 @@ module dfd_top
   dfd_column_source u_column_source (
       .core_clk        (core_clk),
       .core_rst_n      (core_sync_rst_n),
+      .pin_rst_n       (core_rst_n),
       .scan_en         (scan_en),
       .tile_tdata      (tile_tdata),
       .tile_tvalid     (tile_tvalid),
@@ -271,6 +272,7 @@ module dfd_top
   dfd_depth_output u_depth_output (
       .core_clk    (core_clk),
       .core_rst_n  (core_sync_rst_n),
+      .pin_rst_n   (core_rst_n),
       .scan_en     (scan_en),
       .res_valid   (result_arrive[RESULT_BITS-1]),
       .res_data    (result_arrive[DEPTH_BITS-1:0]),

@@ -2,6 +2,7 @@
 module dfd_bank_array (
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        pin_rst_n,
     input  logic        scan_en,
     input  logic [11:0] read_request,
     input  logic [7:0]  read_address [12],
@@ -15,6 +16,7 @@ module dfd_bank_array (
     dfd_bank_queue u_bank (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
+        .pin_rst_n    (pin_rst_n),
         .scan_en      (scan_en),
         .read_request (read_request[bank]),
         .read_address (read_address[bank]),

@@ -8,6 +8,7 @@
 module dfd_bank_queue (
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        pin_rst_n,
     input  logic        scan_en,
     input  logic        read_request,
     input  logic [7:0]  read_address,
@@ -120,8 +121,10 @@ module dfd_bank_queue (
 
   assign window = {word, previous_top};
 
+  // Checks only once core_rst_n has been released at the pin, because before the reset
+  // reaches them, gate-level runs hold random state
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && pin_rst_n) begin
       assert (!(push && !pop && count == 2'd2));
     end
   end

@@ -10,6 +10,7 @@ module dfd_column_source
 (
     input  logic                    core_clk,
     input  logic                    core_rst_n,
+    input  logic                    pin_rst_n,
     input  logic                    scan_en,
 
     input  logic [63:0]             tile_tdata,
@@ -83,6 +84,7 @@ module dfd_column_source
   dfd_tile_input u_tile_input (
       .core_clk        (core_clk),
       .core_rst_n      (core_rst_n),
+      .pin_rst_n       (pin_rst_n),
       .scan_en         (scan_en),
       .tile_tdata      (tile_tdata),
       .tile_tvalid     (tile_tvalid),
@@ -172,6 +174,7 @@ module dfd_column_source
   dfd_bank_array u_bank_array (
       .core_clk     (core_clk),
       .core_rst_n   (core_rst_n),
+      .pin_rst_n    (pin_rst_n),
       .scan_en      (scan_en),
       .read_request (read_request),
       .read_address (read_address),
@@ -231,7 +234,7 @@ module dfd_column_source
   assign col_data = {launch_high, launch_valid, launch_low};
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && pin_rst_n) begin
       assert (!(kernel_valid && valid_delayed[READ_DELAY-1]));
     end
   end

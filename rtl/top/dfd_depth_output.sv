@@ -10,6 +10,7 @@ module dfd_depth_output
 (
     input  logic                  core_clk,
     input  logic                  core_rst_n,
+    input  logic                  pin_rst_n,
     input  logic                  scan_en,
 
     input  logic                  res_valid,
@@ -134,7 +135,7 @@ module dfd_depth_output
 
   // Overflow check
   always_ff @(posedge core_clk) begin
-    if (core_rst_n & res_valid) begin
+    if (core_rst_n & pin_rst_n & res_valid) begin
       assert (!buffer_full);
     end
   end

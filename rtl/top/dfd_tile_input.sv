@@ -9,6 +9,7 @@ module dfd_tile_input
 (
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        pin_rst_n,
     input  logic        scan_en,
 
     input  logic [63:0] tile_tdata,
@@ -231,7 +232,7 @@ module dfd_tile_input
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && running && !(slot_full[0] && slot_full[1])) begin
+    if (core_rst_n && pin_rst_n && running && !(slot_full[0] && slot_full[1])) begin
       assert (tile_tready);
     end
   end
