@@ -1,11 +1,12 @@
 Top-level floorplan
 ===================
 
-The top is a 361 x 184 um rectangle, long side east to west, that follows the data. Tiles
-enter at the west edge, are written into twelve SRAM banks, and leave the bank field as
-columns on the broadcast, which runs east along a spine between two rows of slices. The
+The top is a 375.84 x 187.92 um rectangle, long side east to west, that follows the data.
+Tiles enter at the west edge, are written into twelve SRAM banks, and leave the bank field
+as columns on the broadcast, which runs east along a spine between two rows of slices. The
 slices' costs run east along the same spine into the selector, and the depth words leave
-at the east edge. AHB, the clock entry and the test ports are on the south edge.
+at the east edge. AHB, the clock entry and the test ports are on the south edge. The
+design plan (section Outline) derives the outline, which is fixed at RTL freeze.
 
 .. list-table:: West to east
    :header-rows: 1
@@ -39,16 +40,16 @@ at the east edge. AHB, the clock entry and the test ports are on the south edge.
      - 16.54
      - queues of banks 0 to 3, column reader, launch register
    * - Slice quad
-     - 100.66 to 289.87
-     - 189.22
+     - 100.66 to 298.51
+     - 197.86
      - slices 0 and 1 (west), 2 and 3 (east), around the spine
    * - Selector
-     - 289.87 to 343.87
-     - 54.00
+     - 298.51 to 353.81
+     - 55.30
      - the selector partition, R0
    * - East I/O channel
-     - 343.87 to 358.99
-     - 15.12
+     - 353.81 to 373.68
+     - 19.87
      - result stations, depth buffer, depth pins
 
 .. list-table:: South to north in the slice quad and the selector
@@ -57,59 +58,51 @@ at the east edge. AHB, the clock entry and the test ports are on the south edge.
    * - Region
      - y (um)
      - Height (um)
-   * - Channel under the slices and the selector
-     - 2.16 to 12.96
-     - 10.80
    * - South slice row (slices 0 and 2, R0)
-     - 12.96 to 90.72
-     - 77.76
+     - 2.16 to 84.24
+     - 82.08
    * - Spine
-     - 90.72 to 101.52
+     - 84.24 to 95.04
      - 10.80
    * - North slice row (slices 1 and 3, MX)
-     - 101.52 to 179.28
-     - 77.76
+     - 95.04 to 177.12
+     - 82.08
    * - Strip over the north slices
-     - 179.28 to 181.44
-     - 2.16
+     - 177.12 to 185.76
+     - 8.64
+   * - Channel under the selector
+     - 2.16 to 12.96
+     - 10.80
    * - Selector
-     - 12.96 to 181.44
-     - 168.48
+     - 12.96 to 185.76
+     - 172.80
 
 The SRAM field is 83.4 um wide. Its banks hang from the core's top edge at a pitch of
-43.2 um, so the four rows sit at y = 138.24, 95.04, 51.84 and 8.64 um with 1.2 um between
-them. The field's south end (2.16 to 8.64 um) joins the channel under the slices, and the
-AHB block, the control block and the clock-domain crossings are placed there and in the
-bank channels above it.
+43.2 um, so the four rows sit at y = 142.56, 99.36, 56.16 and 12.96 um with 1.2 um between
+them. The AHB block, the control block and the clock-domain crossings are placed in the
+field's south end (2.16 to 12.96 um) and in the bank channels above it.
+
+The south slices sit on the core's south edge, because the selector's column (172.8 um and
+its 10.8 um channel) is taller than the slice quad by less than a channel. The channel
+under the selector therefore opens only to the east I/O channel, and top wires that go
+from the west to the east I/O channel cross the south slices on M6.
 
 Sizes
 -----
 
-The partitions' sizes come from their own floorplans, each at its utilisation (53% in the
-slice, 55% in the selector), and the script reads them from the partitions' views, so the
-numbers in this document move with them. They are given here for the present views: a
-slice of 94.61 x 77.76 um and a selector of 54.00 x 168.48 um. With the first estimate of
-108 x 88 um for a slice the same rules give a die of about 389 x 192 um.
+The partitions' sizes come from their own floorplans, and the script reads them from the
+partitions' views. A slice is 98.93 x 82.08 um and the selector 55.30 x 172.80 um, each
+sized below its utilisation target (50.5% and 52% placed) so that the routed partition
+lands on the specification's 53% and 55% (r3: 53%, r5: 55%).
 
-The die width is the sum of the regions above and a core margin of 2.16 um on each side,
-with each macro rounded up to the 0.432 um grid:
+The regions above and a core margin of 2.16 um on each side need 371.7 um of width. The
+height is set by the selector with its channel (10.8 + 172.8 = 183.6 um, against
+2 x 82.08 + 10.8 = 174.96 um for the slice quad), so the die is 2.16 + 183.6 + 2.16 =
+187.92 um high and, at 2:1, 375.84 um wide. The 4.1 um of width left over goes to the east
+I/O channel.
 
-  2.16 + 15.12 + 83.38 + 2 x 94.61 + 54.00 + 15.12 + 2.16 = 361.15 um
-
-The height is set by the taller of the slice quad and the selector with its channel:
-
-  2 x 77.76 + 10.8 = 166.32 um against 10.8 + 168.48 = 179.28 um
-
-so the selector sets it at 2.16 + 179.28 + 2.16 = 183.6 um. When the selector's column is
-the taller by at least a channel, the slices rise by the channel under the selector, which
-then runs west under the slices to the SRAM field. The 2.16 um left over the north slices
-holds only one band of rows once the halo is taken.
-
-The die is 0.0663 mm2. The partitions and SRAMs take 46,950 um2 of the 63,970 um2 core,
-and the top's own rows about 15,000 um2. Synthesis gives the top about 15,500 cells
-(5,400 flops), which take about 3,100 um2 once the flops carry scan and placement has
-buffered the ports, so the top's rows are about a fifth full and leave room for hold
-buffers at the SRAM inputs and for the clock tree.
+The die is 0.0706 mm2. The placed top (t3) fills 79% of its own rows, partitions and
+SRAMs counted as placed area.
 
 Grid and spacing rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -122,8 +115,8 @@ track in either orientation. The SRAMs are R0 or MY and the slices R0 or MX.
 Each macro has a 1.08 um halo without rows. The flow's tap step removes rows shorter than
 14 um, so every channel that must hold cells is at least 14 um wide inside the halos:
 15.12 um for the I/O channels and 16.54 um for the bank channels. The spine and the
-channel under the slices and the selector carry only stations, repeaters and the clock,
-and are 10.8 um wide, the largest step of the 2.16 um grid under the 12 um limit for plain
+channel under the selector carry only stations, repeaters and the clock, and are 10.8 um
+wide, the largest step of the 2.16 um grid under the 12 um limit for plain
 channels. Their rows run the full length of the channel, so the tap rule does not remove
 them.
 
@@ -147,7 +140,7 @@ Pins
      - M5
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``
-     - under the selector, 289.9 to 343.9
+     - under the selector, 298.5 to 353.8
      - M5
    * - West
      - ``tile_*``
@@ -161,8 +154,7 @@ Pins
 The north edge has no pins. Pins are spread evenly over their span in port order. The
 depth pins are kept within 60 um, because ``depth_tready`` loads every depth port register
 and read pointer directly and leaves them only 390 ps after its 444 ps outside, so the
-depth buffer must sit close to these pins, in the east I/O channel or at the east end of
-the channel under the slices.
+depth buffer must sit close to these pins, in the east I/O channel.
 
 Partition orientation and pins
 ------------------------------
@@ -178,8 +170,8 @@ are about 50 um higher, so the last hop of each cost bus climbs over slice 3.
 
 The slices route up to M5 and the selector up to M6, so the top crosses the slices on M6 and
 M7 and the selector on M7 only. No top wire crosses the selector east to west, which is why
-the clock branch, reset, test signals and credit reach the east I/O channel through the
-channel under the slices and the selector. The bus plan gives each bus's route, stations
+the clock branch, reset, test signals and credit reach the east I/O channel over the south
+slices on M6 and through the channel under the selector. The bus plan gives each bus's route, stations
 and delay.
 
 Clock entry
@@ -188,8 +180,9 @@ Clock entry
 ``core_clk`` enters at the southwest corner. Its trunk runs east along the field's south
 end, north through the reader channel and east along the spine to the centre of the slice
 quad (about 290 um), where it splits to the four slices, the selector, the east I/O channel
-and back to the SRAM field. The branch to the east I/O channel can also run straight east
-along the channel under the slices and the selector, which is the shorter way. ``fab_clk``
+and back to the SRAM field. The present top is built with the tool's own tree rather than
+this trunk (runs t1 to t3), which meets the partitions' clock pins about 430 ps after the
+port. ``fab_clk``
 enters beside the AHB pins and only clocks the AHB block.
 
 Power grid

@@ -144,7 +144,12 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Timing repair at both corners
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A level may let hold buffers take more than the tool's own share of its instances (hold_buffer_percent)
+if {[info exists hold_buffer_percent]} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 optimize_mirroring
 global_connect

@@ -23,7 +23,12 @@ global_route -end_incremental -congestion_report_file [report_file route.congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A level may let hold buffers take more than the tool's own share of its instances (hold_buffer_percent)
+if {[info exists hold_buffer_percent]} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route.congestion_timing.rpt]

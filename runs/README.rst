@@ -160,3 +160,163 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - -
      - `p9 to r2 slice <p9-r2-slice.rst>`_
+   * - s1
+     - dfd_slice
+     - sign-off run on r2 (FAIL: gatesim, electrical, record)
+     - +7.8 (extracted)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,075
+     - `s1 slice sign-off <s1-slice-signoff.rst>`_
+   * - c3
+     - dfd_selector
+     - clock tree (stopped: spread 53.4 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `c3 to c6 clock trees <c3-c6-clock-trees.rst>`_
+   * - c4
+     - dfd_selector
+     - clock tree
+     - +15.9
+     - 0
+     - +3.9
+     - -
+     - -
+     - 4,941
+     - `c3 to c6 clock trees <c3-c6-clock-trees.rst>`_
+   * - p11
+     - dfd_slice
+     - placement, core at 50.5%
+     - +2.7
+     - 0
+     - -5.4
+     - -
+     - -
+     - 3,906
+     - `s1 slice sign-off <s1-slice-signoff.rst>`_
+   * - c5
+     - dfd_slice
+     - clock tree
+     - -14.0
+     - -27.4
+     - +4.5
+     - -
+     - -
+     - 4,085
+     - `c3 to c6 clock trees <c3-c6-clock-trees.rst>`_
+   * - r3
+     - dfd_slice
+     - finish (GDS)
+     - +2.05 (extracted; -3.9 at global route)
+     - 0
+     - +2.47
+     - 0
+     - 0
+     - 4,107
+     - `r3 to r5 partition routes <r3-r5-partition-routes.rst>`_
+   * - p12
+     - dfd_selector
+     - placement, core at 52%
+     - -0.4
+     - -1.8
+     - -5.9
+     - -
+     - -
+     - 4,800
+     - `c3 to c6 clock trees <c3-c6-clock-trees.rst>`_
+   * - c6
+     - dfd_selector
+     - clock tree
+     - +1.5
+     - 0
+     - +3.1
+     - -
+     - -
+     - -
+     - `c3 to c6 clock trees <c3-c6-clock-trees.rst>`_
+   * - r4
+     - dfd_selector
+     - detailed route (stopped: 1 violation)
+     - -
+     - -
+     - -
+     - 0
+     - 1
+     - -
+     - `r3 to r5 partition routes <r3-r5-partition-routes.rst>`_
+   * - p13
+     - dfd_selector
+     - placement, memories a halo apart
+     - +39.3
+     - 0
+     - -5.9
+     - -
+     - -
+     - 4,759
+     - `r3 to r5 partition routes <r3-r5-partition-routes.rst>`_
+   * - c7
+     - dfd_selector
+     - clock tree
+     - +10.8
+     - 0
+     - +3.2
+     - -
+     - -
+     - 4,974
+     - `r3 to r5 partition routes <r3-r5-partition-routes.rst>`_
+   * - r5
+     - dfd_selector
+     - finish (GDS)
+     - +18.45 (extracted; +8.5 at global route)
+     - 0
+     - +1.61
+     - 0
+     - 0
+     - 4,976
+     - `r3 to r5 partition routes <r3-r5-partition-routes.rst>`_
+   * - s2
+     - dfd_slice
+     - sign-off run on r3 (FAIL: gatesim, electrical)
+     - +2.05
+     - 0
+     - +2.47
+     - 0
+     - 0
+     - 4,107
+     - `s1 slice sign-off <s1-slice-signoff.rst>`_
+   * - t1
+     - dfd_top
+     - clock tree on placed views (SRAMs on fab_clk)
+     - -5,166
+     - -617,056
+     - -
+     - -
+     - -
+     - -
+     - `t1 to t3 top clock tree <t1-t3-top-clock-tree.rst>`_
+   * - t2
+     - dfd_top
+     - clock tree on placed views (trace limit)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t1 to t3 top clock tree <t1-t3-top-clock-tree.rst>`_
+   * - t3
+     - dfd_top
+     - clock tree on clock tree views (RSZ-0060)
+     - -
+     - -
+     - -116.9
+     - -
+     - -
+     - 53,617
+     - `t1 to t3 top clock tree <t1-t3-top-clock-tree.rst>`_

@@ -58,3 +58,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The cost beat carries the window's cost at full precision, with 8 fraction bits, and the selector uses the
+# cost shifted right by 8 (interface specification, sections Cost beat and Costs)
+[[allow]]
+what = "unread_input"
+names = ["cost0_data[0]", "cost0_data[1]", "cost0_data[2]", "cost0_data[3]", "cost0_data[4]", "cost0_data[5]", "cost0_data[6]", "cost0_data[7]", "cost1_data[0]", "cost1_data[1]", "cost1_data[2]", "cost1_data[3]", "cost1_data[4]", "cost1_data[5]", "cost1_data[6]", "cost1_data[7]", "cost2_data[0]", "cost2_data[1]", "cost2_data[2]", "cost2_data[3]", "cost2_data[4]", "cost2_data[5]", "cost2_data[6]", "cost2_data[7]", "cost3_data[0]", "cost3_data[1]", "cost3_data[2]", "cost3_data[3]", "cost3_data[4]", "cost3_data[5]", "cost3_data[6]", "cost3_data[7]"]
+reason = "fraction bits of the cost beat, which the specification's selector drops (C = min(cost >> 8, 65535))"

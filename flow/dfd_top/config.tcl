@@ -53,3 +53,6 @@ set clock_skew_budget 100
 set clock_cluster_size 10
 set clock_cluster_diameter 30
 set hold_margin 6
+# The stock tree leaves the top's registers spread over 180 ps (runs t1 to t3), and hold repair then needs more
+# than the tool's cap of 20% of the instances
+set hold_buffer_percent 60
