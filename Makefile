@@ -93,3 +93,16 @@ check-targets:
 
 check-ir-budget:
 	$(PYTHON) checks/ir_budget.py
+
+# Hand-off views of every level: GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own),
+# netlist, SPEF and the SDC of both modes, collected in build/handoff/LEVEL
+.PHONY: handoff
+handoff:
+	$(MAKE) VIEW_STAGE=final $(LEVELS:%=%-views)
+	for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level && \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef \
+	    build/$$level/views/$$level.lef build/$$level/views/$${level}_SS.lib build/$$level/views/$${level}_FF.lib \
+	    build/$$level/views/$${level}_TT.lib constraints/$$level.func.sdc constraints/$$level.shift.sdc \
+	    build/handoff/$$level/ || exit 1; \
+	done

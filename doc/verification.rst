@@ -135,7 +135,10 @@ written from the interface specification. The sign-off tool builds it with Veril
 runs it once for each run below (``design.json``), and ``tb/run_bench.sh`` does the same
 by hand. A run passes when its last line is ``BENCH PASS``. RTL assertions in the tile
 input (no write queue overflows, and ``tile_tready`` is high whenever a slot is free) and
-in the depth output (no buffer overflow) fail a run too.
+in the depth output (no buffer overflow) fail a run too. They check only once
+``core_rst_n`` has been released at the pin, because a partition's gate-level runs start
+the top's RTL from random state. For the same reason the testbench checks no depth word
+taken while ``core_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +198,42 @@ Known gaps
   injects disagreeing beats would close this.
 * One selector mutant on a runner-up bit of one decision case survives, because the cases
   never make that bit decide a confidence.
-* Scan, test mode and ``COLUMNS_PER_CLOCK`` of 3 or 4 are not simulated at the top. The
-  slice's 3 and 4 column modes were checked only in a unit bench that is not part of the
-  repository.
+* ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
+  modes were checked only in a unit bench that is not part of the repository.
 * All runs together take 30 to 46 seconds depending on the machine's load, against the
   40 seconds that the sign-off tool asks for.
+
+Checks on the netlists
+----------------------
+
+Four of the project's own scripts cover what the sign-off command does not. Each was seen
+to fail on a damaged copy of its input, and each fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+   * - ``tb/scan/run_scan_shift.py``
+     - Traces all 13 chains through the three levels' final netlists (length, clock,
+       polarity, no chain mixing the clocks or ending on a synchronizer's first stage,
+       every scan flop on a chain, each chain through the partition that the
+       specification names), then shifts twice the longest chain through all of them at
+       100 MHz in Verilator and compares every ``scan_out`` bit.
+   * - ``tb/xcheck/run_xcheck.py``
+     - Icarus, four-state, from all registers and memories at X: both resets at their
+       minimum length, then ``tile_tready``, ``depth_tvalid``, ``depth_tlast``,
+       ``ahb_hreadyout`` and ``ahb_hresp`` must be known in every cycle, and two STATUS
+       reads must have no X bit. It runs on netlists, because the selector's RTL uses
+       forms that Icarus 13 does not compile.
+   * - ``checks/flat_timing.tcl``
+     - Flat timing across the hierarchy and the clock report (see Flat checks).
+   * - ``checks/bus_latency/bus_latency.py``
+     - The bus latencies in a netlist simulation (see Flat checks).
+
+The four-state check found ``depth_tlast`` unknown after reset until the first word, and
+the depth port now clears it at reset. The first gate-level runs of the slice found the
+RTL assertions firing on random state, which led to the pin-reset guard above.
+
+Coverage of lines and branches (at least 90%) runs in CI at every level from RTL freeze on,
+with the mutants.

@@ -299,7 +299,7 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - -
-     - `t1 to t3 top clock tree <t1-t3-top-clock-tree.rst>`_
+     - `t1 to t4 top clock trees <t1-t3-top-clock-tree.rst>`_
    * - t2
      - dfd_top
      - clock tree on placed views (trace limit)
@@ -309,7 +309,7 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - -
-     - `t1 to t3 top clock tree <t1-t3-top-clock-tree.rst>`_
+     - `t1 to t4 top clock trees <t1-t3-top-clock-tree.rst>`_
    * - t3
      - dfd_top
      - clock tree on clock tree views (RSZ-0060)
@@ -319,4 +319,44 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - 53,617
-     - `t1 to t3 top clock tree <t1-t3-top-clock-tree.rst>`_
+     - `t1 to t4 top clock trees <t1-t3-top-clock-tree.rst>`_
+   * - s3
+     - dfd_selector
+     - sign-off run on r5: SIGNOFF PASS
+     - +18.45
+     - 0
+     - +1.61
+     - 0
+     - 0
+     - 4,976
+     - `s3 and s4 partition sign-off <s3-s4-partition-signoff.rst>`_
+   * - s4
+     - dfd_slice
+     - sign-off run on r3 (FAIL: electrical)
+     - +2.05
+     - 0
+     - +2.47
+     - 0
+     - 0
+     - 4,107
+     - `s3 and s4 partition sign-off <s3-s4-partition-signoff.rst>`_
+   * - t4
+     - dfd_top
+     - clock tree on the finished views, routed past its budgets
+     - -546.6 (flow-only test_mode paths)
+     - -427,705
+     - -159.1
+     - -
+     - -
+     - 54,526
+     - `t1 to t4 top clock trees <t1-t3-top-clock-tree.rst>`_
+   * - k1
+     - all
+     - scan shift and bus latency on r3, r5 and t4: both PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `k1 netlist checks <k1-netlist-checks.rst>`_

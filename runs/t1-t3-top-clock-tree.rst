@@ -1,5 +1,5 @@
-t1 to t3: the top's first clock trees
-======================================
+t1 to t4: the top's clock trees
+==================================
 
 The top's tree was first built on interim partition views, to find its faults before the
 partitions were routed. None of these runs reached routing.
@@ -50,3 +50,22 @@ as the plan describes. The partitions' pins face the spine, but the selector's c
 is on its south edge, which no channel reaches while the south slices sit on the core's
 edge. The final top was therefore built with the stock tree, and its insertion stands as
 a listed miss.
+
+t4 is the top on the partitions' finished views, with hold repair allowed 60% of the
+instances and the tree's budget check reporting instead of stopping
+(``clock_budgets_stop 0``), so that the top could be routed and measured:
+
+.. code-block:: text
+
+   core_clk at ss, 5003 registers: max 878.7 ps  mean 789.0 ps  min 670.7 ps  spread 207.9 ps
+   cts: not stopping: clock insertion 878.7 ps is over the budget of 595 ps
+   cts: not stopping: clock skew 207.9 ps is over the budget of 100 ps
+   [INFO RSZ-0032] Inserted 7836 hold buffers.
+   worst slack max -546.55        (test_mode to u_control.u_ahb_regs.ahb_hrdata[1]_reg)
+   worst slack min -159.07
+   cells 24488  SLVT share 1.9%, 80% of the top's rows
+
+The worst setup paths start at ``test_mode``, whose flow-only bound is taken from the
+core clock's mean arrival (789 ps) and which then crosses into the fabric domain. They do
+not exist for sign-off, where ``test_mode`` is held at 0, but the repair spent its effort
+on them. The flow should give ``test_mode`` no timing at all.

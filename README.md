@@ -9,41 +9,46 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top placed: tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels](runs/p8-top-place.png)
+![dfd_top placed (run t4): tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels and the spine](runs/t4-top-place.png)
 
-**Status: not signed off.** Every level is synthesized at full size and placed on its
-floorplan, and the slice has its first clock tree and a detailed route with no
-violations. GDS, the other levels' trees and routes, and the full sign-off run are the
-next pass, so several targets below are not measured yet.
+**Status: not signed off.** Every level is routed at full size with a GDS. The selector
+gives SIGNOFF PASS (run s3), and the slice fails one item, 58 scan-enable pins slightly
+over the slew limit (s4, in `signoff/pending`). The top is routed on the stock clock tree,
+which misses the insertion, skew and timing targets by far (runs t1 to t4), and its
+sign-off run, flat timing and bus latency on the final netlists are the next work. The RTL
+is frozen (design plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | placed WNS: slice +4.7 ps, selector +37.3 ps, top +2.1 ps (ideal clocks); slice after its clock tree -4.4 ps | p10, p2, p8, c2 |
-| Hold | met at FF | not repaired before the clock tree (placed, ideal clocks: slice -13.3 ps, selector -6.6 ps, top +4.6 ps) | p3, p2, p8 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | signoff bench, dfd_top |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | first synthesis: slice 15,891, selector 13,586, top 14,411; slice 16,051 after its adder split | p3, p2, p8, p10 |
-| COLUMNS_PER_CLOCK | 3 to 5, planned 5 | 5; a trial synthesis of the slice gave 10,768 cells at 3 and 13,025 at 4, further from the plan | first synthesis |
-| SLVT share | at most 32% | slice 0.2%, selector 0.0%, top 0.2% | p3, p2, p8 |
-| Utilisation | slice 53%, selector 55% | 52%, 55% | p3, p2 |
-| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um; the I/O channels (15.1 um) and the bank logic channels (16.5 um) hold logic and are not plain | p8 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | slice's own tree: 280 ps latest arrival, 32 ps spread at SS (budget 330 and 40); top and flat not built yet | c2 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | placement estimates with default activity: slice 0.37%, selector 0.25%, top 0.50% (without the partitions' current) | p3, p2, p8 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2 by construction; netlist simulation not run yet | |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; held by `signoff --early` at every level | CI |
-| Die | 2:1, long side east-west | 364.6 x 183.6 um from the present partitions; the outline is fixed at RTL freeze | p8 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +2.05 ps, selector +18.4 ps; top after its tree -546.6 ps WNS (estimate, flow-only test_mode paths), final not signed off | s4, s3, t4 |
+| Hold at FF | met | slice +2.47 ps, selector +1.61 ps; top after its tree -159.1 ps | s4, s3, t4 |
+| Flat timing, SS and FF, both modes | met | not run on the final netlists (the top has no final database yet) | |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s4 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 15,275 placed; routed: slice 18,317, selector 15,260 | s4, s3, t4 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 1.9% after its tree | r3, r5, t4 |
+| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s4, s3 |
+| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | partitions' own trees: slice 244 ps mean, 31.2 ps spread; selector 255 ps, 27.8 ps. Top registers after its tree: 879 ps latest, 208 ps spread (miss) | s4, s3, t4 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18%, selector 0.46% (sign-off, over each level's own pins); top not measured | s4, s3 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the finished partitions and the top after its tree | k1 |
+| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation (finished partitions, top after its tree) | k1 |
+| Four-state reset | no control output unknown | XCHECK PASS on the synthesized netlists | tb/xcheck |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints, held by `signoff --early` at every level and by the partitions' sign-off | CI, s3, s4 |
+| Die | 2:1, long side east-west | 375.84 x 187.92 um (0.0706 mm2), fixed at RTL freeze | t4 floorplan |
 
-Figures marked "placement" come from the flow's own reports with ideal clocks and
-placement parasitics. The partitions' timing views used at the top come from their placed
-databases and are estimates. The runs are listed in [runs/README.rst](runs/README.rst).
+Figures from the flow's own reports use placement or global-route parasitics and are
+estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
+view, so paths through the SRAMs are estimates. The runs are listed in
+[runs/README.rst](runs/README.rst), and `signoff/pending` lists what fails with its figure.
 
 ## What is checked
 
 `make -j6 test` is the test command, and `.ci/run` calls it. It runs:
 
 - the reference model's tests (pytest);
-- `signoff run --only lock,design,bench,mutants` on every level (the top-level testbench
+- `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench
   has eleven runs against the model's cases, and mutants are drawn at each level);
 - the flow of both partitions through placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
@@ -51,8 +56,12 @@ databases and are estimates. The runs are listed in [runs/README.rst](runs/READM
   orientation, routing layers, scan chains);
 - `signoff run --early` on each partition's placed database and on the top's netlist.
 
-Coverage (90% of lines and branches) passes on the top level but is not run in CI until
-RTL freeze. Open items stand in `signoff/pending` and `tb/pending`.
+Coverage (90% of lines and branches) runs in CI with the mutants. `make signoff` rebuilds
+every level from a clean checkout to GDS, with the partitions' views from their finished
+databases, runs the sign-off command at every level and then the project's own checks:
+the scan shift simulation, the four-state check, flat timing, bus latency, the
+utilisation, channel and SLVT targets (`checks/targets.py`) and the IR budget shared
+between the levels (`checks/ir_budget.py`). It takes several hours and is not run in CI.
 
 ## Tools
 
