@@ -178,6 +178,14 @@ if {$skew > $clock_skew_budget} {
 }
 report_clock_skew -setup >> [report_file cts.clock.rpt]
 report_clock_skew -hold >> [report_file cts.clock.rpt]
+# A level may route on past its clock budgets (clock_budgets_stop 0), so that the misses are measured after
+# extraction; its supply and constraint checks still stop the flow
+if {[info exists clock_budgets_stop] && !$clock_budgets_stop} {
+  foreach problem [lsearch -all -inline -glob $problems "clock *"] {
+    puts "cts: not stopping: $problem"
+  }
+  set problems [lsearch -all -inline -not -glob $problems "clock *"]
+}
 if {[llength $problems]} {
   error "clock tree checks failed:\n[join $problems \n]"
 }

@@ -56,3 +56,6 @@ set hold_margin 6
 # The stock tree leaves the top's registers spread over 180 ps (runs t1 to t3), and hold repair then needs more
 # than the tool's cap of 20% of the instances
 set hold_buffer_percent 60
+# The stock tree misses both budgets at the top (run t4: 879 ps latest, 208 ps spread), and the top is routed
+# anyway so that the misses are measured flat and listed; the top needs a trunk of its own
+set clock_budgets_stop 0
