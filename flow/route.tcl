@@ -10,6 +10,8 @@ open_checkpoint 5_cts.odb {SS FF} func
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_iterations 100 -congestion_report_file [report_file route.congestion.rpt] -verbose
 
+# A level's hook may let legalisation move cells further (route_placement_args)
+set route_placement_args {}
 if {[file exists $flow_dir/$level/route.tcl]} {
   source $flow_dir/$level/route.tcl
 }
@@ -18,7 +20,7 @@ if {[file exists $flow_dir/$level/route.tcl]} {
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$route_placement_args
 global_route -end_incremental -congestion_report_file [report_file route.congestion_design.rpt]
 
 estimate_parasitics -global_routing
@@ -30,7 +32,7 @@ if {[info exists hold_buffer_percent]} {
   repair_timing -hold -hold_margin $hold_margin
 }
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$route_placement_args
 global_route -end_incremental -congestion_report_file [report_file route.congestion_timing.rpt]
 
 estimate_parasitics -global_routing

@@ -69,3 +69,15 @@ The worst setup paths start at ``test_mode``, whose flow-only bound is taken fro
 core clock's mean arrival (789 ps) and which then crosses into the fabric domain. They do
 not exist for sign-off, where ``test_mode`` is held at 0, but the repair spent its effort
 on them. The flow should give ``test_mode`` no timing at all.
+
+The first route of t4 stopped at legalisation after the repair on global-route parasitics
+(177 slew and 9 capacitance violations, 255 buffers):
+
+.. code-block:: text
+
+   [INFO DPL-0035]  wire12301
+   [ERROR DPL-0036] Detailed placement failed.
+
+A repair buffer on a net that crosses a partition lands over it, and the nearest row can
+be half a slice away, beyond the default reach of 27 um. The top's route hook now lets
+legalisation move cells up to 108 um, and the route was restarted from the same tree.
