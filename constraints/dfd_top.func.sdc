@@ -64,21 +64,28 @@ set_output_delay {*}$fab_outside -max 3000 [get_ports {scan_out[12]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[12]}]
 
 # The test controller holds the scan inputs in functional mode, where scan_en at 0 ignores them anyway.
-# In the flow, the test controls get a bound for their buffers and no hold check, because they are static in
-# functional mode and change only between shift and capture, long before the next shift edge. The scan inputs
-# keep the shift budget so that their hold is repaired.
+# In the flow, scan_en gets a bound for its buffers and no hold check, because it is static in functional mode
+# and changes only between shift and capture, long before the next shift edge. The scan inputs keep the shift
+# budget so that their hold is repaired.
 if {$flow_scan_free} {
   set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports scan_en]
+  # Its bound is on core_clk, and the crossing's bound below would otherwise take it to the fabric registers
+  # as well. Their scan_en pins get buffers from the design repair and are timed in shift mode at sign-off.
+  set_false_path -from [get_ports scan_en] -to [get_clocks fab_clk]
+  # test_mode is static in both modes (0 in func, 1 in shift), so no path from it is ever timed at sign-off.
+  # The flow leaves it free only so that it gets a port buffer, and gives its paths no timing.
+  set_false_path -from [get_ports test_mode]
+  # With test_mode free, core_rst_n also reaches every core register through the synchronizers' test bypass,
+  # which case analysis closes at sign-off. Only the pin's functional path, to the first stages, stays timed.
+  set bypass_ends [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D && full_name !~ *first_stage_reg/D"]
+  set gate_enables [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+  set_false_path -from [get_ports core_rst_n] -to [concat $bypass_ends $gate_enables]
   set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
   set_input_delay {*}$core_outside -max 444 $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
   set_input_delay {*}$fab_outside -max 444 [get_ports {scan_in[12]}]
   set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[12]}]
-  # The top's chains are stitched by location across leaves whose arrivals spread by up to 180 ps, and their
-  # scan-in hold took 4,217 buffers and the repair's whole allowance in the first top tree. Hold at the scan
-  # inputs is left to the shift-mode sign-off, where it is listed until the chains are ordered by leaf.
-  set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
 } else {
   set_case_analysis 0 [get_ports {scan_in[*]}]
 }

@@ -49,8 +49,16 @@ if {[file exists $flow_dir/$level/cts.tcl]} {
 
 # Tree
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# A level's hook may build its own trunk and name the nets below it (clock_tree_nets), which alone get a tree.
+# The wire from the port to the trees is then the trunk itself, which is not repaired, because repair would
+# buffer its long nets on the straight line over the partitions.
+set tree_nets -repair_clock_nets
+if {[info exists clock_tree_nets]} {
+  # The tree builder splits the names at spaces, so they go as one plain string, without list quoting
+  set tree_nets [list -clk_nets [join $clock_tree_nets " "]]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_nets
 
 # Memories on the leaf net of the nearest register of their own clock that no clock gate feeds
 set units [$block getDbUnitsPerMicron]
@@ -101,6 +109,12 @@ foreach pin $memory_clocks {
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# A level's hook may delay the branches of its own trunk to meet its blocks (balance_clock_tree)
+if {[llength [info procs balance_clock_tree]]} {
+  balance_clock_tree
+  estimate_parasitics -placement
+}
 
 # Early leaves
 # The tree builder leaves a few small branches (a register or two on an upper level, small gated nets) 20 to 40 ps

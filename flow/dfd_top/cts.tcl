@@ -1,0 +1,417 @@
+# Top clock trunk: core_clk from the southwest corner to the centre of the slice quad, with branches to the
+# slices, the selector, the spine stations, the tile-bank field and the east I/O channel. The tree builder then
+# builds only the register trees below the trunk's taps, and balance_clock_tree delays each branch to meet the
+# partitions' registers.
+
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Floorplan by query
+set slices {}
+set selector ""
+set banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "dfd_slice"} {
+    lappend slices $inst
+  } elseif {$master eq "dfd_selector"} {
+    set selector $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend banks $inst
+  }
+}
+if {[llength $slices] != 4 || $selector eq "" || ![llength $banks]} {
+  error "clock trunk: expected four slices, a selector and the tile banks"
+}
+set slice_west [tcl::mathfunc::min {*}[lmap slice $slices { [$slice getBBox] xMin }]]
+set slice_south_top [tcl::mathfunc::min {*}[lmap slice $slices { [$slice getBBox] yMax }]]
+set slice_north_bottom [tcl::mathfunc::max {*}[lmap slice $slices { [$slice getBBox] yMin }]]
+set spine_y [microns [expr {($slice_south_top + $slice_north_bottom) / 2}]]
+set bank_east [tcl::mathfunc::max {*}[lmap bank $banks { [$bank getBBox] xMax }]]
+set bank_west [tcl::mathfunc::min {*}[lmap bank $banks { [$bank getBBox] xMin }]]
+set field_x [microns [expr {($bank_east + $slice_west) / 2}]]
+set selector_box [$selector getBBox]
+set selector_east [$selector_box xMax]
+
+proc clock_pin_xy {inst} {
+  lassign [[$inst findITerm core_clk] getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+set west_pins {}
+set east_pins {}
+foreach slice $slices {
+  lassign [clock_pin_xy $slice] x y
+  if {[[$slice getBBox] xMin] == $slice_west} {
+    lappend west_pins $x
+  } else {
+    lappend east_pins $x
+  }
+}
+set west_x [lindex $west_pins 0]
+set east_x [lindex $east_pins 0]
+set centre_x [expr {($west_x + $east_x) / 2}]
+lassign [clock_pin_xy $selector] selector_pin_x selector_pin_y
+set south_channel_y [microns [expr {([$core yMin] + [$selector_box yMin]) / 2}]]
+set east_channel_x [microns [expr {($selector_east + [$core xMax]) / 2}]]
+
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [expr {[microns [$port_box xMax]] + 3}]
+set root_y [expr {[microns [$core yMin]] + 3}]
+
+# Trunk buffers
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_trunk_$name]
+  set net [odb::dbNet_create $block clknet_trunk_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# The sinks leave the port's net before the trunk takes it
+set sinks [lmap iterm [$port_net getITerms] { list [$iterm getInst] [[$iterm getMTerm] getName] }]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+}
+
+# The trunk runs along the south channel to the selector's clock pin, and up the field's east channel and along
+# the spine to the quad's centre. Every direction has a buffer and a net of its own, because on one net the
+# router's tree took the selector's branch round through the spine (377 um).
+set root [trunk_buffer root BUFx16f_ASAP7_75t_R $root_x $root_y $port_net]
+set to_centre [trunk_buffer to_centre BUFx24_ASAP7_75t_R $field_x $south_channel_y $root]
+set to_south [trunk_buffer to_south BUFx24_ASAP7_75t_R $field_x $south_channel_y $root]
+set to_field [trunk_buffer to_field BUFx16f_ASAP7_75t_R $field_x $south_channel_y $root]
+set spine_entry [trunk_buffer spine_entry BUFx24_ASAP7_75t_R $field_x $spine_y $to_centre]
+set centre [trunk_buffer centre BUFx24_ASAP7_75t_R $centre_x $spine_y $spine_entry]
+set slices_west [trunk_buffer slices_west BUFx16f_ASAP7_75t_R $west_x $spine_y $centre]
+set slices_east [trunk_buffer slices_east BUFx16f_ASAP7_75t_R $east_x $spine_y $centre]
+set south [trunk_buffer south BUFx16f_ASAP7_75t_R $selector_pin_x $south_channel_y $to_south]
+set to_east [trunk_buffer to_east BUFx16f_ASAP7_75t_R $selector_pin_x $south_channel_y $to_south]
+
+# Channels of the tile-bank field, west to east: the gaps between its memory columns
+set field_channels {}
+set edge [$core xMin]
+foreach column [lsort -integer -unique [lmap bank $banks { [$bank getBBox] xMin }]] {
+  set column_east [tcl::mathfunc::max {*}[lmap bank $banks { expr {[[$bank getBBox] xMin] == $column ? [[$bank getBBox] xMax] : 0} }]]
+  if {$column > $edge + 5 * $units} {
+    lappend field_channels [list $edge $column]
+  }
+  set edge [expr {max($edge, $column_east)}]
+}
+lappend field_channels [list $edge $slice_west]
+proc field_channel {x} {
+  set index 0
+  foreach channel $::field_channels {
+    if {$x < [lindex $channel 1]} {
+      return $index
+    }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+# Sinks by region
+# The top's registers go to taps by region, with clock gates apart from plain registers, because the tree
+# builder does not balance a gated branch against a plain one. The channels north and south of the quad
+# (cost station bits beside the selector's pins) get taps of their own, because on the spine's tap those few
+# registers 90 um away set the whole tree's delay.
+set slice_north_top [tcl::mathfunc::max {*}[lmap slice $slices { [$slice getBBox] yMax }]]
+set groups [dict create]
+foreach sink $sinks {
+  lassign $sink inst pin
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  if {[$master isBlock]} {
+    if {$inst eq $selector} {
+      set net $south
+    } elseif {[[$inst getBBox] xMin] == $slice_west} {
+      set net $slices_west
+    } else {
+      set net $slices_east
+    }
+    [$inst findITerm $pin] connect $net
+    continue
+  }
+  if {![$master isSequential] && ![string match ICG* [$master getName]]} {
+    error "clock trunk: [$inst getName] ([$master getName]) on core_clk is neither a register, a clock gate nor a block"
+  }
+  set kind [expr {[string match ICG* [$master getName]] ? "gates" : "plain"}]
+  set side [expr {$x < $centre_x * $units ? "west" : "east"}]
+  set quarter [expr {$x < $centre_x * $units ? ($x < $west_x * $units ? "west_outer" : "west_inner") \
+    : ($x < $east_x * $units ? "east_inner" : "east_outer")}]
+  if {$x < $bank_west} {
+    set region west
+  } elseif {$x < $slice_west} {
+    set region field_[field_channel $x]
+  } elseif {$x >= $selector_east} {
+    set region east
+  } elseif {$y >= $slice_north_top} {
+    set region north_$side
+  } elseif {$y < $slice_south_top - 5 * $units} {
+    set region south
+  } else {
+    set region spine_$quarter
+  }
+  dict lappend groups ${region}_$kind [$inst findITerm $pin]
+}
+
+# Taps, beside their registers, in the field on the middle line of their channel. The west I/O channel's
+# registers (tile input) hang on the root, next to them. The spine's outer east quarter, with the cost
+# stations in the corner between slice and selector, hangs on the centre, one stage up, because its tree
+# came out 60 ps slower than any other branch (run t8).
+set tap_buffer BUFx12f_ASAP7_75t_R
+set branches [dict create west $root east $to_east south $to_east north_west $slices_west \
+  north_east $slices_east spine_west_outer $slices_west spine_west_inner $slices_west \
+  spine_east_inner $slices_east spine_east_outer $centre]
+set taps [dict create]
+dict for {group iterms} $groups {
+  set region [regsub {_(plain|gates)$} $group ""]
+  set tap_x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]] \
+    / double([llength $iterms]) / $units}]
+  set tap_y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]] \
+    / double([llength $iterms]) / $units}]
+  set branch [expr {[dict exists $branches $region] ? [dict get $branches $region] : $to_field}]
+  if {[regexp {^field_(\d+)$} $region -> channel]} {
+    set tap_x [microns [expr {[tcl::mathop::+ {*}[lindex $field_channels $channel]] / 2}]]
+  }
+  set net [trunk_buffer tap_$group $tap_buffer $tap_x $tap_y $branch]
+  dict set taps $group $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+# Nets that get a tree: the taps, every clock gate's output and the fabric clock
+set clock_tree_nets [lmap net [dict values $taps] { $net getName }]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend clock_tree_nets [[[$block findBTerm fab_clk] getNet] getName]
+puts "cts: trunk of [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_trunk_*]] buffers,\
+  trees on [llength $clock_tree_nets] nets"
+
+# Branch delays
+# Each branch's registers should clock with the partitions' registers. A partition's are taken at its clock pin
+# plus the view's max_clock_tree_path, which came within 2 ps of the partitions' mean register arrival at SS
+# (243.8 and 255.5 ps in their final reports). Every branch that is early against the latest gets delay buffers
+# at its root, up to six rounds, until it is within 8 ps.
+proc view_tree_latency {master} {
+  foreach path $::extra_libs(SS) {
+    if {[file tail $path] ne "${master}_SS.lib"} continue
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+        $text -> latency]} {
+      error "clock trunk: no max_clock_tree_path for core_clk in $path"
+    }
+    return [expr {$latency * 1e-12}]
+  }
+  error "clock trunk: no SS view of $master"
+}
+
+proc pin_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $found core_clk ss]
+}
+
+# The branch that a register's clock comes from: the input of its tap's buffer, or of the tree builder's
+# clone of it, or else of the first cell below the trunk
+proc register_branch {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set input ""
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock trunk: [sta::get_full_name $pin] reaches [$net getName] below no trunk buffer"
+    }
+    set name [$driver getName]
+    if {[regexp {^(clone_\d+_)?clkbuf_trunk_tap_} $name]} {
+      return "$name/A"
+    }
+    if {[string match clkbuf_trunk_* $name]} {
+      return $input
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set input "[$driver getName]/[[$input getMTerm] getName]"
+    set net [[$driver findITerm [lindex [split $input /] end]] getNet]
+  }
+  error "clock trunk: [sta::get_full_name $pin] is more than 100 cells below the trunk"
+}
+
+# Mean arrival at SS of each group of registers: {root_pin seconds}
+proc group_arrivals {groups} {
+  set times [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+    set name [sta::get_full_name $pin]
+    if {[dict exists $groups $name]} {
+      dict lappend times [dict get $groups $name] [dict get $corners ss]
+    }
+  }
+  return [dict map {root values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# The partitions' registers: clock pin plus the view's tree
+proc partition_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [concat $::slices [list $::selector]] {
+    set pin [$inst getName]/core_clk
+    dict set arrivals $pin [expr {[pin_arrival [get_pins $pin]] + [view_tree_latency [[$inst getMaster] getName]]}]
+  }
+  return $arrivals
+}
+
+# Delay buffers in front of each root pin that is early, up to six rounds, until every group is within 8 ps of
+# the target (the latest group, or the given one)
+proc align_groups {label groups {with_partitions 0}} {
+  set step 23e-12
+  set tolerance 8e-12
+  set measure {
+    set arrivals [group_arrivals $groups]
+    if {$with_partitions} {
+      set arrivals [dict merge $arrivals [partition_arrivals]]
+    }
+  }
+  eval $measure
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {root arrival} $arrivals {
+    puts [format "cts: %s %s starts at %.1f ps" $label $root [expr {$arrival * 1e12}]]
+  }
+  for {set round 1} {$round <= 6} {incr round} {
+    set added 0
+    dict for {root arrival} $arrivals {
+      set short [expr {$target - $arrival}]
+      if {$short <= $tolerance} continue
+      # Rounded down, because a buffer in front of a partition's pin gives nearer 30 ps than 23
+      set count [expr {max(1, int($short / $step + 0.3))}]
+
+      # A tap's or a clock gate's delay goes beside it, so that the trunk's own buffer still drives the long
+      # wire to it. A partition's goes beside its branch buffer, because the clock pin stands on the edge.
+      set pin [get_pins $root]
+      set db_pin [sta::sta_to_db_pin $pin]
+      set inst [$db_pin getInst]
+      if {[[$inst getMaster] isBlock]} {
+        foreach iterm [[$db_pin getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+          }
+        }
+      }
+      lassign [$inst getLocation] x y
+      set location [list [microns $x] [microns $y]]
+      set name [string map {. _ / _ \\ "" [ _ ] _} $root]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin -location $location \
+          -buffer_name clkbuf_delay_${label}_${round}_${index}_$name -net_name clknet_delay_${label}_${round}_${index}_$name
+      }
+      incr added $count
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+    eval $measure
+  }
+  dict for {root arrival} $arrivals {
+    puts [format "cts: %s %s at %.1f ps (target %.1f ps)" $label $root [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
+  }
+}
+
+# The clock gate that a register's clock passes, or nothing
+proc register_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match clkbuf_trunk_* [$driver getName]]} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return "[$driver getName]/CLK"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# First the clock gates under each tap among themselves, then the taps against the partitions
+proc balance_clock_tree {} {
+  set block [ord::get_db_block]
+
+  # The tree builder clones a tap, with its clock gate, for registers far from the rest, and hangs the clone
+  # on the tap's own branch net. Each clone moves to the trunk buffer nearest to it, because its wire from
+  # the field to the selector (200 um) slowed the whole field branch.
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_trunk_* [$inst getName]] && ![string match clkbuf_trunk_tap_* [$inst getName]]} {
+      lappend trunk $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_clkbuf_trunk_tap_} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set ranked [lmap buffer $trunk {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      list [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}] $buffer
+    }]
+    set nearest [lindex [lsort -integer -index 0 $ranked] 0 1]
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [[$nearest findITerm Y] getNet]
+    puts "cts: [$inst getName] moved to [$nearest getName]"
+  }
+  estimate_parasitics -placement
+
+  # A clock gate drives the root of its own tree, which stands among its registers, through a buffer beside
+  # it, because an ICGx1 on that wire gave 84 ps and a 156 ps slew in a trial of this trunk
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm GCLK] getNet]
+    set name [string map {. _ \\ "" [ _ ] _} [$inst getName]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_gate_$name -net_name clknet_gate_$name
+  }
+  estimate_parasitics -placement
+
+  set branches [dict create]
+  set gates [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+    set name [sta::get_full_name $pin]
+    set branch [register_branch $pin]
+    dict set branches $name $branch
+    set gate [register_gate $pin]
+    if {$gate ne ""} {
+      dict set gates $branch $name $gate
+    }
+  }
+  set index 0
+  dict for {branch members} $gates {
+    if {[llength [lsort -unique [dict values $members]]] > 1} {
+      align_groups gates[incr index] $members
+    }
+  }
+  align_groups branch $branches 1
+}
