@@ -3,8 +3,10 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set_thread_count $threads
 
+# A level with an ECO hook finishes from the ECO's database
 set ::clock_tree_built 1
-open_checkpoint 6_route.odb {SS FF} func
+set routed [expr {[file exists $flow_dir/$level/eco.tcl] ? "6_eco.odb" : "6_route.odb"}]
+open_checkpoint $routed {SS FF} func
 
 # The final reports read the constraints as sign-off does, with scan_en held at 0 again
 set_case_analysis 0 [get_ports scan_en]

@@ -1,5 +1,5 @@
 # Physical flow: make LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place, LEVEL-views, LEVEL-cts, LEVEL-route,
-# LEVEL-finish
+# LEVEL-eco (a level with flow/LEVEL/eco.tcl only), LEVEL-finish
 #
 # A stage reruns when the sha256 of its inputs, its thread count and its command differs from the one kept
 # beside its output. File dates are not used, because the checkout is laid anew each session while build/
@@ -32,7 +32,9 @@ flow_block_views = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/view
 flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if $(filter cts,$(VIEW_STAGE)),5_cts.odb,4_place.odb))
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)
 flow_out = $(FLOW_BUILD)/$(1)
-stage_threads = $(if $(filter route,$(1)),$(ROUTE_THREADS),$(THREADS))
+stage_threads = $(if $(filter route eco,$(1)),$(ROUTE_THREADS),$(THREADS))
+# A level with an ECO hook finishes from the ECO's database, any other from the route's
+flow_routed = $(if $(call flow_hook,$(1),eco),eco,route)
 
 # $(call flow_stage,level,stage,output,inputs,command)
 define flow_stage
@@ -93,9 +95,9 @@ $(1)-route: $(1)-cts
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),route),\
 	  $(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(1)-finish: $(1)-route
+$(1)-finish: $(1)-$(call flow_routed,$(1))
 	$$(call flow_stage,$(1),finish,$(call flow_out,$(1))/6_final.gds,\
-	  $(call flow_out,$(1))/6_route.odb $(call flow_block_views,$(1)) flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/6_$(call flow_routed,$(1)).odb $(call flow_block_views,$(1)) flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),finish),\
 	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
@@ -107,4 +109,16 @@ $(1)-views: $(if $(filter final,$(VIEW_STAGE)),$(1)-finish,$(if $(filter cts,$(V
 	  sh -c 'for corner in SS FF TT; do VIEW_STAGE=$(VIEW_STAGE) CORNER=$$$$corner $(OPENROAD) -no_init -exit flow/abstract.tcl || exit 1; done')
 endef
 
+# ECO on the routed database, for a level whose hook makes the edits
+define flow_eco
+.PHONY: $(1)-eco
+
+$(1)-eco: $(1)-route
+	$$(call flow_stage,$(1),eco,$(call flow_out,$(1))/6_eco.odb,\
+	  $(call flow_out,$(1))/6_route.odb $(call flow_block_views,$(1)) flow/eco.tcl constraints/$(1).func.sdc \
+	  $(call flow_common,$(1)) $(call flow_hook,$(1),eco),\
+	  $(OPENROAD) -no_init -exit flow/eco.tcl)
+endef
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(if $(call flow_hook,$(level),eco),$(eval $(call flow_eco,$(level)))))
