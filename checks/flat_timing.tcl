@@ -464,6 +464,27 @@ proc run_session {session views} {
   dict set summary levels [level_slacks]
   dict set summary buses [bus_slacks $report]
 
+  # Port registers' clock latency, which the neighbours must match (integration notes)
+  if {$mode eq "func"} {
+    set ports {}
+    foreach {label pattern} {tile {u_column_source.u_tile_input.pin_*} depth {u_depth_output.u_port.* u_depth_output.depth_tvalid_reg}} {
+      set times {}
+      foreach pin [get_pins -quiet -of_objects [get_cells $pattern] -filter "lib_pin_name == CLK"] {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {[string is double -strict $late] && [string is double -strict $early]} {
+          lappend times [expr {($early + $late) / 2.0}]
+        }
+      }
+      if {![llength $times]} {
+        error "no clocked $label port registers ($pattern)"
+      }
+      dict set ports $label [list [llength $times] [tcl::mathfunc::min {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    }
+    dict set summary port_registers $ports
+  }
+
   # Clock across the hierarchy, at SS in functional mode
   if {$mode eq "func" && $corner eq "SS"} {
     set arrivals [clock_arrivals]
@@ -592,6 +613,16 @@ proc print_results {summaries} {
     }
     puts [format "report_clock_skew, with clock gates and uncertainty: setup %.1f ps, hold %.1f ps" \
       [dict get $clock setup_report] [dict get $clock hold_report]]
+  }
+
+  puts ""
+  puts "Port registers' clock arrival, func (ps, midway between early and late): count, min, mean, max"
+  foreach summary $summaries {
+    if {![dict exists $summary port_registers]} continue
+    dict for {label entry} [dict get $summary port_registers] {
+      lassign $entry count low mean high
+      puts [format "%-10s %-6s %5d %8.1f %8.1f %8.1f" [dict get $summary session] $label $count $low $mean $high]
+    }
   }
 
   puts ""

@@ -178,12 +178,14 @@ Clock entry
 -----------
 
 ``core_clk`` enters at the southwest corner. Its trunk runs east along the field's south
-end, north through the reader channel and east along the spine to the centre of the slice
-quad (about 290 um), where it splits to the four slices, the selector, the east I/O channel
-and back to the SRAM field. The present top is built with the tool's own tree rather than
-this trunk (runs t1 to t3), which meets the partitions' clock pins about 430 ps after the
-port. ``fab_clk``
-enters beside the AHB pins and only clocks the AHB block.
+end to the reader channel, north through that channel and east along the spine to the
+centre of the slice quad (about 290 um), where it splits to a buffer under each pair of
+slice clock pins. A second branch runs from the reader channel east along the south edge,
+over the south slices, to the selector's clock pin in the channel under the selector, and
+on to the east I/O channel. A third feeds the taps of the field's channels. The design plan
+(section Clock tree and power) describes the taps and the balancing, and the run record
+of t5 to t10 the buffers as placed. ``fab_clk`` enters beside the AHB pins and only clocks
+the AHB block.
 
 Power grid
 ----------

@@ -274,12 +274,22 @@ port budgets.
 Clock tree and power
 --------------------
 
-``core_clk`` enters at the southwest corner. A top trunk runs to the centre of the slice
-quad and splits there to the four slice clock pins, the selector, the east I/O channel and
-back to the SRAM field. The budget across the hierarchy is 595 ps of insertion and 100 ps
-of skew, shared as 330 ps and 40 ps inside a partition and 265 ps in the top to a
-partition's clock pin, with the top's own sinks balanced against the partitions' latency
-from their timing views.
+``core_clk`` enters at the southwest corner. The top's trunk is built by its clock tree
+hook. From a root buffer next to the pin, one branch runs up the field's east channel and
+along the spine to the centre of the slice quad, where it splits to a buffer under each
+pair of slice clock pins. A second branch runs east along the south edge, over the south
+slices, to a buffer under the selector's clock pin in the channel south of the selector,
+and goes on from there to the east I/O channel. A third feeds the taps of the field's
+channels. The top's own registers hang on taps by region, with clock gates on taps of
+their own, and the tree builder builds only below the taps.
+
+The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, shared as
+330 ps and 40 ps inside a partition and 265 ps in the top to a partition's clock pin. The
+top balances its branches against the partitions' registers, which it takes at the clock
+pin plus the view's clock tree path, by delay buffers at the root of each early branch.
+The balance holds at SS only. The trunk's long wires scale less between corners than the
+partitions' buffered trees, so at FF the partitions' registers clock about 100 ps before
+the top's stations, and hold repair covers the difference on the cost buses.
 
 The static IR budget of 3% a rail is shared as 2.5% in the top and 0.5% in each partition,
 because the top carries every level's current across the die and its SRAM field draws

@@ -360,3 +360,83 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `k1 netlist checks <k1-netlist-checks.rst>`_
+   * - t6
+     - dfd_top
+     - clock tree, own trunk on t4's placement (trial)
+     - -222.9 (flow-only core_rst_n to a clock gate enable)
+     - -1,171
+     - -60.7
+     - -
+     - -
+     - 54,494
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+   * - t7
+     - dfd_top
+     - clock tree, taps north and south of the quad (trial)
+     - -233.0 (same path)
+     - -1,216
+     - -60.7
+     - -
+     - -
+     - 54,538
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+   * - t8
+     - dfd_top
+     - clock tree, gates aligned, gate buffers (trials)
+     - -221.3 (same path)
+     - -2,273
+     - -17.7
+     - -
+     - -
+     - 54,622
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+   * - t9
+     - dfd_top
+     - clock tree on a new placement; route stopped for t10
+     - -11.1
+     - -167
+     - -69.8
+     - -
+     - -
+     - 54,338
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+   * - t10
+     - dfd_top
+     - clock tree with the outer east tap on the centre
+     - -17.3
+     - -45
+     - -65.0 (FF, slice outputs to cost stations)
+     - -
+     - -
+     - 54,298
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+   * - e1
+     - dfd_slice
+     - ECO on r3: scan_en leaf split, detailed route again
+     - +5.61
+     - 0
+     - +1.92
+     - -
+     - 0
+     - 4,107
+     - `e1 slice ECO <e1-slice-eco.rst>`_
+   * - s5
+     - dfd_slice
+     - sign-off run on e1 (FAIL: stale pending row only)
+     - +5.61
+     - 0
+     - +1.92
+     - 0
+     - 0
+     - 4,107
+     - `s5 and s6 slice sign-off <s5-s6-slice-signoff.rst>`_
+   * - s6
+     - dfd_slice
+     - sign-off run on e1: SIGNOFF PASS
+     - +5.61
+     - 0
+     - +1.92
+     - 0
+     - 0
+     - 4,107
+     - `s5 and s6 slice sign-off <s5-s6-slice-signoff.rst>`_

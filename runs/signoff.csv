@@ -13,15 +13,15 @@ dfd_selector,synth_cells,13582
 dfd_selector,timed_endpoints,13372
 dfd_selector,wire_length_um,113287
 dfd_slice,bench_tile_cycles,15360
-dfd_slice,cell_area_um2,2523.2
+dfd_slice,cell_area_um2,2523.52
 dfd_slice,core_area_um2,7733.7
 dfd_slice,die_area_um2,8120.01
 dfd_slice,excepted_endpoints,0
 dfd_slice,exceptions,2
-dfd_slice,hold_slack_ns,0.002469
+dfd_slice,hold_slack_ns,0.001915
 dfd_slice,period_ns,0.889
-dfd_slice,power_mw,16.5677
-dfd_slice,setup_slack_ns,0.002052
+dfd_slice,power_mw,16.5694
+dfd_slice,setup_slack_ns,0.005608
 dfd_slice,synth_cells,16050
 dfd_slice,timed_endpoints,9096
-dfd_slice,wire_length_um,86773.6
+dfd_slice,wire_length_um,86840.6
