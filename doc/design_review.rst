@@ -65,8 +65,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - serious
      - Selector about 55 x 176 um, with a 12 um top channel along its south edge into the
        east channel, which carries the clock branch.
-     - Floorplan check of channels and pin sides, top global route with no overflow, and
-       the flat clock report with the depth registers inside the skew limit.
+     - Floorplan check of channels and pin sides, top global route with no overflow (run
+       t10: none), and the flat clock report with the depth registers inside the skew
+       limit (not yet run on the final netlists).
    * - R7
      - The SRAM field alone draws about 2.4 W/mm², near 1.9% drop, over a 1.5% share for
        the top.
@@ -81,7 +82,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - minor
      - Partition share 330 ps, top share 265 ps, the top balanced to the partitions'
        timing views.
-     - Flat clock report across the hierarchy after the first full pass.
+     - Flat clock report across the hierarchy after the first full pass. Until the top is
+       routed, the top's clock tree stage reports against the views (run t10: 627 ps
+       latest, 100.6 ps spread, a miss).
    * - C1
      - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
        engine is still disabled and idle, so the write is accepted while the core is still

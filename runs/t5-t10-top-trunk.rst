@@ -148,6 +148,35 @@ reaches the fabric registers under the core-to-fabric bound. Sign-off holds ``te
 and ``scan_en`` by case analysis, so none of these paths exist there. The flow-only hold
 exception at the top's scan inputs is gone, so shift paths get hold repair again.
 
+t10 routed
+----------
+
+t10 runs the last trial's code through make on t9's placement. Its tree came out as the
+trial's (627 ps latest, 100.6 ps spread, 3,348 hold buffers), and its global route had no
+overflow:
+
+.. code-block:: text
+
+   Total          4189827        486055           11.60%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 319942 um
+   [INFO RSZ-0032] Inserted 2441 hold buffers.
+   worst slack max -74.51        (depth_tready to u_depth_output.tile_sent_reg)
+   worst slack min 3.64
+
+The route stage's hold repair added 2,441 buffers, mostly on the cost buses, where on
+global-route parasitics the slices' outputs reached the stations up to 196 ps early at FF
+(65 ps after the tree). The long trunk wires go to M6 and M7 there and get faster than
+the M5 estimate that the balance used, while the partitions' own trees do not change.
+
+The worst setup path starts at ``depth_tready`` on the east edge and ends at
+``u_depth_output.tile_sent_reg``, which the placer put in the spine's west half, about
+250 um away. Its 444 ps input budget leaves too little for that wire. Registering the flag
+next to the depth port, or fencing the depth output's flags into the east channel, would
+cure it.
+
+Detailed routing was slow: 8,453 violations after the first pass (about 60 minutes on 6
+threads), 1,011 after the second (45 minutes), and about 760 through the third, at 13.8 GB.
+
 Misses
 ------
 

@@ -9,33 +9,33 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top placed (run t4): tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels and the spine](runs/t4-top-place.png)
+![dfd_top placed (run t10): tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels and the spine](runs/t10-top-place.png)
 
-**Status: not signed off.** Every level is routed at full size with a GDS. The selector
-gives SIGNOFF PASS (run s3), and the slice fails one item, 58 scan-enable pins slightly
-over the slew limit (s4, in `signoff/pending`). The top is routed on the stock clock tree,
-which misses the insertion, skew and timing targets by far (runs t1 to t4), and its
-sign-off run, flat timing and bus latency on the final netlists are the next work. The RTL
-is frozen (design plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
+**Status: not signed off.** Every level is built at full size. The slice (run s6) and the
+selector (s3) give SIGNOFF PASS; the slice after a scripted ECO on its routed database
+(e1) that cleared its last slew item. The top now has a clock trunk of its own from the
+southwest corner (runs t5 to t10), which brought its registers from 879 ps to 627 ps at
+the clock tree stage, still over the 595 ps target. The top was being routed with that trunk at this landing (global route with no overflow, 319,942 um; detailed route converging), so its GDS, its full sign-off run, flat timing and the bus latency on the final netlists are the next work. The RTL is frozen (design
+plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +2.05 ps, selector +18.4 ps; top after its tree -546.6 ps WNS (estimate, flow-only test_mode paths), final not signed off | s4, s3, t4 |
-| Hold at FF | met | slice +2.47 ps, selector +1.61 ps; top after its tree -159.1 ps | s4, s3, t4 |
-| Flat timing, SS and FF, both modes | met | not run on the final netlists (the top has no final database yet) | |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s4 |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 15,275 placed; routed: slice 18,317, selector 15,260 | s4, s3, t4 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 1.9% after its tree | r3, r5, t4 |
-| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s4, s3 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps; top after global route -74.5 ps WNS (estimate; `depth_tready` to `tile_sent_reg`, a 250 um path) | s6, s3, t10 |
+| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps; top after global route +3.64 ps (estimate, 2,441 hold buffers there) | s6, s3, t10 |
+| Flat timing, SS and FF, both modes | met | not run on final netlists yet; on the top's clock tree database (estimate) the cost buses missed hold at FF by up to 70 ps before the route stage's hold repair | t10 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s6 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 15,275; top 21,713 after its tree (t10, 3,348 of them hold buffers) | s6, s3, t10 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 1.5% after its tree | r3, r5, t10 |
+| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s6, s3 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | partitions' own trees: slice 244 ps mean, 31.2 ps spread; selector 255 ps, 27.8 ps. Top registers after its tree: 879 ps latest, 208 ps spread (miss) | s4, s3, t4 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18%, selector 0.46% (sign-off, over each level's own pins); top not measured | s4, s3 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the finished partitions and the top after its tree | k1 |
-| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation (finished partitions, top after its tree) | k1 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | partitions' own trees: slice 244 ps mean, 31.2 ps spread; selector 255 ps, 27.8 ps. Top registers after its tree: 627 ps latest, 100.6 ps spread (miss), on placement parasitics | t10 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top not measured | s6, s3, t10 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the finished partitions and the top after its stock tree | k1 |
+| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation (finished partitions, top after its stock tree) | k1 |
 | Four-state reset | no control output unknown | XCHECK PASS on the synthesized netlists | tb/xcheck |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints, held by `signoff --early` at every level and by the partitions' sign-off | CI, s3, s4 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints, held by `signoff --early` at every level and by each level's sign-off | CI, s3, s6, t10 |
 | Die | 2:1, long side east-west | 375.84 x 187.92 um (0.0706 mm2), fixed at RTL freeze | t4 floorplan |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
