@@ -287,9 +287,11 @@ The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, share
 330 ps and 40 ps inside a partition and 265 ps in the top to a partition's clock pin. The
 top balances its branches against the partitions' registers, which it takes at the clock
 pin plus the view's clock tree path, by delay buffers at the root of each early branch.
-The balance holds at SS only. The trunk's long wires scale less between corners than the
-partitions' buffered trees, so at FF the partitions' registers clock about 100 ps before
-the top's stations, and hold repair covers the difference on the cost buses.
+The balance holds at SS, on the placement estimate that it was made with. The trunk's long
+wires scale less between corners than the partitions' buffered trees, and they get faster
+once routed on M6 and M7. At FF the slices' cost outputs therefore reach the top's
+stations early, by 65 ps after the tree and by up to 196 ps on global-route parasitics
+(run t10), and hold repair covers the difference on the cost buses.
 
 The static IR budget of 3% a rail is shared as 2.5% in the top and 0.5% in each partition,
 because the top carries every level's current across the die and its SRAM field draws
