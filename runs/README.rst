@@ -440,3 +440,13 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 4,107
      - `s5 and s6 slice sign-off <s5-s6-slice-signoff.rst>`_
+   * - t10r
+     - dfd_top
+     - detailed route on t10, stopped at 25 M5 shorts to the top's VDD straps
+     - -74.5 (global route)
+     - -9,969
+     - +3.64 (global route)
+     - 0
+     - 25
+     - -
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_

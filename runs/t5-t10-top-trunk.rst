@@ -175,7 +175,27 @@ next to the depth port, or fencing the depth output's flags into the east channe
 cure it.
 
 Detailed routing was slow: 8,453 violations after the first pass (about 60 minutes on 6
-threads), 1,011 after the second (45 minutes), and about 760 through the third, at 13.8 GB.
+threads), 1,011 after the second (45 minutes) and 803 after the third, at 13.8 GB. It then
+came down to 24 and stayed at 25 from the 10th to the 25th pass, when it was stopped. All
+25 are shorts and end-of-line keep-outs on M5 between pins of the north slices and the
+top's VDD straps:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:cost_data\[135\] net:VDD
+     bbox = (155.0400, 94.9330) - (155.0640, 94.9440) on Layer M5
+   violation type: Short
+     srcs: net:col_west\[39\] net:VDD
+     bbox = (138.7910, 94.9330) - (138.7930, 94.9440) on Layer M5
+
+The top's M5 straps stand every 5.4 um, on the same x as a row of the slices' M5 pins,
+and in the spine they ran up to 94.944 um, 0.096 um short of the north slices' edge at
+95.04 um, where those pins sit (the south end already stopped 1.3 um short). The router
+cannot reach such a pin past the strap's end. The partitions' macro grids at the top now
+carry a halo of 1.08 um, so that the top's straps stop short of every partition; the power
+grid stage with that change ends the same strap at 93.713 um and reports every shape
+connected. The top is being rebuilt from its power grid with it (t11).
 
 Misses
 ------
