@@ -15,7 +15,7 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 selector (s3) give SIGNOFF PASS; the slice after a scripted ECO on its routed database
 (e1) that cleared its last slew item. The top now has a clock trunk of its own from the
 southwest corner (runs t5 to t10), which brought its registers from 879 ps to 627 ps at
-the clock tree stage, still over the 595 ps target. The top was being routed with that trunk at this landing (global route with no overflow, 319,942 um; detailed route converging), so its GDS, its full sign-off run, flat timing and the bus latency on the final netlists are the next work. The RTL is frozen (design
+the clock tree stage, still over the 595 ps target. The top's detailed route (t10, after a global route with no overflow) stopped at 25 M5 shorts between the north slices' pins and the top's VDD straps, which the power grid now keeps a halo away from every partition. The top is being rebuilt with that grid and the slice's ECO views (t11), so its GDS, its full sign-off run, flat timing and the bus latency on the final netlists are the next work. The RTL is frozen (design
 plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
