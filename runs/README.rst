@@ -450,3 +450,13 @@ and DRC count are blank where the run stopped before global routing.
      - 25
      - -
      - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+   * - t11
+     - dfd_top
+     - clock tree on the new grid and the slice's e1 views (622.2 ps latest, 94.8 ps spread)
+     - -14.6
+     - -140
+     - -45.8
+     - -
+     - -
+     - -
+     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_

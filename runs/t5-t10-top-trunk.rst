@@ -195,7 +195,12 @@ and in the spine they ran up to 94.944 um, 0.096 um short of the north slices' e
 cannot reach such a pin past the strap's end. The partitions' macro grids at the top now
 carry a halo of 1.08 um, so that the top's straps stop short of every partition; the power
 grid stage with that change ends the same strap at 93.713 um and reports every shape
-connected. The top is being rebuilt from its power grid with it (t11).
+connected.
+
+t11 rebuilds the top from its floorplan with that grid and the slice's views from its ECO
+(e1). Its tree: registers at 622.2 ps latest, 561.9 ps mean, 94.8 ps spread, with 2,139 hold
+buffers, setup -14.6 ps and hold -45.8 ps after the stage, on placement parasitics. Its
+route was under way when this record was written.
 
 Misses
 ------

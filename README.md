@@ -30,7 +30,7 @@ plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
 | SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 1.5% after its tree | r3, r5, t10 |
 | Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s6, s3 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | partitions' own trees: slice 244 ps mean, 31.2 ps spread; selector 255 ps, 27.8 ps. Top registers after its tree: 627 ps latest, 100.6 ps spread (miss), on placement parasitics | t10 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | partitions' own trees: slice 244 ps mean, 31.2 ps spread; selector 255 ps, 27.8 ps. Top registers after its tree: 622.2 ps latest (miss), 94.8 ps spread, on placement parasitics | t11 |
 | Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top not measured | s6, s3, t10 |
 | Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the finished partitions and the top after its stock tree | k1 |
 | Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation (finished partitions, top after its stock tree) | k1 |
