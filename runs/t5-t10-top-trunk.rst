@@ -200,7 +200,8 @@ connected.
 t11 rebuilds the top from its floorplan with that grid and the slice's views from its ECO
 (e1). Its tree: registers at 622.2 ps latest, 561.9 ps mean, 94.8 ps spread, with 2,139 hold
 buffers, setup -14.6 ps and hold -45.8 ps after the stage, on placement parasitics. Its
-route was under way when this record was written.
+global route had no overflow (317,696 um); timing repair and detailed routing were
+under way when this record was written.
 
 Misses
 ------
