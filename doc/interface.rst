@@ -407,6 +407,11 @@ A fabric reset alone:
 * in the core, resets the core end of the handshakes and acts as a disable: the tile in
   progress finishes and the engine stays idle until software enables it again.
 
+After a fabric reset, ENABLE and PENDING read 0 while that tile may still be running, so a
+commit would be accepted. Software must not commit until STATUS has shown BUSY at 0 after
+the core's first snapshot, because a commit that reaches the core while the tile still
+sends columns is not defined.
+
 Test mode
 ---------
 

@@ -169,6 +169,9 @@ taken while ``core_rst_n`` is low.
      - zones
      - ``ahb_hresetn`` alone in mid-traffic and in mid-commit. The tile in progress
        finishes, the engine then stays idle, and the registers read their reset values.
+       While the finishing tile waits in its last pass (the sink holds its first word),
+       different kernels are committed after the reset. The tile must still match the
+       case file, because kernels apply from the next tile.
    * - reset_first_cycle
      - workload
      - An AHB write and a read in the first cycle after each reset ends, and STATUS at 0
@@ -182,9 +185,14 @@ taken while ``core_rst_n`` is low.
      - A core reset after beat 700 while the front end keeps its place. The input discards
        until ``tile_tuser``. A misplaced ``tile_tlast`` and a stray ``tile_tuser`` set
        FRAME_ERROR without losing the count.
-   * - saturate, frame_edge, zones
+   * - saturate
+     - saturate, margins
+     - Saturated costs, then a second frame without a reset on new settings and kernels
+       whose candidates score close together (median confidence 132), so that the
+       runner-up's low bits decide the confidence.
+   * - frame_edge, zones
      - as named
-     - Saturated costs, upper neighbours from the tile row above, and four zones.
+     - Upper neighbours from the tile row above, and four zones.
 
 Known gaps
 ~~~~~~~~~~
@@ -196,11 +204,29 @@ Known gaps
   not exercised. The mutant runs leave survivors there (``dfd_selector_input``
   ``tags_differ``, ``dfd_slice_window`` ``frame`` and ``tile_y``). A selector bench that
   injects disagreeing beats would close this.
-* One selector mutant on a runner-up bit of one decision case survives, because the cases
-  never make that bit decide a confidence.
+* Two mutants of the top's draw survive with no effect at the ports, by the following
+  reasoning and a scratch simulation that counted the changed internal values. Neither
+  argument is a proof.
+
+  - The pass-0 cost memory's enable stuck at 1 (``dfd_selector_cost_store``) adds reads in
+    passes 1 and 2. Its read data is used only in the clock after a pass-3 read, and the
+    passes run in order, so an extra read never lands there (1,350 to 1,800 extra reads a
+    run, none next to a pass-3 read).
+  - The sequencer's pass bit inverted except at column 63 (``dfd_sequencer``) is wrong only
+    on columns where nothing reads it. The sequencer reads the pass at the first column
+    of a pass and at the last column of its last row, and the slices read the PASS tag
+    only on a pass's first column.
+
+* After a fabric reset, ENABLE and PENDING read 0 while the core may still finish its
+  tile, so a commit is accepted then. A commit while that tile still sends columns
+  stopped the simulation on the column source's assertion (kernel beats launched over
+  pixel columns), in a scratch run outside the bench. The bench commits only while the
+  tile waits for depth buffer room, where the design meets the specification. Software
+  must wait for BUSY to read 0 after a fabric reset before it commits. The RTL is frozen
+  and is not changed for this.
 * ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
   modes were checked only in a unit bench that is not part of the repository.
-* All runs together take 30 to 46 seconds depending on the machine's load, against the
+* All runs together take 32 to 49 seconds depending on the machine's load, against the
   40 seconds that the sign-off tool asks for.
 
 Checks on the netlists

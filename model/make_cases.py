@@ -67,6 +67,19 @@ CASES = [
         config=model.Config(ox=30, oy=30, zone0=32400, zone1=14400, zone2=3600, weight=80, conf_threshold=100),
         tiles=4,
     ),
+    # With coefficients of 0 to 31 the tile's sixteen kernels sum to 298 to 437, and the few
+    # nearest 256 score close together. Confidence stays small (median 132), and in more than
+    # half of the windows the runner-up has the winner's radius, under every left radius.
+    Case(
+        "margins",
+        seed=0x6A6A,
+        kseed=14,
+        kshift=27,
+        config=model.Config(
+            ox=1020, oy=780, zone0=1_300_000, zone1=1_500_000, zone2=2_000_000, weight=32, conf_threshold=20
+        ),
+        tiles=1,
+    ),
 ]
 
 

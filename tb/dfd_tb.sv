@@ -745,7 +745,9 @@ module dfd_tb;
   //
   // Mode 0 always takes words. Mode 1 stalls at random, now and then for a few
   // hundred clocks, and once for 3,000 clocks so that the depth buffer fills.
+  // sink_hold stops the sink in either mode until it is released.
   int sink_mode = 0;
+  logic sink_hold = 1'b0;
   int sink_stall_left = 0;
   logic sink_long_stall_done = 1'b0;
   logic [31:0] sink_draws = '0;
@@ -763,7 +765,9 @@ module dfd_tb;
     logic [31:0] draw;
     sink_draws++;
     draw = random_word(32'h5349_4e4b, sink_draws);
-    if (sink_mode == 0) begin
+    if (sink_hold) begin
+      depth_tready <= 1'b0;
+    end else if (sink_mode == 0) begin
       depth_tready <= 1'b1;
     end else if (sink_stall_left > 0) begin
       sink_stall_left--;
@@ -1039,6 +1043,25 @@ module dfd_tb;
       fail($sformatf("tile_tready fell with a slot free: %0d stall clocks in the first two tiles, %0d later stalls inside a tile",
                      source_stalls_early, source_stalls_late));
     end
+  endtask
+
+  // Both ends of the confidence range: saturated costs, then a tile of close margins.
+  // The second frame follows without a reset, with new settings and its zone's kernels.
+  task automatic run_saturate();
+    int zone;
+    run_case();
+    case_name = "margins";
+    load_case();
+    configure();
+    zone = tile_zone(0);
+    for (int k = 16 * zone; k < 16 * zone + 16; k++) begin
+      stage_kernel(k, 1'b0);
+      commit_kernel(k);
+    end
+    enable_engine(1);
+    start_source(1, 0);
+    wait_frame(1, 1'b0);
+    disable_engine();
   endtask
 
   task automatic run_workload();
@@ -1322,14 +1345,27 @@ module dfd_tb;
     stage_kernel(kernel, 1'b0);
     commit_kernel(kernel);
 
-    // Mid-tile: tile 1 is in progress, so it finishes and tiles 2 and 3 are dropped
+    // Mid-tile: tile 1 is in progress, so it finishes and tiles 2 and 3 are dropped.
+    // The sink holds tile 1's first word. Two window rows fill the depth buffer, so within
+    // 1,000 clocks (four window rows) the tile waits in its last pass. After the fabric
+    // reset a commit is accepted, and it puts garbage in the tile's focus 3 kernels. Kernels
+    // apply from the next tile, so tile 1 must still come out as the case file has it.
     enable_engine(4);
     start_source(4, 0);
     wait_tiles(1);
-    wait_core_cycles(5000);
+    sink_hold = 1'b1;
+    wait (depth_tvalid);
+    wait_core_cycles(1000);
     expect_limit = 2;
     fab_reset_pulse(6);
     check_reset_values();
+    kernel = 16 * tile_zone(1) + 12;
+    for (int radius = 0; radius < 4; radius++) begin
+      stage_kernel(kernel + radius, 1'b1);
+      commit_kernel(kernel + radius);
+    end
+    if (tiles_checked != 1 || expect_window != 0) fail("tile 1 left before the commits were acknowledged");
+    sink_hold = 1'b0;
     wait_tiles(2);
     wait_source_done();
     poll_status(status_bit(STATUS_RUNNING) | status_bit(STATUS_BUSY), '0, 8, 2000.0, "the engine to go idle", status);
@@ -1338,6 +1374,12 @@ module dfd_tb;
     read_register(STATUS, status);
     if (status[STATUS_RUNNING] || status[STATUS_BUSY]) fail($sformatf("STATUS %08x, the engine took a tile after the fabric reset", status));
     if (tiles_checked != 2) fail($sformatf("%0d tiles arrived around the fabric reset, expected 2", tiles_checked));
+
+    // Good kernels back
+    for (int radius = 0; radius < 4; radius++) begin
+      stage_kernel(kernel + radius, 1'b0);
+      commit_kernel(kernel + radius);
+    end
 
     configure();
     enable_engine(1);
@@ -1608,6 +1650,7 @@ module dfd_tb;
   localparam int RUN_RESET_MIN = 7;
   localparam int RUN_REALIGN = 8;
   localparam int RUN_CASE = 9;
+  localparam int RUN_SATURATE = 10;
 
   int active_run = RUN_NONE;
 
@@ -1662,6 +1705,12 @@ module dfd_tb;
   always begin
     wait (active_run == RUN_CASE);
     run_case();
+    active_run = RUN_NONE;
+  end
+
+  always begin
+    wait (active_run == RUN_SATURATE);
+    run_saturate();
     active_run = RUN_NONE;
   end
 
@@ -1730,7 +1779,8 @@ module dfd_tb;
       "reset_first_cycle": active_run = RUN_RESET_FIRST_CYCLE;
       "reset_min": active_run = RUN_RESET_MIN;
       "realign": active_run = RUN_REALIGN;
-      "saturate", "frame_edge", "zones": active_run = RUN_CASE;
+      "saturate": active_run = RUN_SATURATE;
+      "frame_edge", "zones": active_run = RUN_CASE;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait (active_run == RUN_NONE);

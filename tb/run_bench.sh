@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-work=build/h_tb/bench
+work=${BENCH_WORK:-build/bench}
 mkdir -p "$work"
 
 # The kit's ICGx1 model relies on timing checks that Verilator does not run,
