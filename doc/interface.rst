@@ -408,9 +408,10 @@ A fabric reset alone:
   progress finishes and the engine stays idle until software enables it again.
 
 After a fabric reset, ENABLE and PENDING read 0 while that tile may still be running, so a
-commit would be accepted. Software must not commit until STATUS has shown BUSY at 0 after
-the core's first snapshot, because a commit that reaches the core while the tile still
-sends columns is not defined.
+commit would be accepted. A commit that reaches the core while the tile still sends
+columns is not defined. After a fabric reset, software must therefore read BUSY = 0 in a
+STATUS read made at least 32 ``fab_clk`` cycles after the reset ends (by then a snapshot
+from the core has arrived) before it commits.
 
 Test mode
 ---------

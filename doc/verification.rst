@@ -221,9 +221,10 @@ Known gaps
   tile, so a commit is accepted then. A commit while that tile still sends columns
   stopped the simulation on the column source's assertion (kernel beats launched over
   pixel columns), in a scratch run outside the bench. The bench commits only while the
-  tile waits for depth buffer room, where the design meets the specification. Software
-  must wait for BUSY to read 0 after a fabric reset before it commits. The RTL is frozen
-  and is not changed for this.
+  tile waits for depth buffer room, where the design meets the specification. The
+  interface specification now tells software to wait for BUSY at 0 after a fabric reset
+  before it commits. The RTL is frozen and is not changed for this, and no bench run
+  follows that rule through to a commit.
 * ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
   modes were checked only in a unit bench that is not part of the repository.
 * All runs together take 32 to 49 seconds depending on the machine's load, against the
