@@ -57,8 +57,13 @@ if {[info exists clock_tree_nets]} {
   # The tree builder splits the names at spaces, so they go as one plain string, without list quoting
   set tree_nets [list -clk_nets [join $clock_tree_nets " "]]
 }
+# A level's hook may add options of the tree builder (clock_tree_options)
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_nets
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_nets \
+  {*}$clock_tree_options
 
 # Memories on the leaf net of the nearest register of their own clock that no clock gate feeds
 set units [$block getDbUnitsPerMicron]

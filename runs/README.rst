@@ -452,11 +452,31 @@ and DRC count are blank where the run stopped before global routing.
      - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
    * - t11
      - dfd_top
-     - clock tree on the new grid and the slice's e1 views (622.2 ps latest, 94.8 ps spread)
+     - clock tree on the new grid and the slice's e1 views (622.2 ps latest, 94.8 ps spread); global route with no overflow (317,696 um), stopped in its repair
      - -14.6
      - -140
      - -45.8
+     - 0
+     - -
+     - -
+     - `t11 to t13 top clock <t11-t13-top-clock.rst>`_
+   * - t12
+     - dfd_top
+     - SLVT trunk and depth flags in the east channel: clock tree 553.3 ps latest, 113.1 ps spread; stopped at global route
+     - -8.1
+     - -8.1
+     - -55.4
      - -
      - -
      - -
-     - `t5 to t10 top trunk <t5-t10-top-trunk.rst>`_
+     - `t11 to t13 top clock <t11-t13-top-clock.rst>`_
+   * - t13
+     - dfd_top
+     - tree buffers without the tree builder's obstruction handling: clock tree 514.6 ps latest, 74.4 ps spread
+     - -9.7
+     - -14.2
+     - -16.5
+     - -
+     - -
+     - -
+     - `t11 to t13 top clock <t11-t13-top-clock.rst>`_

@@ -87,16 +87,18 @@ foreach iterm [$port_net getITerms] {
 # The trunk runs along the south channel to the selector's clock pin, and up the field's east channel and along
 # the spine to the quad's centre. Every direction has a buffer and a net of its own, because on one net the
 # router's tree took the selector's branch round through the spine (377 um).
-set root [trunk_buffer root BUFx16f_ASAP7_75t_R $root_x $root_y $port_net]
-set to_centre [trunk_buffer to_centre BUFx24_ASAP7_75t_R $field_x $south_channel_y $root]
-set to_south [trunk_buffer to_south BUFx24_ASAP7_75t_R $field_x $south_channel_y $root]
-set to_field [trunk_buffer to_field BUFx16f_ASAP7_75t_R $field_x $south_channel_y $root]
-set spine_entry [trunk_buffer spine_entry BUFx24_ASAP7_75t_R $field_x $spine_y $to_centre]
-set centre [trunk_buffer centre BUFx24_ASAP7_75t_R $centre_x $spine_y $spine_entry]
-set slices_west [trunk_buffer slices_west BUFx16f_ASAP7_75t_R $west_x $spine_y $centre]
-set slices_east [trunk_buffer slices_east BUFx16f_ASAP7_75t_R $east_x $spine_y $centre]
-set south [trunk_buffer south BUFx16f_ASAP7_75t_R $selector_pin_x $south_channel_y $to_south]
-set to_east [trunk_buffer to_east BUFx16f_ASAP7_75t_R $selector_pin_x $south_channel_y $to_south]
+# The trunk's buffers are SLVT. In RVT each BUFx24 stage took about 50 ps at SS (run t11), and in a trial on that
+# tree the SLVT trunk reached the slices' buffers 89 ps sooner.
+set root [trunk_buffer root BUFx16f_ASAP7_75t_SL $root_x $root_y $port_net]
+set to_centre [trunk_buffer to_centre BUFx24_ASAP7_75t_SL $field_x $south_channel_y $root]
+set to_south [trunk_buffer to_south BUFx24_ASAP7_75t_SL $field_x $south_channel_y $root]
+set to_field [trunk_buffer to_field BUFx16f_ASAP7_75t_SL $field_x $south_channel_y $root]
+set spine_entry [trunk_buffer spine_entry BUFx24_ASAP7_75t_SL $field_x $spine_y $to_centre]
+set centre [trunk_buffer centre BUFx24_ASAP7_75t_SL $centre_x $spine_y $spine_entry]
+set slices_west [trunk_buffer slices_west BUFx16f_ASAP7_75t_SL $west_x $spine_y $centre]
+set slices_east [trunk_buffer slices_east BUFx16f_ASAP7_75t_SL $east_x $spine_y $centre]
+set south [trunk_buffer south BUFx16f_ASAP7_75t_SL $selector_pin_x $south_channel_y $to_south]
+set to_east [trunk_buffer to_east BUFx16f_ASAP7_75t_SL $selector_pin_x $south_channel_y $to_south]
 
 # Channels of the tile-bank field, west to east: the gaps between its memory columns
 set field_channels {}
@@ -191,6 +193,12 @@ dict for {group iterms} $groups {
   }
 }
 
+# The tree builder's own macro avoidance took the spine taps' buffers out of the spine, which it counted as
+# blocked between the slices, to the channel under the selector and east of it (runs t11 and t12: 100 to 150 um
+# away, and 21 station registers 80 ps after the rest). Without it, the buffers stand among their registers, and
+# legalisation moves only those that land on a macro.
+set clock_tree_options -no_obstruction_aware
+
 # Nets that get a tree: the taps, every clock gate's output and the fabric clock
 set clock_tree_nets [lmap net [dict values $taps] { $net getName }]
 foreach inst [$block getInsts] {
@@ -282,9 +290,12 @@ proc partition_arrivals {} {
 }
 
 # Delay buffers in front of each root pin that is early, up to six rounds, until every group is within 8 ps of
-# the target (the latest group, or the given one)
+# the target (the latest group). The count is rounded to the nearest, because a partition's buffer went 23 to
+# 31 ps past the target when any shortfall got one (run t12). A buffer in front of a partition's pin gives about
+# 40 ps (38.6 at a slice and 53.8 at the selector in t12), one in front of a tap 23 ps.
 proc align_groups {label groups {with_partitions 0}} {
-  set step 23e-12
+  set tap_step 23e-12
+  set partition_step 40e-12
   set tolerance 8e-12
   set measure {
     set arrivals [group_arrivals $groups]
@@ -302,14 +313,15 @@ proc align_groups {label groups {with_partitions 0}} {
     dict for {root arrival} $arrivals {
       set short [expr {$target - $arrival}]
       if {$short <= $tolerance} continue
-      # Rounded down, because a buffer in front of a partition's pin gives nearer 30 ps than 23
-      set count [expr {max(1, int($short / $step + 0.3))}]
-
-      # A tap's or a clock gate's delay goes beside it, so that the trunk's own buffer still drives the long
-      # wire to it. A partition's goes beside its branch buffer, because the clock pin stands on the edge.
       set pin [get_pins $root]
       set db_pin [sta::sta_to_db_pin $pin]
       set inst [$db_pin getInst]
+      set step [expr {[[$inst getMaster] isBlock] ? $partition_step : $tap_step}]
+      set count [expr {int($short / $step + 0.5)}]
+      if {!$count} continue
+
+      # A tap's or a clock gate's delay goes beside it, so that the trunk's own buffer still drives the long
+      # wire to it. A partition's goes beside its branch buffer, because the clock pin stands on the edge.
       if {[[$inst getMaster] isBlock]} {
         foreach iterm [[$db_pin getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
