@@ -281,7 +281,11 @@ pair of slice clock pins. A second branch runs east along the south edge, over t
 slices, to a buffer under the selector's clock pin in the channel south of the selector,
 and goes on from there to the east I/O channel. A third feeds the taps of the field's
 channels. The top's own registers hang on taps by region, with clock gates on taps of
-their own, and the tree builder builds only below the taps.
+their own, and the tree builder builds only below the taps. The trunk's ten buffers are
+SLVT, which brought the slices' pins about 90 ps sooner than RVT buffers did (run t12).
+The tree builder places the taps' buffers among their registers without its own macro
+avoidance, because that avoidance counted the spine as blocked and put the spine taps'
+buffers outside the quad (runs t11 and t12).
 
 The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, shared as
 330 ps and 40 ps inside a partition and 265 ps in the top to a partition's clock pin. The
@@ -301,5 +305,5 @@ supply pins are straps, and the top joins them from the layers above.
 Vt
 --
 
-RVT is the first flavour and sets flops and clock buffers. LVT and SLVT are for speed,
+RVT is the first flavour and sets flops and clock buffers, except the top's trunk. LVT and SLVT are for speed,
 and SLVT stays at most 32% of cells at each level and overall.
