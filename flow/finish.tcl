@@ -59,6 +59,10 @@ set lefs [concat $tech_lef [cell_lefs $place_vts] [memory_lefs] $extra_lefs]
 exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
   --output $build_dir/klayout.lyt --lef-files {*}$lefs --reference-dir $build_dir 2>@1
 set gds_files [lmap vt $place_vts { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+# A level's hook names the layouts of its hardened blocks (block_gds)
+if {[info exists block_gds]} {
+  lappend gds_files {*}$block_gds
+}
 exec env GDS_ALLOW_EMPTY=fakeram.* klayout -zz -rd design_name=$level -rd in_def=$build_dir/6_final.def \
   -rd in_files=[join $gds_files] -rd seal_file= -rd out_file=$build_dir/6_final.gds \
   -rd tech_file=$build_dir/klayout.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@stdout 2>@1

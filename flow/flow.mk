@@ -29,6 +29,7 @@ flow_common = flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
 dfd_top_BLOCKS := dfd_slice dfd_selector
 flow_block_views = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/views/$(block).lef \
   $(foreach corner,SS FF TT,$(call flow_out,$(block))/views/$(block)_$(corner).lib))
+flow_block_gds = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/6_final.gds)
 flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if $(filter cts,$(VIEW_STAGE)),5_cts.odb,4_place.odb))
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)
 flow_out = $(FLOW_BUILD)/$(1)
@@ -97,7 +98,7 @@ $(1)-route: $(1)-cts
 
 $(1)-finish: $(1)-$(call flow_routed,$(1))
 	$$(call flow_stage,$(1),finish,$(call flow_out,$(1))/6_final.gds,\
-	  $(call flow_out,$(1))/6_$(call flow_routed,$(1)).odb $(call flow_block_views,$(1)) flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
+	  $(call flow_out,$(1))/6_$(call flow_routed,$(1)).odb $(call flow_block_views,$(1)) $(call flow_block_gds,$(1)) flow/finish.tcl flow/draw_layout.py constraints/$(1).func.sdc \
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),finish),\
 	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
