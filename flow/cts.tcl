@@ -72,7 +72,9 @@ foreach pin $memory_clocks {
   set ranked {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock]} continue
+    # A clock gate's input net is upstream of its registers: three of the top's banks hung there came up to
+    # 125 ps before the earliest register (run t13)
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     lassign [$inst getLocation] inst_x inst_y

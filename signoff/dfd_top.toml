@@ -54,3 +54,9 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# An AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the register slave serves both alike (interface specification, section Transfers)"
