@@ -44,21 +44,25 @@ budgets (356 ps on the tile stream, 444 ps on the depth stream, 1.0 ns each way 
 count from the mean clock arrival at the block's port registers, not from the clock pin.
 The front end and depth refinement must therefore clock their own port registers with the
 same latency from the camera clock controller's output as the engine's port registers
-have from ``core_clk``. That latency is measured after clock tree synthesis at each corner
-and given in the table below; until the first routed run it is not known.
+have from ``core_clk``. The table gives that latency
+from the flat timing of the finished levels (run k2 on the top's t13), as the mean of the
+early and late arrival at each register, from the ``core_clk`` pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Tile port registers
-     - Depth port registers
+     - Tile port registers (68), mean and range (ps)
+     - Depth port registers (34), mean and range (ps)
    * - SS, 0.63 V, 100 C
-     - not measured yet
-     - not measured yet
+     - 429.0 (423.9 to 442.3)
+     - 398.2 (396.0 to 403.8)
    * - FF
-     - not measured yet
-     - not measured yet
+     - 252.9 (249.3 to 260.6)
+     - 263.6 (262.1 to 266.2)
+
+The top is not signed off yet, so these figures can move by some tens of picoseconds in
+the next build.
 
 Resets
 ------

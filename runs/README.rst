@@ -472,11 +472,31 @@ and DRC count are blank where the run stopped before global routing.
      - `t11 to t13 top clock <t11-t13-top-clock.rst>`_
    * - t13
      - dfd_top
-     - tree buffers without the tree builder's obstruction handling: clock tree 514.6 ps latest, 74.4 ps spread
-     - -9.7
-     - -14.2
-     - -16.5
+     - tree buffers without the tree builder's obstruction handling: clock tree 514.6 ps latest, 74.4 ps spread; routed with 0 violations after 4 passes of the detailed router, finished with the partitions' layouts merged (flow's extracted report)
+     - -42.3
+     - -121.9
+     - -7.2
+     - 0
+     - 0
+     - 54,295
+     - `t11 to t13 top clock <t11-t13-top-clock.rst>`_, `s7 and k2 top sign-off <s7-k2-top-signoff.rst>`_
+   * - s7
+     - dfd_top
+     - sign-off run on t13: SIGNOFF FAIL (slack, electrical, ir; structure, crossings and levels since mended)
+     - -42.3
+     - -121.9
+     - -40.4
+     - 0
+     - 0
+     - 54,295
+     - `s7 and k2 top sign-off <s7-k2-top-signoff.rst>`_
+   * - k2
+     - all
+     - flat timing (FAIL), bus latency, scan shift and four-state check (PASS) on the final netlists of s6, s3 and t13
+     - -132.9 (flat)
+     - -1,040.7 (flat)
+     - -56.8 (flat)
      - -
      - -
      - -
-     - `t11 to t13 top clock <t11-t13-top-clock.rst>`_
+     - `s7 and k2 top sign-off <s7-k2-top-signoff.rst>`_

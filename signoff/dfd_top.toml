@@ -60,3 +60,37 @@ load_ff = 10
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ, and the register slave serves both alike (interface specification, section Transfers)"
+
+# Crossings between core_clk and fab_clk (interface specification, sections Clocks and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_regs.request_toggle_reg", "u_control.u_request_sync.acknowledge_toggle_reg", "u_control.u_status_sync.snapshot_toggle_reg", "u_control.u_status_sync.toggle_seen_reg"]
+reason = "request, acknowledge and status toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg"]
+reason = "the core reset pin, asserted at any time, released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.fab_rst_n_reg", "u_core_reset_sync.second_stage_reg"]
+reason = "each domain's reset also resets the other end of the handshakes, through a reset synchronizer in that end's domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status_sync.snapshot[*]_reg"]
+to = ["u_control.u_status_sync.fab_status[*]_reg"]
+reason = "status snapshot, held while the toggles differ and copied when the synchronized toggle moves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_regs.u_centre.data_out[*]_reg", "u_control.u_ahb_regs.u_penalty.data_out[*]_reg", "u_control.u_ahb_regs.u_zone0.data_out[*]_reg", "u_control.u_ahb_regs.u_zone1.data_out[*]_reg", "u_control.u_ahb_regs.u_zone2.data_out[*]_reg", "u_control.u_ahb_regs.request_kind[*]_reg"]
+reason = "configuration, held by ERROR on writes while ENABLE or PENDING is 1, loaded into the core's shadows under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_regs.g_kernel_data[*].u_word.data_out[*]_reg", "u_control.u_ahb_regs.kernel_address[*]_reg"]
+to = ["u_column_source.launch_low[*]_reg"]
+reason = "kernel staging and address, held by ERROR on writes while PENDING is 1, launched as kernel beats under the synchronized commit request"

@@ -9,33 +9,37 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top placed (run t10): tile banks (green) at the west, four slices and the selector as abstracts (red), top logic in the channels and the spine](runs/t10-top-place.png)
+![dfd_top routed (run t13): tile banks at the west, four slices and the selector as abstracts (red), top cells and fill in the channels and the spine (blue)](runs/t13-top-route.png)
 
-**Status: not signed off.** Every level is built at full size. The slice (run s6) and the
-selector (s3) give SIGNOFF PASS; the slice after a scripted ECO on its routed database
-(e1) that cleared its last slew item. The top now has a clock trunk of its own from the
-southwest corner (runs t5 to t10), which brought its registers from 879 ps to 627 ps at
-the clock tree stage, still over the 595 ps target. The top's detailed route (t10, after a global route with no overflow) stopped at 25 M5 shorts between the north slices' pins and the top's VDD straps, which the power grid now keeps a halo away from every partition. The top is being rebuilt with that grid and the slice's ECO views (t11), so its GDS, its full sign-off run, flat timing and the bus latency on the final netlists are the next work. The RTL is frozen (design
-plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
+**Status: not signed off.** Every level is built at full size and routed. The slice (run s6)
+and the selector (s3) give SIGNOFF PASS. The top (t13) is routed with no violation and its
+full sign-off run (s7) passes DRC, LVS, equivalence, the bench, gate-level simulation,
+coverage, mutants and the clock checks, but fails setup by 42.3 ps at the selector's inputs,
+hold by up to 40.4 ps, slew on 37 pins and the VSS drop (7.11% against 2.5%). Flat timing
+across the levels (k2) also fails, mainly on a cost bus into the selector, and the clock
+spread across the hierarchy is 201.8 ps because three tile banks hang on clock-gate input
+nets, which the flow now avoids. `signoff/pending` lists each miss with its figure. The bus
+latencies, the scan shift and the four-state check pass on the final netlists. The RTL is
+frozen (design plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps; top after global route -74.5 ps WNS (estimate; `depth_tready` to `tile_sent_reg`, a 250 um path) | s6, s3, t10 |
-| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps; top after global route +3.64 ps (estimate, 2,441 hold buffers there) | s6, s3, t10 |
-| Flat timing, SS and FF, both modes | met | not run on final netlists yet; on the top's clock tree database (estimate) the cost buses missed hold at FF by up to 70 ps before the route stage's hold repair | t10 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s6 |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 15,275; top 21,713 after its tree (t10, 3,348 of them hold buffers) | s6, s3, t10 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 1.5% after its tree | r3, r5, t10 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps, top -42.3 ps (6 endpoints into the selector's pins; miss) | s6, s3, s7 |
+| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top -40.4 ps in shift and -9.9 ps in functional mode (miss) | s6, s3, s7 |
+| Flat timing, SS and FF, both modes | met | setup -132.9 ps (cost station 0 into the selector), hold -17.3 ps at SS and -56.8 ps in shift (miss) | k2 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s6, s7 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 21,304 routed (most of the difference is hold buffers) | s6, s3, s7, t13 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 2.9% routed | r3, r5, t13 |
 | Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s6, s3 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | partitions' own trees: slice 244 ps mean, 31.2 ps spread; selector 255 ps, 27.8 ps. Top registers after its tree: 622.2 ps latest (miss), 94.8 ps spread, on placement parasitics | t11 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top not measured | s6, s3, t10 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the finished partitions and the top after its stock tree | k1 |
-| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation (finished partitions, top after its stock tree) | k1 |
-| Four-state reset | no control output unknown | XCHECK PASS on the synthesized netlists | tb/xcheck |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints, held by `signoff --early` at every level and by each level's sign-off | CI, s3, s6, t10 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 466.6 ps; spread 201.8 ps (miss), of which the top's registers 76.7 ps and every partition's 31.3 ps or less; three tile banks hang on clock-gate input nets, up to 125 ps early | k2 on t13 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top VDD 0.73%, VSS 7.11% at the spine's east end (miss) | s6, s3, s7 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k2 |
+| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k2 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k2 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints and met at sign-off at every level (top: depth_tready +145 ps, tile_tready +153 ps, except tile_tuser's hold, -9.9 ps) | s3, s6, s7 |
 | Die | 2:1, long side east-west | 375.84 x 187.92 um (0.0706 mm2), fixed at RTL freeze | t4 floorplan |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
