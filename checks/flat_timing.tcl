@@ -467,7 +467,7 @@ proc run_session {session views} {
   # Port registers' clock latency, which the neighbours must match (integration notes)
   if {$mode eq "func"} {
     set ports {}
-    foreach {label pattern} {tile {u_column_source.u_tile_input.pin_*} depth {u_depth_output.u_port.* u_depth_output.depth_tvalid_reg}} {
+    foreach {label pattern} {tile {u_column_source.u_tile_input.pin_*} depth {u_depth_output.u_port.data_out* u_depth_output.depth_tvalid_reg}} {
       set times {}
       foreach pin [get_pins -quiet -of_objects [get_cells $pattern] -filter "lib_pin_name == CLK"] {
         set late [get_property $pin arrival_max_rise]

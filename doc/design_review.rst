@@ -65,9 +65,10 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - serious
      - Selector about 55 x 176 um, with a 12 um top channel along its south edge into the
        east channel, which carries the clock branch.
-     - Floorplan check of channels and pin sides, top global route with no overflow (run
-       t10: none), and the flat clock report with the depth registers inside the skew
-       limit (not yet run on the final netlists).
+     - Floorplan check of channels and pin sides, top global route with no overflow (runs
+       t10 and t13: none), and the flat clock report with the depth registers inside the
+       skew limit (run k2: 396.0 to 403.8 ps at SS, inside the top registers' 389.8 to
+       466.6 ps).
    * - R7
      - The SRAM field alone draws about 2.4 W/mm², near 1.9% drop, over a 1.5% share for
        the top.
@@ -75,16 +76,18 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - The IR budget is shared as 2.5% in the top and 0.5% in each partition. The top
        states its feed points.
      - ``signoff`` ir at every level, and the sum of the top's and the worst partition's
-       drop in the README.
+       drop in the README (runs s3, s6, s7: top VSS 7.11% plus the selector's 0.46%, a
+       miss at the spine's east end; VDD 0.73% plus 0.46%).
    * - R8
      - A 23,000-cell slice with RVT clock buffers needs about 330 ps of insertion, not
        200 ps.
      - minor
      - Partition share 330 ps, top share 265 ps, the top balanced to the partitions'
        timing views.
-     - Flat clock report across the hierarchy after the first full pass. Until the top is
-       routed, the top's clock tree stage reports against the views (run t10: 627 ps
-       latest, 100.6 ps spread, a miss).
+     - Flat clock report across the hierarchy after the first full pass (run k2 on t13:
+       insertion 466.6 ps; spread 201.8 ps, a miss caused by three tile banks on clock-gate
+       input nets, which the flow now avoids; without them the registers spread from
+       356.0 to 466.6 ps).
    * - C1
      - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
        engine is still disabled and idle, so the write is accepted while the core is still

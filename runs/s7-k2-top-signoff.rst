@@ -33,7 +33,7 @@ Verdicts
      - s7
      - Cause and state
    * - structure
-     - FAIL: ``ahb_hresetn`` aside, one unread input, ``ahb_htrans[0]``
+     - FAIL: one unread input, ``ahb_htrans[0]``
      - An AHB-Lite slave needs HTRANS[1] only. Listed under [[allow]] with its reason;
        ``--only crossings,structure`` then passed.
    * - crossings
@@ -53,7 +53,7 @@ Verdicts
    * - electrical
      - FAIL: 37 pins over 320 ps at SS, worst ``u_depth_output.word_sent_reg/SE`` at 608 ps
      - Open. The placement hook moved the depth handshake flags 110 to 200 um east into the
-       east channel, and their scan_en and reset inputs kept long nets.
+       east channel, and the scan_en net to word_sent_reg was not buffered again.
    * - ir
      - FAIL: VSS 7.11% at (296.2, 94.0) um, VDD 0.73%
      - Open. The worst point is the spine's east end, between the east slices and the
