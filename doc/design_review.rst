@@ -86,8 +86,8 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
        timing views.
      - Flat clock report across the hierarchy after the first full pass (run k2 on t13:
        insertion 466.6 ps; spread 201.8 ps, a miss caused by three tile banks on clock-gate
-       input nets, which the flow now avoids; without them the registers spread from
-       356.0 to 466.6 ps).
+       input nets, which the flow now avoids; without them the registers still spread
+       110.6 ps, from the selector's earliest at 356.0 ps to the top's latest at 466.6 ps).
    * - C1
      - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
        engine is still disabled and idle, so the write is accepted while the core is still

@@ -80,7 +80,10 @@ Flat checks (k2)
 * Clock: the top's registers spread over 76.7 ps and each partition's over 31.3 ps or
   less, but three tile banks (3, 4 and 6) clock at 264.8 ps and later, because the flow hung
   their clock pins on the nets in front of clock gates. The flow now takes register leaves
-  only. A tree built with that change (t14) gave 508.6 ps latest and 68.4 ps spread on
+  only. Without the banks the registers still spread 110.6 ps, from the selector's
+  earliest (356.0 ps) to the top's latest (466.6 ps): the selector's branch was 17.9 ps
+  short at the tree stage, which rounds to no delay buffer. A tree built with the bank
+  change (t14) gave 508.6 ps latest and 68.4 ps spread on
   placement parasitics, with every bank on a register leaf. Its route was started at the
   end of this session and was not judged.
 * Bus latency: broadcast 2 cycles to every slice input and cost 2 cycles to every selector
