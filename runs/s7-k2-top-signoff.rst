@@ -86,6 +86,10 @@ Flat checks (k2)
   change (t14) gave 508.6 ps latest and 68.4 ps spread on
   placement parasitics, with every bank on a register leaf. Its route was started at the
   end of this session and was not judged.
+* IR budget (``make check-ir-budget``): VSS 7.49% across the levels against 3% (a miss),
+  VDD 1.19%. Targets (``make check-targets``) pass at every level: utilisation 53.11% and
+  54.87%, every plain top channel 12 um or less, SLVT 613 of 21,306 cells at the top and
+  1,938 of 109,838 in the whole design.
 * Bus latency: broadcast 2 cycles to every slice input and cost 2 cycles to every selector
   input, equal at all four. Scan shift and the four-state check pass.
 
