@@ -30,12 +30,12 @@ frozen (design plan, section RTL freeze), and the outline is fixed at 375.84 x 1
 | Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top -40.4 ps in shift and -9.9 ps in functional mode (miss) | s6, s3, s7 |
 | Flat timing, SS and FF, both modes | met | setup -132.9 ps (cost station 0 into the selector), hold -17.3 ps at SS and -56.8 ps in shift (miss) | k2 |
 | Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s6, s7 |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 21,304 routed (most of the difference is hold buffers) | s6, s3, s7, t13 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 21,304 routed (most of the difference is hold buffers); 109,838 in the whole design | s6, s3, s7, t13, k2 |
 | SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 2.9% routed | r3, r5, t13 |
 | Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s6, s3 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
 | Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 466.6 ps; spread 201.8 ps (miss), of which the top's registers 76.7 ps and every partition's 31.3 ps or less; three tile banks hang on clock-gate input nets, up to 125 ps early, and without them the registers still spread 110.6 ps (selector 356.0 ps to top 466.6 ps) | k2 on t13 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top VDD 0.73%, VSS 7.11% at the spine's east end (miss) | s6, s3, s7 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top VDD 0.73%, VSS 7.11% at the spine's east end (miss); top plus worst partition VDD 1.19%, VSS 7.49% against 3% (miss) | s6, s3, s7, k2 |
 | Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k2 |
 | Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k2 |
 | Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k2 |
