@@ -293,20 +293,58 @@ proc partition_arrivals {} {
 # the target (the latest group). The count is rounded to the nearest, because a partition's buffer went 23 to
 # 31 ps past the target when any shortfall got one (run t12). A buffer in front of a partition's pin gives about
 # 40 ps (38.6 at a slice and 53.8 at the selector in t12), one in front of a tap 23 ps.
+#
+# The estimate here runs late against flat timing on the routed design, by a different amount on each branch: in
+# run t13 the flat SS arrivals with extracted parasitics (run k2) came 7.6 to 78.5 ps earlier than this estimate,
+# so that branches balanced here to 8 ps spread over 110 ps flat. The branch balance therefore adds each root's
+# offset from t13 and k2 to its estimate (the median, -33.1 ps, for a root that t13 did not have), and a buffer in
+# front of the selector's pin counts 54 ps, as measured in t12.
+set flat_offsets_ps {
+  clkbuf_trunk_tap_east_gates/A -53.5
+  clkbuf_trunk_tap_east_plain/A -63.5
+  clkbuf_trunk_tap_field_1_gates/A -33.1
+  clkbuf_trunk_tap_field_1_plain/A -31.0
+  clkbuf_trunk_tap_field_2_gates/A -34.9
+  clkbuf_trunk_tap_field_2_plain/A -33.6
+  clkbuf_trunk_tap_north_east_plain/A -45.1
+  clkbuf_trunk_tap_south_plain/A -48.0
+  clkbuf_trunk_tap_spine_east_inner_plain/A -11.4
+  clkbuf_trunk_tap_spine_east_outer_plain/A -7.6
+  clkbuf_trunk_tap_spine_west_inner_plain/A -17.2
+  clkbuf_trunk_tap_spine_west_outer_gates/A -19.2
+  clkbuf_trunk_tap_spine_west_outer_plain/A -19.1
+  clone_1_clkbuf_trunk_tap_field_2_gates/A -25.9
+  u_slice0/core_clk -36.5
+  u_slice1/core_clk -36.3
+  u_slice2/core_clk -30.1
+  u_slice3/core_clk -28.6
+  u_selector/core_clk -78.5
+}
+set flat_offset_median_ps -33.1
+
+proc flat_offset {root} {
+  if {[dict exists $::flat_offsets_ps $root]} {
+    return [expr {[dict get $::flat_offsets_ps $root] * 1e-12}]
+  }
+  return [expr {$::flat_offset_median_ps * 1e-12}]
+}
+
 proc align_groups {label groups {with_partitions 0}} {
   set tap_step 23e-12
   set partition_step 40e-12
+  set selector_step 54e-12
   set tolerance 8e-12
   set measure {
     set arrivals [group_arrivals $groups]
     if {$with_partitions} {
       set arrivals [dict merge $arrivals [partition_arrivals]]
+      set arrivals [dict map {root arrival} $arrivals { expr {$arrival + [flat_offset $root]} }]
     }
   }
   eval $measure
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   dict for {root arrival} $arrivals {
-    puts [format "cts: %s %s starts at %.1f ps" $label $root [expr {$arrival * 1e12}]]
+    puts [format "cts: %s %s starts at %.1f ps (flat offset added where the branches meet the partitions)" $label $root [expr {$arrival * 1e12}]]
   }
   for {set round 1} {$round <= 6} {incr round} {
     set added 0
@@ -316,7 +354,8 @@ proc align_groups {label groups {with_partitions 0}} {
       set pin [get_pins $root]
       set db_pin [sta::sta_to_db_pin $pin]
       set inst [$db_pin getInst]
-      set step [expr {[[$inst getMaster] isBlock] ? $partition_step : $tap_step}]
+      set master [$inst getMaster]
+      set step [expr {![$master isBlock] ? $tap_step : ([$master getName] eq "dfd_selector" ? $selector_step : $partition_step)}]
       set count [expr {int($short / $step + 0.5)}]
       if {!$count} continue
 
