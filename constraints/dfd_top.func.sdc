@@ -97,7 +97,11 @@ set_false_path -to [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 # core_rst_n has no defined phase and only feeds the reset synchronizer, so it is bounded to one period instead
 set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# Functional mode drops its hold check. Shift mode times the same pin for hold at the first stage (run s7: -40.4
+# ps at SS), so the flow keeps the check, and hold repair then pads that one path for both modes.
+if {!$flow_scan_free} {
+  set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # Clock-domain crossings
 # Every crossing is a toggle handshake or a synchronizer, and its payload is held while the toggle travels.

@@ -24,7 +24,8 @@ if {[file exists $flow_dir/$level/place.tcl]} {
 
 # Electrical and timing repair
 estimate_parasitics -placement
-repair_design
+# A level's configuration may add margins to electrical repair (repair_design_args)
+repair_design {*}[expr {[info exists repair_design_args] ? $repair_design_args : {}}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

@@ -18,7 +18,8 @@ if {[file exists $flow_dir/$level/route.tcl]} {
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+# A level's configuration may add margins to electrical repair (repair_design_args)
+repair_design {*}[expr {[info exists repair_design_args] ? $repair_design_args : {}}]
 global_route -start_incremental
 detailed_placement {*}$route_placement_args
 global_route -end_incremental -congestion_report_file [report_file route.congestion_design.rpt]

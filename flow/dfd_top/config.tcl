@@ -44,6 +44,9 @@ set pdn_straps {
 
 # placement
 set place_density 0.6
+# Electrical repair with margin: wires between the spine and the east I/O channel go round the selector, longer
+# than the placement estimate, and slews came out at 335 to 608 ps at sign-off in run s7
+set repair_design_args {-slew_margin 20 -cap_margin 10}
 set scan_chains {{core_clk {scan_in[10] scan_in[11]} {scan_out[10] scan_out[11]}} {fab_clk {scan_in[12]} {scan_out[12]}}}
 
 # clock tree: the top's registers at SS, in ps. The partitions' own trees come from their views, whose clock
@@ -52,7 +55,9 @@ set clock_insertion_budget 595
 set clock_skew_budget 100
 set clock_cluster_size 10
 set clock_cluster_diameter 30
-set hold_margin 6
+# 12 ps: flat sign-off with extracted parasitics read hold 7.2 ps (FF, scan shadows to scan inputs) and 9.9 ps
+# (tile_tuser, functional mode at SS) worse than the flow's 6 ps margin in run s7
+set hold_margin 12
 # The stock tree leaves the top's registers spread over 180 ps (runs t1 to t3), and hold repair then needs more
 # than the tool's cap of 20% of the instances
 set hold_buffer_percent 60

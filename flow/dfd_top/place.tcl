@@ -70,4 +70,70 @@ foreach inst $cone {
   incr moved
 }
 puts "depth flags: [llength $cone] cells in the cone of depth_tready, $moved moved into the east channel"
+
+# The moved registers' scan enables get a buffer of their own beside them, so that electrical repair sees one
+# load at the channel instead of several at the far end of a spine net: in run s7 the worst slew of the top was
+# 608 ps, at word_sent_reg/SE, on a 49-load scan-enable net whose one far load stood in this channel.
+set enable_loads [dict create]
+foreach inst $cone {
+  if {![[$inst getMaster] isSequential]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict lappend enable_loads [[$iterm getNet] getName] "[$inst getName]/SE"
+}
+set index 0
+dict for {net pins} $enable_loads {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $pins] \
+    -location [list [expr {$channel_middle / double($units)}] [expr {$anchor_y / double($units)}]] \
+    -buffer_name depth_flags_enable_buf_$index -net_name depth_flags_enable_$index
+  puts "depth flags: [llength $pins] scan enables of $net behind depth_flags_enable_buf_$index"
+  incr index
+}
+
+# Drivers of the selector's west-edge inputs stand west of its edge, in the spine
+# The cost and configuration pins sit on the selector's west edge, 47 to 151 um up, over the abutted east slices.
+# The placer left some of their drivers in the east I/O channel (run t13: 25 of cost0's, 27 of cost3's, 12 of
+# cfg_conf_threshold's and 6 of cfg_weight's), whose wires to the west edge then went round the selector through
+# the channel under it, because the selector blocks M1 to M6 and M7 runs north-south: 335 ps slews and -132.9 ps
+# flat from the stations to the selector. Each such driver moves to the spine's east end, at the height of its
+# pin as far as the spine allows.
+set selector_west [[$selector getBBox] xMin]
+set spine_bottom -1
+set spine_top -1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dfd_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] != $selector_west} continue
+  if {[$box yMax] <= [[$selector getBBox] yMin] + ([[$selector getBBox] yMax] - [[$selector getBBox] yMin]) / 2} {
+    set spine_bottom [$box yMax]
+  } else {
+    set spine_top [$box yMin]
+  }
+}
+if {$spine_bottom < 0 || $spine_top < 0 || $spine_top <= $spine_bottom} {
+  error "selector inputs: no spine found between the east slices"
+}
+set low [expr {$spine_bottom + $units}]
+set high [expr {$spine_top - 2 * $units}]
+set driver_x [expr {$selector_west - 3 * $units}]
+set moved_drivers 0
+set checked 0
+foreach iterm [$selector getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set name [[$iterm getMTerm] getName]
+  if {![string match cost* $name] && ![string match cfg_* $name]} continue
+  incr checked
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach other [[$iterm getNet] getITerms] {
+    if {![$other isOutputSignal]} continue
+    set driver [$other getInst]
+    if {[[$driver getMaster] isBlock]} continue
+    lassign [$driver getLocation] x y
+    if {$x < $selector_west} continue
+    set new_y [expr {min(max($pin_y, $low), $high)}]
+    $driver setLocation $driver_x $new_y
+    incr moved_drivers
+  }
+}
+puts "selector inputs: $checked west-edge inputs, $moved_drivers drivers moved from east of the selector's west edge to the spine's east end"
 detailed_placement
