@@ -219,6 +219,10 @@ Power grid
      - 10.8
      - everywhere; joined to the selector's M6 straps; the block's supply pins
 
+The top's M5 straps stop 1.08 um short of a partition in x and 0.81 um in y. With the full
+halo in y the last via of each strap fell one rail short of the row-cut boundary, so the
+ground rail on each boundary had no via (run t13: 50 mV at the spine's east end).
+
 Vias between M6 and M7 are placed at a cut pitch of 78 nm, because the default array
 breaks the kit's V6 spacing rule. The top's grid ends on M7, the top routing layer, so
 nothing of the block lies above M7.

@@ -291,7 +291,10 @@ The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, share
 330 ps and 40 ps inside a partition and 265 ps in the top to a partition's clock pin. The
 top balances its branches against the partitions' registers, which it takes at the clock
 pin plus the view's clock tree path, by delay buffers at the root of each early branch.
-The balance holds at SS, on the placement estimate that it was made with. The trunk's long
+The placement estimate runs late against flat timing on the routed design, and by a
+different amount on each branch (7.6 to 78.5 ps in run t13, most on the selector's and the
+east channel's branches), so each root's offset from that run is added to its estimate
+before the branches are balanced. The balance holds at SS. The trunk's long
 wires scale less between corners than the partitions' buffered trees, and they get faster
 once routed on M6 and M7. At FF the slices' cost outputs therefore reach the top's
 stations early, by 65 ps after the tree and by up to 196 ps on global-route parasitics

@@ -1,5 +1,10 @@
 # Top placement: depth handshake flags beside their pin
 
+# The partitions' views give their input pins no slew limit, so electrical repair left the wires into them
+# unbuffered (a first route of this top: 545 ps at u_slice1/scan_in[0] from a port buffer 300 um away). The
+# kit's 320 ps limit is set on the design so that it holds at the partitions' pins as well.
+set_max_transition 320 [current_design]
+
 # depth_tready arrives 444 ps into the cycle, so every register that it reaches must stand in the east I/O
 # channel with its pins. The placer pulled the handshake flags towards their loads in the spine instead (run t10:
 # word_sent 130 um and tile_sent 220 um from the pin, -74.5 ps at global route). Every register and gate in the
@@ -95,8 +100,9 @@ dict for {net pins} $enable_loads {
 # The placer left some of their drivers in the east I/O channel (run t13: 25 of cost0's, 27 of cost3's, 12 of
 # cfg_conf_threshold's and 6 of cfg_weight's), whose wires to the west edge then went round the selector through
 # the channel under it, because the selector blocks M1 to M6 and M7 runs north-south: 335 ps slews and -132.9 ps
-# flat from the stations to the selector. Each such driver moves to the spine's east end, at the height of its
-# pin as far as the spine allows.
+# flat from the stations to the selector. Global placement also leaves drivers over the east slices, which
+# legalisation then took to the east channel as well (65 in a first try of this step). Every driver outside the
+# spine's last 40 um therefore moves to the spine's east end, at the height of its pin as far as the spine allows.
 set selector_west [[$selector getBBox] xMin]
 set spine_bottom -1
 set spine_top -1
@@ -129,11 +135,11 @@ foreach iterm [$selector getITerms] {
     set driver [$other getInst]
     if {[[$driver getMaster] isBlock]} continue
     lassign [$driver getLocation] x y
-    if {$x < $selector_west} continue
+    if {$x < $selector_west && $x >= $selector_west - 40 * $units && $y >= $spine_bottom && $y < $spine_top} continue
     set new_y [expr {min(max($pin_y, $low), $high)}]
     $driver setLocation $driver_x $new_y
     incr moved_drivers
   }
 }
-puts "selector inputs: $checked west-edge inputs, $moved_drivers drivers moved from east of the selector's west edge to the spine's east end"
+puts "selector inputs: $checked west-edge inputs, $moved_drivers drivers moved to the spine's east end"
 detailed_placement
