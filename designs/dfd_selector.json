@@ -44,6 +44,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
+      "+test=late_tiles +seed=13",
       "+test=config_while_running +seed=3",
       "+test=core_reset +seed=22",
       "+test=fab_reset +seed=5",

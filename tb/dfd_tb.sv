@@ -59,6 +59,9 @@ module dfd_tb;
 
   localparam int CLOCKS_PER_TILE = 15360 * CLOCKS_PER_COLUMN;
 
+  // Idle clocks before a late tile's last beat
+  localparam int LATE_TILE_CLOCKS = 40;
+
   // Options
   real period_ns = 0.889;
   real fab_phase_ns = 0.5;
@@ -1096,6 +1099,35 @@ module dfd_tb;
     if (!sink_long_stall_done) fail("the 3,000-clock sink stall never happened");
   endtask
 
+  // Two frames of three tiles. In the second, tiles 1 and 2 are held at their last
+  // beat until the tile before has left, tile 2 one clock longer than tile 1, so that
+  // late tiles start on both clock parities. The first frame's bottom windows are then
+  // in the upper-row memory, and the second frame's top windows must not use them.
+  task automatic run_late_tiles();
+    int tiles;
+    setup("workload");
+    tiles = 3;
+    load_kernels(-1);
+
+    enable_engine(tiles);
+    start_source(tiles, 0);
+    wait_frame(tiles, 1'b0);
+    disable_engine();
+
+    enable_engine(tiles);
+    start_source(tiles, 0);
+    for (int tile = 1; tile < tiles; tile++) begin
+      source_pause_tile = tile;
+      source_pause_beat = BEATS_PER_TILE - 2;
+      wait (source_paused);
+      while (tiles_checked < tile) @(posedge core_clk);
+      wait_core_cycles(LATE_TILE_CLOCKS + tile);
+      source_paused = 1'b0;
+    end
+    wait_frame(tiles, 1'b0);
+    disable_engine();
+  endtask
+
   // Writes while running, and requests that meet
   task automatic run_config_while_running();
     int kernel;
@@ -1651,6 +1683,7 @@ module dfd_tb;
   localparam int RUN_REALIGN = 8;
   localparam int RUN_CASE = 9;
   localparam int RUN_SATURATE = 10;
+  localparam int RUN_LATE_TILES = 11;
 
   int active_run = RUN_NONE;
 
@@ -1711,6 +1744,12 @@ module dfd_tb;
   always begin
     wait (active_run == RUN_SATURATE);
     run_saturate();
+    active_run = RUN_NONE;
+  end
+
+  always begin
+    wait (active_run == RUN_LATE_TILES);
+    run_late_tiles();
     active_run = RUN_NONE;
   end
 
@@ -1780,6 +1819,7 @@ module dfd_tb;
       "reset_min": active_run = RUN_RESET_MIN;
       "realign": active_run = RUN_REALIGN;
       "saturate": active_run = RUN_SATURATE;
+      "late_tiles": active_run = RUN_LATE_TILES;
       "frame_edge", "zones": active_run = RUN_CASE;
       default: fail($sformatf("unknown run %s", test_name));
     endcase

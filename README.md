@@ -53,7 +53,7 @@ view, so paths through the SRAMs are estimates. The runs are listed in
 
 - the reference model's tests (pytest);
 - `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench
-  has eleven runs against the model's cases, and mutants are drawn at each level);
+  has twelve runs against the model's cases, and mutants are drawn at each level);
 - the flow of both partitions through placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
   followed by `flow/check_floorplan.py` (utilisation, halos, pin sides, macro
