@@ -193,30 +193,142 @@ taken while ``core_rst_n`` is low.
    * - frame_edge, zones
      - as named
      - Upper neighbours from the tile row above, and four zones.
+   * - late_tiles
+     - workload
+     - Two frames of three tiles, with a disable and an enable between them. In the second
+       frame, tiles 1 and 2 are held at their last beat until the tile before has left, tile
+       2 one clock longer than tile 1, so that tiles start after an idle gap on both clock
+       parities. The second frame's top windows must take no upper term, although the
+       first frame has left its bottom windows in the upper-row memory.
+
+Mutants
+~~~~~~~
+
+Without ``late_tiles``, the sign-off tool's default draw leaves the survivors below at
+the three levels. A mutant in a slice is in all four slices, because they are instances
+of one module. Only one of the survivors changes anything at the ports, and
+``late_tiles`` was added for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Mutant
+     - Verdict
+   * - dfd_slice
+     - 93
+     - ``dfd_slice_window``, ``tile_y[2]`` inverted at the register's output
+     - Caught by ``late_tiles``
+   * - dfd_slice
+     - 4
+     - ``dfd_slice_window``, clock inverted at the gate of window column 13's accumulator
+     - No effect in a simulation without delays
+   * - dfd_slice
+     - 9
+     - ``dfd_slice_window``, bit 0 of ``frame + 1`` inverted at a frame's start
+     - No effect at the ports
+   * - dfd_slice
+     - 99
+     - ``dfd_slice_kernel_store``, beat 2's assembly gate enabled on every kernel beat
+     - Power only
+   * - dfd_selector
+     - 96, 106, 110
+     - ``dfd_selector_input``, tag check and valid check stuck
+     - No effect at the ports
+   * - dfd_selector
+     - 29
+     - ``dfd_selector_context``, upper-row memory read for every window row
+     - Power only
+   * - dfd_selector
+     - 98
+     - ``dfd_selector_decision``, ``res_entry`` loaded in every clock
+     - Power only
+   * - dfd_selector
+     - 90
+     - ``dfd_selector_cost_store``, pass-1 cost memory enabled on every window beat
+     - Power only
+   * - dfd_selector
+     - 103, 105
+     - ``dfd_selector_context``, left-column registers of window rows 10 and 6 loaded
+       whenever the result register holds that row
+     - Power only
+   * - dfd_top
+     - 27
+     - ``dfd_selector_cost_store``, pass-0 cost memory enabled on every window beat
+     - Power only
+   * - dfd_top
+     - 107
+     - ``dfd_sequencer``, ``pass[0]`` inverted on the hold path of columns 0 to 62
+     - No effect at the ports
+
+The reasoning for each follows. None of it is a proof.
+
+* Survivor 93. The inverted bit feeds the register's own hold path too, so bit 2 of
+  TILE_Y toggles in every clock in which it is not loaded. A cost beat therefore carries
+  the right TILE_Y only at one clock parity, counted from the first pass-0 column of the
+  tile row's first tile, where the register was last loaded. With tiles back to back,
+  every beat lands on that parity. A tile that starts an odd number of clocks late,
+  counting every idle gap since the tile row's first tile, reports TILE_Y = 4 in the
+  frame's top tile row, so the selector takes the upper term of its top windows from the
+  upper-row memory. UPPER_USED then differs wherever that memory holds a confident entry,
+  which is certain only once an earlier frame has written its bottom windows there. That
+  is what ``late_tiles`` sets up, and it fails on tile 2 with UPPER_USED set in window
+  row 0.
+* Survivor 4. The accumulator then loads on the falling edge in the middle of the clock
+  after its window's last pixel, not on the rising edge at its end. Its data and enable
+  come from registers that change only on rising edges, so it loads the same value half
+  a clock early. It is read only at the end of window column 13 in the next pixel row,
+  at least 64 clocks later. The accumulator path becomes a half-cycle path, which only
+  static timing can see. The gate pulses as often as before, so no power is wasted.
+* Survivor 9. FRAME goes only into the cost beat, and the selector reads FRAME only in its
+  tag check, which compares the four slices' beats with each other. All four slices count
+  frames in the same wrong way, so their beats agree and TAG_ERROR stays 0.
+* Survivor 99. Beat 3 writes the kernel memory with the value that the beat-2 register
+  held before that edge. The four beats of a kernel come on consecutive clocks (interface
+  specification, section Broadcast column), so that value is still beat 2's, and every
+  commit loads the register again before its beat 3. Only power is wasted (three extra
+  loads of 50 flops a commit).
+* Survivors 96, 106 and 110. TAG_ERROR needs the four beats of a window to differ in bits
+  63:29, in RADIUS or in their valid bits. The slices are the same design, are reset
+  together and receive every column in the same cycle, so no stimulus at the ports makes
+  them disagree, and these mutants only switch the check off. A selector bench that drives
+  the cost ports directly would catch them. The sign-off tool counts such a bench for the
+  mutants but not at a release, so none was written.
+* Survivor 29. The extra reads are for lookups of window rows 1 to 14 below the frame's
+  top tile row. The memory's read data is used in two places only: in the clock after a
+  row-0 lookup's own read, and in the clock after a row-14 result's update read, which
+  wins the address over a lookup in the same clock. An extra read therefore never
+  replaces a read whose data is used, and only power is wasted.
+* Survivor 98. ``res_entry`` is read only by the row-14 update, in the two clocks after the
+  window's result. The entry at the end of the tag pipeline changes only when a new cost
+  beat arrives, and beats are at least four clocks apart, so in those two clocks it still
+  holds the window's own entry. The extra loads only waste power.
+* Survivors 103 and 105. The register of window row ``r`` then loads in every clock in
+  which the result register shows row ``r``, and not only at window (r, 14). After the left
+  tile's window (r, 14), the result register shows that tile's rows r + 1 to 14 and the
+  next tile's rows 0 to r - 1 until the next tile's window (r, 0) has been looked up, ten
+  clocks before its own result. The register therefore still holds the left tile's window
+  (r, 14) when it is read, and its later loads in row ``r`` end on window (r, 14) again.
+  Only power is wasted.
+* Survivors 27 and 90. The pass-0 memory then also reads in passes 1 and 2, and the
+  pass-1 memory in passes 0 and 2, 450 extra reads a tile. A memory's read data is used
+  only in the clock after a pass-3 read, and every pass-3 window reads it again, so only
+  power is wasted. The sign-off tool sets such a mutant aside by rule when its analysis
+  finishes in time. Mutant 90 is then replaced by 110, so a selector run shows one of the
+  two.
+* Survivor 107. ``pass[0]`` then toggles on every issued column except column 63, so PASS
+  is wrong on every other column. It is right at column 0 of every even row of a pass,
+  which includes the pass's first column and every band start where the depth credit gate
+  reads it, and at column 63 of the last row, where the pass advances and the tile ends.
+  The slices read the PASS tag only on a pass's first column, so no reader sees a wrong
+  value. The extra toggles of the pass register and of column bit 62 cost some power.
 
 Known gaps
 ~~~~~~~~~~
 
 * ``reset_min`` covers the even or the odd handshake offsets, depending on its seed; the
   registered run covers one set only, to keep all runs under 40 seconds.
-* TAG_ERROR cannot be provoked from the ports, because all four slices see the same
-  columns, so the selector's tag check and the cost beat's FRAME and TILE_Y fields are
-  not exercised. The mutant runs leave survivors there (``dfd_selector_input``
-  ``tags_differ``, ``dfd_slice_window`` ``frame`` and ``tile_y``). A selector bench that
-  injects disagreeing beats would close this.
-* Two mutants of the top's draw survive with no effect at the ports, by the following
-  reasoning and a scratch simulation that counted the changed internal values. Neither
-  argument is a proof.
-
-  - The pass-0 cost memory's enable stuck at 1 (``dfd_selector_cost_store``) adds reads in
-    passes 1 and 2. Its read data is used only in the clock after a pass-3 read, and the
-    passes run in order, so an extra read never lands there (1,350 to 1,800 extra reads a
-    run, none next to a pass-3 read).
-  - The sequencer's pass bit inverted except at column 63 (``dfd_sequencer``) is wrong only
-    on columns where nothing reads it. The sequencer reads the pass at the first column
-    of a pass and at the last column of its last row, and the slices read the PASS tag
-    only on a pass's first column.
-
 * After a fabric reset, ENABLE and PENDING read 0 while the core may still finish its
   tile, so a commit is accepted then. A commit while that tile still sends columns
   stopped the simulation on the column source's assertion (kernel beats launched over
@@ -227,8 +339,12 @@ Known gaps
   follows that rule through to a commit.
 * ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
   modes were checked only in a unit bench that is not part of the repository.
-* All runs together take 32 to 49 seconds depending on the machine's load, against the
-  40 seconds that the sign-off tool asks for.
+* Twelve survivors of the default draw remain (see Mutants). None of them changes the
+  ports. The selector's tag check, and the cost beat's FRAME field that only this check
+  reads, are never exercised, because no stimulus at the ports makes the four slices'
+  cost beats disagree.
+* All runs together take 35 to 52 seconds depending on the machine's load, against the
+  40 seconds that the sign-off tool asks for. ``late_tiles`` adds about 3 seconds of it.
 
 Checks on the netlists
 ----------------------
