@@ -66,9 +66,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - Selector about 55 x 176 um, with a 12 um top channel along its south edge into the
        east channel, which carries the clock branch.
      - Floorplan check of channels and pin sides, top global route with no overflow (runs
-       t10 and t13: none), and the flat clock report with the depth registers inside the
-       skew limit (run k2: 396.0 to 403.8 ps at SS, inside the top registers' 389.8 to
-       466.6 ps).
+       t10, t13 and t16: none), and the flat clock report with the depth registers inside
+       the skew limit (run k3: 406.1 to 437.7 ps at SS, inside the whole design's 403.2 to
+       481.3 ps).
    * - R7
      - The SRAM field alone draws about 2.4 W/mm², near 1.9% drop, over a 1.5% share for
        the top.
@@ -76,18 +76,17 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - The IR budget is shared as 2.5% in the top and 0.5% in each partition. The top
        states its feed points.
      - ``signoff`` ir at every level, and the sum of the top's and the worst partition's
-       drop in the README (runs s3, s6, s7: top VSS 7.11% plus the selector's 0.46%, a
-       miss at the spine's east end; VDD 0.73% plus 0.46%).
+       drop in the README (runs s8, s9, s10 and k3: top VDD 0.77% plus the selector's
+       0.46%, 1.23%; VSS 0.70% plus 0.37%, 1.08%; both pass).
    * - R8
      - A 23,000-cell slice with RVT clock buffers needs about 330 ps of insertion, not
        200 ps.
      - minor
      - Partition share 330 ps, top share 265 ps, the top balanced to the partitions'
        timing views.
-     - Flat clock report across the hierarchy after the first full pass (run k2 on t13:
-       insertion 466.6 ps; spread 201.8 ps, a miss caused by three tile banks on clock-gate
-       input nets, which the flow now avoids; without them the registers still spread
-       110.6 ps, from the selector's earliest at 356.0 ps to the top's latest at 466.6 ps).
+     - Flat clock report across the hierarchy after the first full pass (run k3 on t16:
+       insertion 481.3 ps and spread 78.2 ps, both within the budget; the worst setup and
+       hold paths' own skews with 5% OCV are 145.6 and -167.7 ps, a miss).
    * - C1
      - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
        engine is still disabled and idle, so the write is accepted while the core is still

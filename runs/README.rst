@@ -500,3 +500,83 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `s7 and k2 top sign-off <s7-k2-top-signoff.rst>`_
+   * - r6
+     - dfd_slice
+     - rebuilt from a clean checkout on a new machine: routed (0 violations after 8 router iterations) and the scan-enable ECO (0 after 9), 26 and 23 min on 6 threads
+     - +5.61
+     - 0
+     - +1.92
+     - 0
+     - 0
+     - 4,107
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - r7
+     - dfd_selector
+     - rebuilt from a clean checkout on a new machine: routed, 0 violations after 7 router iterations, 26 min on 6 threads
+     - +18.45
+     - 0
+     - +1.61
+     - 0
+     - 0
+     - 4,976
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - s8
+     - dfd_slice
+     - sign-off run on r6: SIGNOFF PASS, every figure as in s6
+     - +5.61
+     - 0
+     - +1.92
+     - 0
+     - 0
+     - 4,107
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - s9
+     - dfd_selector
+     - sign-off run on r7: SIGNOFF PASS, every figure as in s3
+     - +18.45
+     - 0
+     - +1.61
+     - 0
+     - 0
+     - 4,976
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - t15
+     - dfd_top
+     - first top of the rebuild, on the partitions' clock-tree views; global route with no overflow (306,886 um), stopped in detailed routing on a 545 ps slope into u_slice1/scan_in[0]
+     - -55.1 (global route)
+     - -92
+     - +10.73 (global route)
+     - 0
+     - -
+     - -
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - t16
+     - dfd_top
+     - rebuild on the partitions' final views, with the flat branch offsets, the 0.81 um grid halo in y and the selector's input drivers in the spine: clock tree 436.0 ps target, 31 ps spread on the offsets; global route with no overflow (305,917 um); routed, 0 violations after 7 router iterations in 1 h 36 min on 6 threads (flow's extracted report)
+     - -8.97
+     - -11.3
+     - -6.36
+     - 0
+     - 0
+     - 54,513
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - s10
+     - dfd_top
+     - sign-off run on t16 with s8 and s9: SIGNOFF FAIL (slack and electrical open; ir only on its stale pending row)
+     - -8.97
+     - -11.3
+     - +1.14
+     - 0
+     - 0
+     - 54,513
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - k3
+     - all
+     - flat checks on the final netlists of r6, r7 and t16: flat timing FAIL (setup -10.7 ps, shift hold -9.3 ps, path skews 145.6 and -167.7 ps), clock spread 78.2 ps and insertion 481.3 ps (pass), bus latency, scan shift, four-state check and targets PASS
+     - -10.7 (flat)
+     - -15.7 (flat)
+     - -9.3 (flat)
+     - -
+     - -
+     - -
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_

@@ -9,37 +9,39 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed (run t13): tile banks at the west, four slices and the selector as abstracts (red), top cells and fill in the channels and the spine (blue)](runs/t13-top-route.png)
+![dfd_top routed (run t16): tile banks at the west, four slices and the selector as abstracts (red), top cells and fill in the channels and the spine (blue)](runs/t16-top-route.png)
 
-**Status: not signed off.** Every level is built at full size and routed. The slice (run s6)
-and the selector (s3) give SIGNOFF PASS. The top (t13) is routed with no violation and its
-full sign-off run (s7) passes DRC, LVS, equivalence, the bench, gate-level simulation,
-coverage, mutants and the clock checks, but fails setup by 42.3 ps at the selector's inputs,
-hold by up to 40.4 ps, slew on 37 pins and the VSS drop (7.11% against 2.5%). Flat timing
-across the levels (k2) also fails, mainly on a cost bus into the selector, and the clock
-spread across the hierarchy is 201.8 ps because three tile banks hang on clock-gate input
-nets, which the flow now avoids. `signoff/pending` lists each miss with its figure. The bus
-latencies, the scan shift and the four-state check pass on the final netlists. The RTL is
-frozen (design plan, section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
+**Status: not signed off.** Every level is built at full size from a clean checkout and
+routed. The slice (run s8) and the selector (s9) give SIGNOFF PASS. The top (t16) is
+routed with no violation, and its full sign-off run (s10) passes DRC, LVS, equivalence,
+the IR drop, the bench, gate-level simulation, coverage, mutants and the clock checks,
+but misses setup by 8.97 ps on two endpoints and the slew limit on 75 pins of the
+scan-enable tree to the depth output. Flat timing across the levels (k3) misses setup by
+10.7 ps and shift-mode hold by 9.3 ps, and two path skews with OCV exceed 100 ps, while
+the clock spread (78.2 ps) and insertion (481.3 ps) pass. `signoff/pending` lists each
+miss with its figure. The bus latencies, the scan shift, the four-state check, the
+targets and the IR budget pass on the final netlists. The RTL is frozen (design plan,
+section RTL freeze), and the outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps, top -42.3 ps (6 endpoints into the selector's pins; miss) | s6, s3, s7 |
-| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top -40.4 ps in shift and -9.9 ps in functional mode (miss) | s6, s3, s7 |
-| Flat timing, SS and FF, both modes | met | setup -132.9 ps (cost station 0 into the selector), hold -17.3 ps at SS and -56.8 ps in shift (miss) | k2 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s3, s6, s7 |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 21,304 routed (most of the difference is hold buffers); 109,838 in the whole design | s6, s3, s7, t13, k2 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 2.9% routed | r3, r5, t13 |
-| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | s6, s3 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps, top -8.97 ps (2 endpoints, column reader into the launch register; miss) | s8, s9, s10 |
+| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top +1.14 ps | s8, s9, s10 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew) | slice and selector pass; top 75 pins over at SS, worst 464 ps on the scan-enable tree to the depth output (miss) | s8, s9, s10 |
+| Flat timing, SS and FF, both modes | met | setup -10.7 ps at SS, hold -9.3 ps in shift at SS (miss); cost station 0 to the selector +139.4 ps | k3 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s8, s9, s10 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 24,236 routed (most of the difference is hold buffers); 112,768 in the whole design | s8, s9, s10, t16, k3 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.06%, top 2.3% routed, whole design 1.7% | k3 |
+| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | k3 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 466.6 ps; spread 201.8 ps (miss), of which the top's registers 76.7 ps and every partition's 31.3 ps or less; three tile banks hang on clock-gate input nets, up to 125 ps early, and without them the registers still spread 110.6 ps (selector 356.0 ps to top 466.6 ps) | k2 on t13 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46%; top VDD 0.73%, VSS 7.11% at the spine's east end (miss); top plus worst partition VDD 1.19%, VSS 7.49% against 3% (miss) | s6, s3, s7, k2 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k2 |
-| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k2 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k2 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints and met at sign-off at every level (top: depth_tready +145 ps, tile_tready +153 ps, except tile_tuser's hold, -9.9 ps) | s3, s6, s7 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 481.3 ps, spread 78.2 ps (top registers 75.2 ps, each partition 31.3 ps or less); the worst setup and hold paths' own skews with 5% OCV are 145.6 and -167.7 ps (miss) | k3 on t16 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46% (VDD); top VDD 0.77%, VSS 0.70%; top plus worst partition VDD 1.23%, VSS 1.08% | s8, s9, s10, k3 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k3 |
+| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k3 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k3 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints and met at sign-off at every level | s8, s9, s10 |
 | Die | 2:1, long side east-west | 375.84 x 187.92 um (0.0706 mm2), fixed at RTL freeze | t4 floorplan |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
