@@ -84,9 +84,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - minor
      - Partition share 330 ps, top share 265 ps, the top balanced to the partitions'
        timing views.
-     - Flat clock report across the hierarchy after the first full pass (run k3 on t16:
-       insertion 481.3 ps and spread 78.2 ps, both within the budget; the worst setup and
-       hold paths' own skews with 5% OCV are 145.6 and -167.7 ps, a miss).
+     - Flat clock report across the hierarchy after the first full pass (run k4 on t17:
+       insertion 482.1 ps and spread 78.5 ps, both within the budget; the worst setup and
+       hold paths' own skews with 5% OCV are 146.3 and -168.9 ps, a miss).
    * - C1
      - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
        engine is still disabled and idle, so the write is accepted while the core is still

@@ -580,3 +580,33 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - t17
+     - dfd_top
+     - ECO on t16 (flow/dfd_top/eco.tcl): 9 slew buffers with scan_en free, 1 setup and 15 hold buffers on extracted parasitics, detailed route again to 0 violations in 1 h 12 min on 6 threads (flow's extracted report)
+     - -6.23
+     - -10.0
+     - +2.20
+     - 0
+     - 0
+     - 54,516
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - s11
+     - dfd_top
+     - sign-off run on t17 with s8 and s9: SIGNOFF FAIL on slack (open) and on the electrical check's stale pending row only; every pin within the slew limit
+     - -6.23
+     - -10.0
+     - +6.65
+     - 0
+     - 0
+     - 54,516
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - k4
+     - all
+     - flat checks on the final netlists of r6, r7 and t17: flat timing FAIL (setup -8.0 ps, path skews 146.3 and -168.9 ps), hold, clock spread 78.5 ps and insertion 482.1 ps pass; bus latency, scan shift, four-state check PASS
+     - -8.0 (flat)
+     - -14.2 (flat)
+     - +1.6 (flat)
+     - -
+     - -
+     - -
+     - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_

@@ -1,9 +1,9 @@
-Rebuild and top sign-off: r6, r7, t15, t16, s8 to s10 and k3
-==============================================================
+Rebuild and top sign-off: r6, r7, t15 to t17, s8 to s11, k3 and k4
+=====================================================================
 
 Every level was built again from an empty build folder on a new machine, with the
 top's fixes for the misses of s7 and k2. The partitions came out exactly as before, and
-the top now misses setup by 9 ps and slew on the scan-enable tree only.
+after an ECO the top misses only setup, by 6 ps on two paths.
 
 Partitions
 ----------
@@ -130,10 +130,40 @@ fail. Bus latency (2 cycles on the broadcast and on every cost bus), scan shift,
 four-state check, the targets (SLVT 548 of 24,236 top cells, 1,873 of 112,768 in all) and
 the IR budget (VDD 1.23%, VSS 1.08% across the levels) pass.
 
+t17: ECO on t16
+---------------
+
+The ECO stage (``flow/dfd_top/eco.tcl``) repairs slew on extracted parasitics and then
+setup and hold. The flow's ECO holds scan_en at 0, and with that hold the first try
+repaired 6 nets and no SE pin, because a constant net carries no transition. The hold is
+now lifted for the electrical repair alone, which inserted 9 buffers in 9 nets. Timing
+repair then added 1 buffer for setup and 15 for hold. The detailed route ended with no
+violation after seven iterations (8,518, 1,112, 891, 42, 4, 4, 0), in 1 h 12 min.
+
+s11 on t17::
+
+    SIGNOFF FAIL dfd_top (not signed off): 27 passed; failed: electrical; open: slack
+    FAIL  electrical   13 of 14 items passed, 105 s
+          fail pending/*: nothing fails under the pending row dfd_top:electrical: remove the row
+    OPEN  slack        35 of 36 items passed, 107 s
+          fail setup/func/SS: -0.006231 ns (at least 0), u_column_source.u_column_reader.left_shift[2]_reg/QN
+          to u_column_source.launch_low[11]_reg/D; 2 of 12399 endpoints miss, by 0.009989 ns in all
+
+Every pin is now within the slew limit, and the electrical row is removed from the
+pending list. Setup misses by 6.23 and 3.8 ps on two paths from the column reader into
+the launch register, which repair on extracted parasitics had brought to +4.6 ps before
+the route was redone. Hold is +6.65 ps. k4 on the same netlists gives flat setup -8.0 ps
+(TNS -14.2 ps), hold met in both modes (shift hold +24.1 ps), clock spread 78.5 ps and
+insertion 482.1 ps, and path skews of 146.3 and -168.9 ps. Bus latency, scan shift and
+the four-state check pass again.
+
 Next
 ----
 
-An ECO on t16 that repairs slew with scan_en free, and then setup and hold, on extracted
-parasitics is the next run. The route stage should also repair slew again after
-timing repair, which changes a file that every level shares, so it waits for the next
-rebuild.
+The column reader's paths into the launch register need a few picoseconds more, from
+sizing or a move of the launch register's low half towards the reader. The path skews
+come from the reset synchronizer's and the tile input's branches against the depth
+output and the tile banks, and need those branches balanced per path, not only by mean.
+The route stage should also repair slew again after timing repair. That changes a file
+that every level shares, so it waits for the next rebuild, and the ECO does it until
+then.
