@@ -62,8 +62,8 @@ view, so paths through the SRAMs are estimates. The runs are listed in
 - `signoff run --early` on each partition's placed database and on the top's netlist.
 
 Coverage (90% of lines and branches) runs in CI with the mutants. `make signoff` rebuilds
-every level from a clean checkout to GDS, with the partitions' views from their finished
-databases, runs the sign-off command at every level and then the project's own checks:
+every level from a clean checkout to GDS, the slice's and the top's ECO stages included,
+with the partitions' views from their finished databases, runs the sign-off command at every level and then the project's own checks:
 the scan shift simulation, the four-state check, flat timing, bus latency, the
 utilisation, channel and SLVT targets (`checks/targets.py`) and the IR budget shared
 between the levels (`checks/ir_budget.py`). It takes several hours and is not run in CI.
