@@ -394,11 +394,64 @@ proc clock_summary {arrivals} {
     insertion [tcl::mathfunc::max {*}$all] spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
 
-# Skew between the launch and capture clocks of the worst path into every endpoint, CRPR included. Only paths
-# from a register to a register or memory count: report_clock_skew also takes clock gates' enable checks, where
-# the gate sits early in the tree by design, and it crashes here once those checks are disabled.
+# Skew between the launch and capture clocks of the worst path into every endpoint, with OCV and CRPR: for setup the
+# launch clock's late arrival less the capture clock's early one, for hold the early launch less the late capture,
+# each less the pessimism at the last pin that both clock paths share. Only paths from a register to a register or
+# memory count: report_clock_skew also takes clock gates' enable checks, where the gate sits early in the tree by
+# design, and it crashes here once those checks are disabled.
+# The path ends' own clk_skew is not used. It adds the clock uncertainty, which is a margin on slack and not a
+# difference in arrival, and on hold paths it subtracts the CRPR instead of adding it (t17, k4: -168.9 ps for a
+# pair whose arrivals differ by 107.2 ps with 53.7 ps of shared pessimism).
+# The pins of the clock network above a clock pin, nearest first, found on the timing graph so that the walk
+# crosses the partitions' ports
+proc clock_sources {pin} {
+  if {[dict exists $::clock_sources $pin]} {
+    return [dict get $::clock_sources $pin]
+  }
+  set sources {}
+  set vertex [lindex [$pin vertices] 0]
+  for {set depth 0} {$depth < 400} {incr depth} {
+    set next ""
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[sta::is_clock [$edge from_pin]]} {
+        set next [$edge from]
+        break
+      }
+    }
+    $edges finish
+    if {$next eq ""} {
+      break
+    }
+    set vertex $next
+    lappend sources [$vertex pin]
+  }
+  dict set ::clock_sources $pin $sources
+  return $sources
+}
+
+proc clock_pin_of {instance} {
+  set pins [concat [get_pins -quiet -of_objects $instance -filter "lib_pin_name == CLK"] \
+    [get_pins -quiet -of_objects $instance -filter "lib_pin_name == clk"]]
+  if {[llength $pins] != 1} {
+    error "[get_full_name $instance] has [llength $pins] clock pins"
+  }
+  return $pins
+}
+
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $value]} {
+    error "[get_full_name $pin] has no $side clock arrival"
+  }
+  return $value
+}
+
+# The register pairs are taken from the path ends first, because reading arrivals can start a new search, which
+# frees the path ends (sta crashed on t17 when both were done in one loop)
 proc pair_skew {side} {
-  set worst ""
+  set pairs {}
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
     set end [[$path_end pin] instance]
     set start [get_property $path_end startpoint]
@@ -408,13 +461,35 @@ proc pair_skew {side} {
         || [get_property [get_property $path_end endpoint_clock] name] ne "core_clk"} {
       continue
     }
-    set skew [sta::time_sta_ui [$path_end clk_skew]]
-    if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
-      set worst [list $skew [get_full_name [$start instance]] [get_full_name $end]]
-    }
+    lappend pairs [list [get_full_name [$start instance]] [get_full_name $end]]
   }
-  if {$worst eq ""} {
+  if {![llength $pairs]} {
     error "no $side path runs between two registers of core_clk"
+  }
+
+  set ::clock_sources {}
+  set worst ""
+  foreach pair $pairs {
+    lassign $pair start end
+    set launch [clock_pin_of [dict get $::registers $start]]
+    set capture [clock_pin_of [dict get $::registers $end]]
+    set capture_sources [clock_sources $capture]
+    # No shared pin below the clock port leaves no pessimism to take back
+    set pessimism 0.0
+    foreach source [clock_sources $launch] {
+      if {$source in $capture_sources} {
+        set pessimism [expr {[arrival $source max] - [arrival $source min]}]
+        break
+      }
+    }
+    if {$side eq "max"} {
+      set skew [expr {[arrival $launch max] - [arrival $capture min] - $pessimism}]
+    } else {
+      set skew [expr {[arrival $launch min] - [arrival $capture max] + $pessimism}]
+    }
+    if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
+      set worst [list $skew $start $end]
+    }
   }
   return $worst
 }

@@ -69,11 +69,17 @@ memories apart from the registers, and for the depth output registers in the eas
 listed too, as the top's share of the insertion (265 ps in the plan, with 330 ps inside a
 partition).
 
-The skew between the clocks of a launch and a capture register is taken from the worst
-path into every endpoint, with CRPR. Only paths from a register to a register or a memory
-count. ``report_clock_skew`` also counts the enable check at each clock gate, where the
-gate sits early in the tree on purpose, so its figure is
-printed for the record and not judged.
+The skew between the clocks of a launch and a capture register is taken for the register
+pair of the worst path into every endpoint, with the 5% derate. For setup it is the launch
+clock's late arrival less the capture clock's early one, for hold the early launch less the
+late capture, and each gets back the pessimism at the last pin that both clock paths share
+(CRPR). Only pairs of registers and memories on ``core_clk`` count. The path ends' own
+``clk_skew`` is not used, because it adds the clock uncertainty, which is a margin on slack
+and not a difference in arrival, and on hold paths it subtracts the CRPR where it should add
+it. On t17 (run k4) it gave -168.9 ps for a pair whose arrivals differ by 107.2 ps with
+53.7 ps of shared pessimism, and 146.3 ps for a setup pair of 119.3 ps. ``report_clock_skew``
+also counts the enable check at each clock gate, where the gate sits early in the tree on
+purpose, so its figure is printed for the record and not judged.
 
 .. list-table::
    :header-rows: 1
