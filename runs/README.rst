@@ -610,3 +610,43 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Rebuild and top sign-off <t15-t16-rebuild.rst>`_
+   * - t18
+     - dfd_top
+     - ECO on t16 (flow/dfd_top/eco.tcl): 13 delay buffers of the tile-bank field's taps to SLVT against the partitions' flat clock arrival, 9 slew and 224 hold buffers (hold with scan_en free), no setup move; detailed route to 0 violations in 1 h 12 min on 6 threads (flow's extracted report)
+     - +10.83
+     - 0
+     - +4.74
+     - 0
+     - 0
+     - 54,531
+     - `Field clock ECO <t18-field-clock-eco.rst>`_
+   * - s12
+     - dfd_top
+     - sign-off run on t18 with s8 and s9: every check passes but slack, which fails only on the stale pending row of the setup miss that t18 closed
+     - +10.83
+     - 0
+     - +4.74
+     - 0
+     - 0
+     - 54,531
+     - `Field clock ECO <t18-field-clock-eco.rst>`_
+   * - s13
+     - dfd_top
+     - sign-off run on t18 with s8 and s9 after the stale pending row was removed: SIGNOFF PASS, 30 checks passed
+     - +10.83
+     - 0
+     - +4.74
+     - 0
+     - 0
+     - 54,531
+     - `Field clock ECO <t18-field-clock-eco.rst>`_
+   * - k5
+     - all
+     - flat checks on the final netlists of r6, r7 and t18: flat timing FAIL on the pair skews only (setup 101.0 ps, hold -103.3 ps, with 5% OCV and CRPR); setup +8.6 ps, hold +1.6 ps, spread 58.5 ps and insertion 453.1 ps pass
+     - +8.6 (flat)
+     - 0 (flat)
+     - +1.6 (flat)
+     - -
+     - -
+     - -
+     - `Field clock ECO <t18-field-clock-eco.rst>`_
