@@ -67,8 +67,8 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
        east channel, which carries the clock branch.
      - Floorplan check of channels and pin sides, top global route with no overflow (runs
        t10, t13 and t16: none), and the flat clock report with the depth registers inside
-       the skew limit (run k5 on t18: 405.9 to 437.8 ps at SS, inside the whole design's
-       394.6 to 453.1 ps).
+       the skew limit (run k6 on t19: 406.5 to 438.1 ps at SS, inside the whole design's
+       399.4 to 447.4 ps).
    * - R7
      - The SRAM field alone draws about 2.4 W/mm², near 1.9% drop, over a 1.5% share for
        the top.
@@ -76,17 +76,17 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - The IR budget is shared as 2.5% in the top and 0.5% in each partition. The top
        states its feed points.
      - ``signoff`` ir at every level, and the sum of the top's and the worst partition's
-       drop in the README (runs s8, s9, s13 and k5: top VDD 0.78% plus the selector's
-       0.46%, 1.23%; VSS 0.71% plus 0.37%, 1.08%; both pass).
+       drop in the README (runs s8, s9, s15 and k6: top VDD 0.77% plus the selector's
+       0.46%, 1.23%; VSS 0.75% plus 0.37%, 1.12%; both pass).
    * - R8
      - A 23,000-cell slice with RVT clock buffers needs about 330 ps of insertion, not
        200 ps.
      - minor
      - Partition share 330 ps, top share 265 ps, the top balanced to the partitions'
        timing views.
-     - Flat clock report across the hierarchy after the first full pass (run k5 on t18:
-       insertion 453.1 ps and spread 58.5 ps, both within the budget; the worst register
-       pairs' own skews with 5% OCV and CRPR are 101.0 and -103.3 ps, a miss).
+     - Flat clock report across the hierarchy after the first full pass (run k6 on t19:
+       insertion 447.4 ps, spread 48.0 ps, and the worst register pairs' own skews with 5%
+       OCV and CRPR 92.9 and -87.3 ps, all within the budget).
    * - C1
      - Software commits kernel 5 and writes word 0 of kernel 6 in the next transfer. The
        engine is still disabled and idle, so the write is accepted while the core is still

@@ -45,7 +45,7 @@ count from the mean clock arrival at the block's port registers, not from the cl
 The front end and depth refinement must therefore clock their own port registers with the
 same latency from the camera clock controller's output as the engine's port registers
 have from ``core_clk``. The table gives that latency
-from the flat timing of the finished levels (run k2 on the top's t13), as the mean of the
+from the flat timing of the finished levels (run k6 on the top's t19), as the mean of the
 early and late arrival at each register, from the ``core_clk`` pin.
 
 .. list-table::
@@ -55,14 +55,14 @@ early and late arrival at each register, from the ``core_clk`` pin.
      - Tile port registers (68), mean and range (ps)
      - Depth port registers (34), mean and range (ps)
    * - SS, 0.63 V, 100 C
-     - 429.0 (423.9 to 442.3)
-     - 398.2 (396.0 to 403.8)
+     - 421.8 (411.4 to 435.3)
+     - 414.8 (411.7 to 438.0)
    * - FF
-     - 252.9 (249.3 to 260.6)
-     - 263.6 (262.1 to 266.2)
+     - 255.2 (246.2 to 264.0)
+     - 269.1 (267.0 to 281.3)
 
-The top is not signed off yet, so these figures can move by some tens of picoseconds in
-the next build.
+These figures come from an ECO on the top's clock tree (t19), and a rebuild of the top
+repeats them only as long as the flow and its inputs stay as they are.
 
 Resets
 ------

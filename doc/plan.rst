@@ -294,7 +294,12 @@ pin plus the view's clock tree path, by delay buffers at the root of each early 
 The placement estimate runs late against flat timing on the routed design, and by a
 different amount on each branch (7.6 to 78.5 ps in run t13, most on the selector's and the
 east channel's branches), so each root's offset from that run is added to its estimate
-before the branches are balanced. The balance holds at SS. The trunk's long
+before the branches are balanced. Those offsets did not fit the tile-bank field on the
+routed t16, whose registers clocked 20 to 33 ps after the partitions' in flat timing (run
+k4), so the top's ECO stage balances the field once more on the extracted parasitics. It
+swaps delay buffers in front of the field's taps, clock gates and memories from RVT to SLVT
+of the same footprint, measuring after each swap, and gives an early clock gate one more
+delay buffer (runs t18 and t19). The balance holds at SS. The trunk's long
 wires scale less between corners than the partitions' buffered trees, and they get faster
 once routed on M6 and M7. At FF the slices' cost outputs therefore reach the top's
 stations early, by 65 ps after the tree and by up to 196 ps on global-route parasitics
@@ -308,5 +313,6 @@ supply pins are straps, and the top joins them from the layers above.
 Vt
 --
 
-RVT is the first flavour and sets flops and clock buffers, except the top's trunk. LVT and SLVT are for speed,
-and SLVT stays at most 32% of cells at each level and overall.
+RVT is the first flavour and sets flops and clock buffers, except the top's trunk and the
+delay buffers that its ECO swaps. LVT and SLVT are for speed, and SLVT stays at most 32% of
+cells at each level and overall.

@@ -619,7 +619,7 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 0
      - 54,531
-     - `Field clock ECO <t18-field-clock-eco.rst>`_
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
    * - s12
      - dfd_top
      - sign-off run on t18 with s8 and s9: every check passes but slack, which fails only on the stale pending row of the setup miss that t18 closed
@@ -629,7 +629,7 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 0
      - 54,531
-     - `Field clock ECO <t18-field-clock-eco.rst>`_
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
    * - s13
      - dfd_top
      - sign-off run on t18 with s8 and s9 after the stale pending row was removed: SIGNOFF PASS, 30 checks passed
@@ -639,7 +639,7 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 0
      - 54,531
-     - `Field clock ECO <t18-field-clock-eco.rst>`_
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
    * - k5
      - all
      - flat checks on the final netlists of r6, r7 and t18: flat timing FAIL on the pair skews only (setup 101.0 ps, hold -103.3 ps, with 5% OCV and CRPR); setup +8.6 ps, hold +1.6 ps, spread 58.5 ps and insertion 453.1 ps pass
@@ -649,4 +649,44 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - -
-     - `Field clock ECO <t18-field-clock-eco.rst>`_
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
+   * - t19
+     - dfd_top
+     - ECO on t16 with the field's clock balanced in closed loop: 12 tap, 12 gate and 9 memory clock buffers to SLVT, 5 delay buffers added at early clock gates, 9 slew and 22 hold buffers, no setup move; detailed route to 0 violations in 1 h 16 min on 6 threads (flow's extracted report)
+     - +20.0
+     - 0
+     - +3.64
+     - 0
+     - 0
+     - 54,517
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
+   * - s14
+     - dfd_top
+     - sign-off run on t19 with s8 and s9, from a second checkout of the same commit with the new ECO hook, whose folder had no locked copy to compare against (lock not applicable): SIGNOFF PASS, 29 checks passed
+     - +20.00
+     - 0
+     - +3.64
+     - 0
+     - 0
+     - 54,517
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
+   * - s15
+     - dfd_top
+     - sign-off run on t19 with s8 and s9 from the project's checkout: SIGNOFF PASS, 30 checks passed (lock included)
+     - +20.00
+     - 0
+     - +3.64
+     - 0
+     - 0
+     - 54,517
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
+   * - k6
+     - all
+     - flat checks on the final netlists of r6, r7 and t19: flat timing PASS (setup +8.6 ps, hold +1.6 ps, spread 48.0 ps, insertion 447.4 ps, pair skews 92.9 and -87.3 ps); bus latency, scan shift, four-state check, targets and IR budget PASS
+     - +8.6 (flat)
+     - 0 (flat)
+     - +1.6 (flat)
+     - -
+     - -
+     - -
+     - `Field clock ECO <t18-t19-field-clock-eco.rst>`_

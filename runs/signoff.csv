@@ -31,11 +31,11 @@ dfd_top,core_area_um2,68211.1
 dfd_top,die_area_um2,70627.9
 dfd_top,excepted_endpoints,992
 dfd_top,exceptions,15
-dfd_top,hold_slack_ns,0.00474
+dfd_top,hold_slack_ns,0.003642
 dfd_top,max_delays_ns,0.889
 dfd_top,period_ns,0.889
-dfd_top,power_mw,179.091
-dfd_top,setup_slack_ns,0.010825
+dfd_top,power_mw,179.148
+dfd_top,setup_slack_ns,0.020002
 dfd_top,synth_cells,14372
 dfd_top,timed_endpoints,24961
 dfd_top,wire_length_um,263238

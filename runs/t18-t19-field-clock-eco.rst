@@ -1,9 +1,11 @@
-Field clock ECO and top sign-off: t18, s12, s13 and k5
-=======================================================
+Field clock ECO and top sign-off: t18, t19, s12 to s15, k5 and k6
+=================================================================
 
 After t17 the top missed setup by 6.23 ps on two paths from the column reader into the
 launch register (s11), and flat timing (k4) missed setup by 8.0 ps and the path skew
-limit. All of these came from one cause: the tile-bank field clocked late.
+limit. All of these came from one cause: the tile-bank field clocked late. t18 moved the
+field's taps and closed the top's sign-off, and t19 also balanced the clock gates and
+memories inside the field, which brought the flat checks to a pass.
 
 Cause
 -----
@@ -79,9 +81,6 @@ after seven iterations (8,485, 1,093, 793, 16, 3, 3, 0) in 1 h 12 min on 6 threa
 flow's extracted report after the finish stage gives setup +10.83 ps and hold +4.74 ps,
 with the top's registers spread over 52.4 ps.
 
-.. image:: t18-top-route.png
-   :alt: dfd_top after the ECO t18, tile banks at the west, slices and selector as abstracts
-
 s12 and s13
 -----------
 
@@ -150,3 +149,99 @@ registers into bank 5, and from bank 3's SRAM into its word registers. The worst
 runs from bank 2's entry register into bank 2's SRAM, whose clock buffer stands apart on
 the leaf. No one branch sets them, so they need the leaf trees inside the field balanced
 per clock gate and per memory, which this ECO does not do.
+
+t19: clock gates and memories in the field
+------------------------------------------
+
+The ECO hook now works in closed loop, and goes down to the clock gates and the memories.
+After each edit it updates the timing on the extracted parasitics and measures again.
+
+* Each field tap swaps its delay buffers to SLVT one at a time while its registers clock
+  after the target, and undoes a swap that leaves them further from it. The gain of one
+  swap came out between 8 and 17 ps, so the fixed 8.85 ps step of t18 over-corrected the
+  gated taps (field_1_gates at 407.2 ps in k5).
+* Each clock gate in the field with delay buffers in front of it does the same.
+* A clock gate whose registers clock more than half a delay buffer early gets one more
+  delay buffer in front of it. The configuration shadows' gate was 17 ps early in k5.
+* Each tile bank's memory, whose clock buffer stands apart from its leaf, gets that buffer
+  swapped to SLVT of the same size in the same way.
+
+::
+
+    eco: tap clkbuf_trunk_tap_field_1_gates, 1728 pins from 453.6 to 428.1 ps against 420.6 ps, 3 of 4 buffers to SLVT
+    eco: gate u_column_source.u_bank_array.g_bank\[1\].u_bank.g_entry\[1\].u_entry_gate.u_icg, 72 pins from 442.2 to 417.1 ps against 420.6 ps, 1 of 1 buffers to SLVT
+    eco: gate u_control.u_request_sync.u_shadows.u_clock_gate.u_icg, 108 pins from 402.5 to 422.7 ps against 420.6 ps, a delay buffer added
+    eco: memory clkbuf_memory_u_column_source_u_bank_array_g_bank_3__u_bank_u_sram_u_ram, 1 pins from 452.1 to 431.0 ps against 420.6 ps, 1 of 1 buffers to SLVT
+
+In all, 12 tap delay buffers, 12 gate delay buffers and 9 memory clock buffers went to
+SLVT, and 5 delay buffers were added. Before the ECO ran, the change was tried on t18's
+final netlists in flat timing with OpenSTA's ``replace_cell``: with the SLVT swaps alone
+the worst pairs stayed at 101.1 and -100.6 ps, both at the shadows, and with the shadows
+and field_2_gates one buffer later they came to 91.7 and -84.5 ps. Downsizing an early
+gate's output buffer instead was tried in the ECO's own timing and moved nothing. With
+the tree balanced, hold repair needed 22 buffers (224 in t18), and the ECO added 9 for
+slew and none for setup. The detailed route ended with no violation after seven
+iterations (8,696, 1,062, 736, 23, 9, 9, 0) in 1 h 16 min on 6 threads. The flow's
+extracted report gives setup +20.0 ps and hold +3.64 ps, with the top's registers spread
+over 43.6 ps.
+
+k6 on the final netlists of r6, r7 and t19::
+
+    whole design, worst                   8.6      26.1     226.5    1.6      125.1    23.6     501.8    1.6
+    insertion 447.4 ps (limit 595), latest late arrival 481.3 ps, spread 48.0 ps (limit 100)
+    setup skew on the worst path into a register: 92.9 ps (limit 100), u_core_reset_sync.second_stage_reg to u_depth_output.u_read_pointer.data_out[4]_reg
+    hold skew on the worst path into a register: -87.3 ps (limit 100), u_column_source.u_bank_array.g_bank[0].u_bank.g_entry[0].data[59]_reg to g_cost[3].u_cost_station.data_out[62]_reg
+    flat timing: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - k5 on t18
+     - k6 on t19
+   * - Flat setup, worst of four sessions
+     - +8.6 ps
+     - +8.6 ps
+   * - Flat hold, worst of four sessions
+     - +1.6 ps
+     - +1.6 ps
+   * - Clock insertion
+     - 453.1 ps
+     - 447.4 ps
+   * - Clock spread, all 16,693 sinks
+     - 58.5 ps
+     - 48.0 ps
+   * - Setup pair skew
+     - 101.0 ps
+     - 92.9 ps
+   * - Hold pair skew
+     - -103.3 ps
+     - -87.3 ps
+
+The flat worst setup (+8.6 ps) and hold (+1.6 ps) lie inside the slices and the selector,
+as in k5. The flat-timing row leaves signoff/pending, which is now empty. Bus latency,
+scan shift, the four-state check, the targets (SLVT 581 of 24,272 top cells, 1,906 of
+112,804 in all) and the IR budget pass again on t19.
+
+s14 ran the full sign-off on t19 from a second checkout of the same commit with the new
+hook, in whose folder the lock check had no locked copy to compare against::
+
+    SIGNOFF PASS dfd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    figures: ... setup_slack_ns=0.020002 hold_slack_ns=0.003642 ...
+
+s15 repeated it from the project's own checkout, where the lock check runs::
+
+    SIGNOFF PASS dfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The IR budget on s15 reads top VDD 0.77% and VSS 0.75%, 1.23% and 1.12% with the selector.
+A run of the slack and power checks with ``--record`` renewed the top's figures in
+runs/signoff.csv (setup +20.00 ps, hold +3.64 ps, 179.1 mW).
+
+Not done: the hook still builds a table of every tap's arrivals that the closed-loop step
+no longer reads. It stays in the file that t19 ran, so that the build repeats, and goes at
+the next change to that stage. The clock gates' and the taps' walks up the tree share their
+shape, for the same reason.
+
+.. image:: t19-top-route.png
+   :alt: dfd_top after the ECO t19, tile banks at the west, slices and selector as abstracts
+

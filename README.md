@@ -9,39 +9,39 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed and repaired by ECO (run t18): tile banks at the west, four slices and the selector as abstracts (red), top cells and fill in the channels and the spine (blue)](runs/t18-top-route.png)
+![dfd_top routed and repaired by ECO (run t19): tile banks at the west, four slices and the selector as abstracts (red), top cells and fill in the channels and the spine (blue)](runs/t19-top-route.png)
 
-**Status: not signed off.** Every level is built at full size from a clean checkout and
-routed, and each gives SIGNOFF PASS: the slice (run s8), the selector (s9) and the top
-(s13, on t18, whose ECO stage brought the tile-bank field's clock in line with the
-partitions). Flat timing across the levels (k5) meets setup (+8.6 ps) and hold (+1.6 ps)
-in both modes at both corners, and the clock spread (58.5 ps) and insertion (453.1 ps)
-pass, but the skew of single register pairs with 5% OCV misses the 100 ps limit by 1.0 ps
-(setup, launch register into the configuration shadows) and 3.3 ps (hold, a tile bank's
-entry register into its SRAM). `signoff/pending` lists that miss with its figure. The bus
-latencies, the scan shift, the four-state check, the targets and the IR budget pass on the
-final netlists. The RTL is frozen (design plan, section RTL freeze), and the outline is
-fixed at 375.84 x 187.92 um.
+**Status: every level gives SIGNOFF PASS, and the project's own checks pass.** Every
+level is built at full size from a clean checkout and routed: the slice (sign-off run s8),
+the selector (s9) and the top (s15, on t19, whose ECO stage balances the tile-bank field's
+clock against the partitions). Flat timing across the levels (k6) meets setup (+8.6 ps)
+and hold (+1.6 ps) in both modes at both corners, with a clock insertion of 447.4 ps, a
+spread of 48.0 ps and single register pairs within 92.9 ps of skew. The bus latencies, the
+scan shift, the four-state check, the targets and the IR budget pass on the final
+netlists, and `signoff/pending` is empty. The top's last database comes from the ECO stage
+run on the routed t16, which the committed flow rebuilds; `make signoff` has not been run
+in one piece since the ECO stage changed. The RTL is frozen (design plan, section RTL
+freeze), and the outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps, top +10.83 ps | s8, s9, s13 |
-| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top +4.74 ps | s8, s9, s13 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew) | met at every level | s8, s9, s13 |
-| Flat timing, SS and FF, both modes | met | setup +8.6 ps, hold +1.6 ps; cost station 0 to the selector +151.1 ps | k5 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s8, s9, s13 |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 24,469 routed (most of the difference is hold buffers); 113,001 in the whole design | s8, s9, s13, t18, k5 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.06%, top 2.3% routed, whole design 1.7% | k5 |
-| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | k5 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps, top +20.00 ps | s8, s9, s15 |
+| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top +3.64 ps | s8, s9, s15 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew) | met at every level | s8, s9, s15 |
+| Flat timing, SS and FF, both modes | met | setup +8.6 ps, hold +1.6 ps; cost station 0 to the selector +151.1 ps | k6 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s8, s9, s15 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 24,272 routed (most of the difference is hold buffers); 112,804 in the whole design | s8, s9, s15, t19, k6 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.06%, top 2.4% routed, whole design 1.7% | k6 |
+| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | k6 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 453.1 ps, spread 58.5 ps (each partition 31.3 ps or less); the worst register pairs' own skews with 5% OCV and CRPR are 101.0 ps (setup) and -103.3 ps (hold) (miss) | k5 on t18 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46% (VDD); top VDD 0.78%, VSS 0.71%; top plus worst partition VDD 1.23%, VSS 1.08% | s8, s9, s13, k5 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k5 |
-| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k5 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k5 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints and met at sign-off at every level | s8, s9, s13 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 447.4 ps, spread 48.0 ps (each partition 31.3 ps or less); the worst register pairs' own skews with 5% OCV and CRPR are 92.9 ps (setup) and -87.3 ps (hold) | k6 on t19 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46% (VDD); top VDD 0.77%, VSS 0.75%; top plus worst partition VDD 1.23%, VSS 1.12% | s8, s9, s15, k6 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k6 |
+| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k6 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k6 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints and met at sign-off at every level | s8, s9, s15 |
 | Die | 2:1, long side east-west | 375.84 x 187.92 um (0.0706 mm2), fixed at RTL freeze | t4 floorplan |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
