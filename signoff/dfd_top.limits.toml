@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 15360
+
+# Outline fixed at RTL freeze: 375.84 x 187.92 um, 2:1 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 70628
