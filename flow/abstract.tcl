@@ -47,7 +47,81 @@ proc mark_source {path comment} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
-mark_source $views_dir/${level}_$corner.lib "/* $note */"
+
+# Pin limits
+# write_timing_model gives the pins no limits, so the level above would hold them to a design-wide setting. Every
+# signal pin gets the kit's 320 ps slew limit, and an output the load limit of the cell that drives it here.
+proc kit_load_limit {master} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt
+  foreach path [cell_libs $::corner $vt] {
+    set text [exec zcat -f $path]
+    set start [string first "cell ($master)" $text]
+    if {$start < 0} continue
+    if {[regexp -start $start {max_capacitance : ([0-9.]+);} $text -> limit]} {
+      return $limit
+    }
+  }
+  error "views: no load limit for $master"
+}
+
+set block [ord::get_db_block]
+set load_limits [dict create]
+set port_limits [dict create]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![dict exists $load_limits $master]} {
+        dict set load_limits $master [kit_load_limit $master]
+      }
+      dict set port_limits [$port getName] [dict get $load_limits $master]
+    }
+  }
+}
+
+set path $views_dir/${level}_$corner.lib
+set file [open $path]
+set lines [split [read $file] \n]
+close $file
+set pin ""
+set limited 0
+set text {}
+foreach line $lines {
+  lappend text $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {$pin eq "" || $pin in {VDD VSS} || ![regexp {^(\s*)direction : (input|output);} $line -> indent direction]} continue
+  lappend text "${indent}max_transition : 320;"
+  if {$direction eq "output"} {
+    if {![dict exists $port_limits $pin]} {
+      error "views: output $pin has no driver"
+    }
+    lappend text "${indent}max_capacitance : [dict get $port_limits $pin];"
+  }
+  set pin ""
+  incr limited
+}
+set file [open $path w]
+puts -nonewline $file [join $text \n]
+close $file
+puts "views: limits on $limited pins"
+mark_source $path "/* $note */"
+
+# Clock latency
+# Liberty's clock tree paths are the earliest and the latest register, late-derated, so neither is where the
+# registers clock on average. The level above balances its own registers against this mean, taken from the pin
+# midway between early and late as the port budgets are. The view has no driving cell, so the pin is at 0.
+lassign [::clock_arrival::measure core_clk] clock latencies
+set file [open $views_dir/${level}_$corner.clock w]
+puts $file "# $note"
+if {[dict size $latencies]} {
+  set times [lmap {pin corners} $latencies { expr {[lindex [dict values $corners] 0] * 1e12} }]
+  puts $file [format "core_clk registers %d mean %.2f min %.2f max %.2f" [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+} else {
+  puts $file "core_clk ideal"
+}
+close $file
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef

@@ -28,7 +28,7 @@ flow_common = flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
 # Views of the blocks that a level instantiates, read from the floorplan on
 dfd_top_BLOCKS := dfd_slice dfd_selector
 flow_block_views = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/views/$(block).lef \
-  $(foreach corner,SS FF TT,$(call flow_out,$(block))/views/$(block)_$(corner).lib))
+  $(foreach corner,SS FF TT,$(call flow_out,$(block))/views/$(block)_$(corner).lib $(call flow_out,$(block))/views/$(block)_$(corner).clock))
 flow_block_gds = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/6_final.gds)
 flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if $(filter cts,$(VIEW_STAGE)),5_cts.odb,4_place.odb))
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)

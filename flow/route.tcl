@@ -36,6 +36,14 @@ global_route -start_incremental
 detailed_placement {*}$route_placement_args
 global_route -end_incremental -congestion_report_file [report_file route.congestion_timing.rpt]
 
+# Timing repair clones and resizes drivers and adds hold buffers without looking at slew, so electrical repair
+# runs once more
+estimate_parasitics -global_routing
+repair_design {*}[expr {[info exists repair_design_args] ? $repair_design_args : {}}]
+global_route -start_incremental
+detailed_placement {*}$route_placement_args
+global_route -end_incremental -congestion_report_file [report_file route.congestion_final.rpt]
+
 estimate_parasitics -global_routing
 report_stage global_route
 report_checks -path_delay min -scenes ff -group_path_count 5 > [report_file global_route.hold_ff.rpt]
