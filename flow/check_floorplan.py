@@ -43,6 +43,15 @@ def clock_root(net):
     return None
 
 
+def check_outline(block, outline, misses):
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = die.dx() / units, die.dy() / units
+    print(f"outline {width:.3f} x {height:.3f} um (frozen {outline[0]:.3f} x {outline[1]:.3f} um)")
+    if abs(width - outline[0]) > 0.0005 or abs(height - outline[1]) > 0.0005:
+        misses.append(f"outline {width:.3f} x {height:.3f} um is not the frozen {outline[0]:.3f} x {outline[1]:.3f} um")
+
+
 def check_utilisation(block, target, misses):
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -284,6 +293,7 @@ def main():
     block = design.getBlock()
 
     misses = []
+    check_outline(block, [float(value) for value in tcl_value(design, "outline").split()], misses)
     check_utilisation(block, float(tcl_value(design, "utilisation")), misses)
     check_macros(block, float(tcl_value(design, "macro_halo")), tcl_value(design, "memories").split(), misses)
     top_layer = tcl_value(design, "top_layer")

@@ -5,6 +5,8 @@ set clock_period 889
 set synth_blackboxes {}
 
 # floorplan
+# Outline fixed at RTL freeze, width and height in um
+set outline {98.928 82.08}
 # The core is sized below the specification's 53%, because the clock tree and the hold and setup repair
 # add 5 to 6% to the placed area, and the target is the routed utilisation
 set utilisation 0.505

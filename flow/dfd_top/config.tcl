@@ -15,6 +15,8 @@ foreach partition {dfd_slice dfd_selector} {
 }
 
 # floorplan
+# Outline fixed at RTL freeze, width and height in um
+set outline {375.84 187.92}
 # The die comes from the partitions in this level's floorplan.tcl; utilisation is the expected
 # share of the core under macros and cells, which the floorplan check holds it to
 set utilisation 0.77
