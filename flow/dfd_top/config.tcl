@@ -54,6 +54,19 @@ set scan_chains {{core_clk {scan_in[10] scan_in[11]} {scan_out[10] scan_out[11]}
 # clock tree: the top's registers at SS, in ps. The partitions' own trees come from their views, whose clock
 # tree paths the tree builder balances against; the flat clock report holds the whole to 595 and 100 ps.
 set clock_insertion_budget 595
+
+# A partition's registers clock at its pin plus the mean latency that its views measured at a corner
+proc view_clock_latency {master corner} {
+  set lib [lsearch -inline -glob $::extra_libs($corner) */${master}_$corner.lib]
+  set path [regsub {\.lib$} $lib .clock]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {core_clk registers \d+ mean ([0-9.]+)} $text -> latency]} {
+    error "$path gives no measured clock latency, so the views did not come from a database with a clock tree"
+  }
+  return [expr {$latency * 1e-12}]
+}
 set clock_skew_budget 100
 set clock_cluster_size 10
 set clock_cluster_diameter 30

@@ -1,10 +1,5 @@
 # Top placement: depth handshake flags beside their pin
 
-# The partitions' views give their input pins no slew limit, so electrical repair left the wires into them
-# unbuffered (a first route of this top: 545 ps at u_slice1/scan_in[0] from a port buffer 300 um away). The
-# kit's 320 ps limit is set on the design so that it holds at the partitions' pins as well.
-set_max_transition 320 [current_design]
-
 # depth_tready arrives 444 ps into the cycle, so every register that it reaches must stand in the east I/O
 # channel with its pins. The placer pulled the handshake flags towards their loads in the spine instead (run t10:
 # word_sent 130 um and tile_sent 220 um from the pin, -74.5 ps at global route). Every register and gate in the

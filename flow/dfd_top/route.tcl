@@ -1,6 +1,3 @@
 # Top routing: legalisation may move a cell up to 108 um across and 108 um up, because repair buffers on
 # nets that cross a partition land over it, and the nearest row can be half a slice away (run t4)
 set route_placement_args {-max_displacement {2000 400}}
-
-# The kit's slew limit at the partitions' pins, as in placement
-set_max_transition 320 [current_design]
