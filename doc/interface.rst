@@ -340,6 +340,14 @@ CTRL while a request is pending, so the core reads them as static data.
 * Commit: the core sends the kernel to all four slices, which write it at the address,
   and acknowledges. A kernel written while the engine runs is therefore impossible.
 
+The core performs an enable or a commit only while it is idle, that is with no tile in
+progress and every depth word gone (the condition that BUSY reports and under which a
+disable acknowledges). A request that reaches the core while it is busy is held there, and
+performed and acknowledged once the core is idle, so PENDING stays 1 meanwhile. In normal
+operation the core is already idle, because both requests are accepted only while ENABLE
+is 0 and a disable acknowledges only after the last tile has left. Only a fabric reset
+alone can leave a tile running with ENABLE at 0 (see Resets).
+
 Kernels are used from the next tile that starts after the commit is acknowledged. A
 commit in flight at either reset is lost, and the kernel at its address may hold a mix of
 old and new coefficients, so software must commit that kernel again after the reset.
@@ -350,8 +358,12 @@ Where requests meet
 * Two requests never overlap: the second gets ERROR while PENDING is 1.
 * A configuration or staging write and a request: the write gets ERROR while ENABLE or
   PENDING is 1, so the core never sees a register change while it copies it.
-* A commit and traffic: commits are accepted only while the engine is disabled and its
-  last tile has left, so no tile sees a kernel change.
+* A commit and traffic: commits are accepted only while the engine is disabled, and the
+  core performs them only while it is idle, so no tile sees a kernel change.
+* A commit or an enable and a tile still finishing after a fabric reset: the core holds the
+  request until the tile's last depth word has left. A commit's kernel beats therefore
+  follow the tile's last column, and an enable copies the configuration, clears the error
+  flags and the tile count and starts discarding input only after that tile.
 * All four slices receive every kernel beat in the same cycle, so all four hold the same
   kernels.
 * In the bank array, a read and a queued write to the same bank in the same cycle: the
@@ -407,11 +419,10 @@ A fabric reset alone:
 * in the core, resets the core end of the handshakes and acts as a disable: the tile in
   progress finishes and the engine stays idle until software enables it again.
 
-After a fabric reset, ENABLE and PENDING read 0 while that tile may still be running, so a
-commit would be accepted. A commit that reaches the core while the tile still sends
-columns is not defined. After a fabric reset, software must therefore read BUSY = 0 in a
-STATUS read made at least 32 ``fab_clk`` cycles after the reset ends (by then a snapshot
-from the core has arrived) before it commits.
+ENABLE and PENDING read 0 after a fabric reset while that tile may still be running, so
+software can commit or enable at once. The core holds such a request until the tile's
+depth words have all left, and PENDING reads 1 until then. A sink that never takes those
+words keeps PENDING at 1, as for a disable.
 
 Test mode
 ---------

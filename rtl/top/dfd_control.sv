@@ -135,6 +135,7 @@ module dfd_control
       .core_rst_n        (core_rst_n),
       .fab_reset         (fab_reset),
       .scan_en           (scan_en),
+      .core_busy         (stat_busy),
       .request_toggle    (request_toggle),
       .request_kind      (request_kind),
       .centre_x          (centre_x),

@@ -2,13 +2,15 @@
 //
 // A flip of the synchronized request toggle starts a command. The kind is latched and, for an
 // enable, the fabric's configuration registers are copied into the shadows one cycle before
-// cmd_valid. The fabric holds the payload static while PENDING, so it is sampled here as
-// qualified data without synchronizers. cmd_done flips the acknowledge toggle.
+// cmd_valid. An enable or a commit waits until the core is idle, while a disable starts at once.
+// The fabric holds the payload static while PENDING, so it is sampled here as qualified data
+// without synchronizers. cmd_done flips the acknowledge toggle.
 module dfd_request_sync (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        fab_reset,
     input  logic        scan_en,
+    input  logic        core_busy,
 
     input  logic        request_toggle,
     input  logic [1:0]  request_kind,
@@ -35,6 +37,7 @@ module dfd_request_sync (
 );
 
   localparam logic [1:0] COMMAND_ENABLE = 2'd0;
+  localparam logic [1:0] COMMAND_DISABLE = 2'd1;
   localparam int SHADOW_BITS = 12 + 12 + 3 * 24 + 8 + 12;
 
   logic                   handshake_rst_n;
@@ -56,7 +59,13 @@ module dfd_request_sync (
   // synchronizer output can still be stale while the reset is held and must not reload the
   // shadows under a tile that is finishing.
   assign handshake_rst_n = core_rst_n & !fab_reset;
-  assign request_new = handshake_rst_n & (request_sync != request_seen) & !command_active;
+
+  // A fabric reset leaves the tile in progress running with ENABLE at 0, so an enable or a
+  // commit can arrive while it finishes. It is held here until BUSY falls, which keeps the
+  // shadows and the kernel beats clear of that tile. Nothing starts a tile meanwhile, so the
+  // registered BUSY is late by a clock at most.
+  assign request_new = handshake_rst_n & (request_sync != request_seen) & !command_active
+                     & (!core_busy | (request_kind == COMMAND_DISABLE));
 
   // Command sequence
   always_ff @(posedge core_clk) begin
