@@ -119,10 +119,46 @@ proc serpentine {insts band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# The clock gate that drives a flop, or for an ungated flop its 40 um tile
+proc clock_group {flop} {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  set tile [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [$flop getLocation] x y
+  return "tile [expr {$x / $tile}] [expr {$y / $tile}]"
+}
+
+# Flops of one clock, group by group
+# Stitched by location alone, most hops of the top's chains ran between flops under different clock gates or taps,
+# 30 to 70 ps apart at FF, and hold repair put 3,532 buffers on them for shift mode in t19 (none between flops of
+# one gate). The flops of each clock gate, and the ungated ones of each tile, now follow each other, so that a
+# chain changes branch only between groups. The groups go in a serpentine over their centres.
+proc scan_order {flops} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_group $flop] $flop
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex [$flop getLocation] 0 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex [$flop getLocation] 1 }]] / [llength $members]}]
+    set row [expr {$y / (40 * $units)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[serpentine [lindex $item 2] [expr {10 * $units}]]
+  }
+  return $order
+}
+
 # chains: {clock_port {scan_in bits} {scan_out bits}} for each clock domain
 proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
-  set band [expr {10 * [$block getDbUnitsPerMicron]}]
   set domains {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::scan_flop} continue
@@ -133,7 +169,7 @@ proc stitch_scan_chains {chains} {
     if {![dict exists $domains $clock]} {
       error "no scan flop is clocked by $clock"
     }
-    set flops [serpentine [dict get $domains $clock] $band]
+    set flops [scan_order [dict get $domains $clock]]
     dict unset domains $clock
     set count [llength $inputs]
     set total [llength $flops]

@@ -211,25 +211,9 @@ puts "cts: trunk of [llength [lsearch -all [lmap inst [$block getInsts] { $inst 
   trees on [llength $clock_tree_nets] nets"
 
 # Branch delays
-# Each branch's registers should clock with the partitions' registers. A partition's are taken at its clock pin
-# plus the view's max_clock_tree_path, which came within 2 ps of the partitions' mean register arrival at SS
-# (243.8 and 255.5 ps in their final reports). Every branch that is early against the latest gets delay buffers
-# at its root, up to six rounds, until it is within 8 ps.
-proc view_tree_latency {master} {
-  foreach path $::extra_libs(SS) {
-    if {[file tail $path] ne "${master}_SS.lib"} continue
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-        $text -> latency]} {
-      error "clock trunk: no max_clock_tree_path for core_clk in $path"
-    }
-    return [expr {$latency * 1e-12}]
-  }
-  error "clock trunk: no SS view of $master"
-}
-
+# Each branch's registers should clock with the partitions' registers, which clock at their pin plus the mean
+# latency that their views measured. Every branch that is early against the latest gets delay buffers at its root,
+# up to six rounds, until it is within 8 ps.
 proc pin_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [dict get $found core_clk ss]
@@ -284,7 +268,7 @@ proc partition_arrivals {} {
   set arrivals [dict create]
   foreach inst [concat $::slices [list $::selector]] {
     set pin [$inst getName]/core_clk
-    dict set arrivals $pin [expr {[pin_arrival [get_pins $pin]] + [view_tree_latency [[$inst getMaster] getName]]}]
+    dict set arrivals $pin [expr {[pin_arrival [get_pins $pin]] + [view_clock_latency [[$inst getMaster] getName] SS]}]
   }
   return $arrivals
 }
@@ -292,43 +276,7 @@ proc partition_arrivals {} {
 # Delay buffers in front of each root pin that is early, up to six rounds, until every group is within 8 ps of
 # the target (the latest group). The count is rounded to the nearest, because a partition's buffer went 23 to
 # 31 ps past the target when any shortfall got one (run t12). A buffer in front of a partition's pin gives about
-# 40 ps (38.6 at a slice and 53.8 at the selector in t12), one in front of a tap 23 ps.
-#
-# The estimate here runs late against flat timing on the routed design, by a different amount on each branch: in
-# run t13 the flat SS arrivals with extracted parasitics (run k2) came 7.6 to 78.5 ps earlier than this estimate,
-# so that branches balanced here to 8 ps spread over 110 ps flat. The branch balance therefore adds each root's
-# offset from t13 and k2 to its estimate (the median, -33.1 ps, for a root that t13 did not have), and a buffer in
-# front of the selector's pin counts 54 ps, as measured in t12.
-set flat_offsets_ps {
-  clkbuf_trunk_tap_east_gates/A -53.5
-  clkbuf_trunk_tap_east_plain/A -63.5
-  clkbuf_trunk_tap_field_1_gates/A -33.1
-  clkbuf_trunk_tap_field_1_plain/A -31.0
-  clkbuf_trunk_tap_field_2_gates/A -34.9
-  clkbuf_trunk_tap_field_2_plain/A -33.6
-  clkbuf_trunk_tap_north_east_plain/A -45.1
-  clkbuf_trunk_tap_south_plain/A -48.0
-  clkbuf_trunk_tap_spine_east_inner_plain/A -11.4
-  clkbuf_trunk_tap_spine_east_outer_plain/A -7.6
-  clkbuf_trunk_tap_spine_west_inner_plain/A -17.2
-  clkbuf_trunk_tap_spine_west_outer_gates/A -19.2
-  clkbuf_trunk_tap_spine_west_outer_plain/A -19.1
-  clone_1_clkbuf_trunk_tap_field_2_gates/A -25.9
-  u_slice0/core_clk -36.5
-  u_slice1/core_clk -36.3
-  u_slice2/core_clk -30.1
-  u_slice3/core_clk -28.6
-  u_selector/core_clk -78.5
-}
-set flat_offset_median_ps -33.1
-
-proc flat_offset {root} {
-  if {[dict exists $::flat_offsets_ps $root]} {
-    return [expr {[dict get $::flat_offsets_ps $root] * 1e-12}]
-  }
-  return [expr {$::flat_offset_median_ps * 1e-12}]
-}
-
+# 40 ps, 54 ps at the selector, and one in front of a tap 23 ps (t12).
 proc align_groups {label groups {with_partitions 0}} {
   set tap_step 23e-12
   set partition_step 40e-12
@@ -338,13 +286,12 @@ proc align_groups {label groups {with_partitions 0}} {
     set arrivals [group_arrivals $groups]
     if {$with_partitions} {
       set arrivals [dict merge $arrivals [partition_arrivals]]
-      set arrivals [dict map {root arrival} $arrivals { expr {$arrival + [flat_offset $root]} }]
     }
   }
   eval $measure
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   dict for {root arrival} $arrivals {
-    puts [format "cts: %s %s starts at %.1f ps (flat offset added where the branches meet the partitions)" $label $root [expr {$arrival * 1e12}]]
+    puts [format "cts: %s %s starts at %.1f ps" $label $root [expr {$arrival * 1e12}]]
   }
   for {set round 1} {$round <= 6} {incr round} {
     set added 0
@@ -384,6 +331,10 @@ proc align_groups {label groups {with_partitions 0}} {
   dict for {root arrival} $arrivals {
     puts [format "cts: %s %s at %.1f ps (target %.1f ps)" $label $root [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
   }
+}
+
+proc is_tap {inst} {
+  regexp {^(clone_\d+_)?clkbuf_trunk_tap_} [$inst getName]
 }
 
 # The clock gate that a register's clock passes, or nothing
@@ -432,6 +383,37 @@ proc balance_clock_tree {} {
     $input disconnect
     $input connect [[$nearest findITerm Y] getNet]
     puts "cts: [$inst getName] moved to [$nearest getName]"
+  }
+  estimate_parasitics -placement
+
+  # The memories' model holds every input 50 ps past the clock at every corner, and on the register leaf the
+  # memories clocked after their write-data registers, which took 3,247 hold buffers at their inputs in t19 (2,933
+  # at wd_in), most of them for FF. Each memory's own buffer therefore hangs on its tap, ahead of the register
+  # tree's levels, so that the memory clocks before the registers that feed it. Its read data gains the same time.
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_memory_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set tap ""
+    for {set depth 0} {$depth < 100 && $tap eq ""} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [string match clkbuf_trunk_* [$driver getName]] && ![is_tap $driver]} {
+        error "clock trunk: [$inst getName] hangs below no tap"
+      }
+      if {[is_tap $driver]} {
+        set tap $driver
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    $input disconnect
+    $input connect [[$tap findITerm Y] getNet]
+    puts "cts: [$inst getName] moved to [$tap getName]"
   }
   estimate_parasitics -placement
 

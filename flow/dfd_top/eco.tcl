@@ -2,10 +2,11 @@
 
 # Branch delays
 # The clock tree and route stages balance the trunk's branches on estimated parasitics, which put single branches
-# up to 30 ps off their extracted arrival (t16 against k4). Here every tap, then every clock gate and memory below
+# up to 50 ps off their extracted arrival (t16 against its extraction). Here every tap, then every clock gate below
 # it, is brought to the partitions' mean on the extracted parasitics, measured after every edit. Late branches
-# get RVT delay buffers swapped to SLVT of the same footprint, and early ones a delay buffer more. Nothing is
-# removed, because removing a buffer from a routed net stops the incremental global route (GRT-0703).
+# get RVT delay buffers swapped to SLVT of the same footprint, and early ones delay buffers more. Nothing is
+# removed, because removing a buffer from a routed net stops the incremental global route (GRT-0703). The
+# memories stay ahead of their registers, where the clock tree stage put them.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name =~ dfd_s*"] \
   -filter "lib_pin_name == core_clk"]
 if {[llength $partition_pins] != 5} {
@@ -103,20 +104,25 @@ proc swap_to_target {label pins buffers} {
     [expr {$start * 1e12}] [expr {$mean * 1e12}] [expr {$::target * 1e12}] $count [llength $buffers]]
 }
 
-# A delay buffer beside a cell whose registers clock earlier than the target by more than half a buffer (23 ps).
+# Delay buffers beside a cell whose registers clock earlier than the target by more than half a buffer (23 ps).
 # In t18 a clock gate 17 ps early set the worst setup and hold pair skews (k5).
 set delay_buffer 23e-12
 set units [$block getDbUnitsPerMicron]
 proc delay_early {inst input pins} {
-  set mean [mean_arrival $pins]
-  if {$::target - $mean <= $::delay_buffer / 2} return
+  set start [mean_arrival $pins]
+  set mean $start
   lassign [$inst getLocation] x y
   set name [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins -of_objects [get_cells [$inst getName]] \
-    -filter "lib_pin_name == $input"] -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
-    -buffer_name clkbuf_delay_eco_$name -net_name clknet_delay_eco_$name
-  puts [format "eco: %s, %d pins from %.1f to %.1f ps against %.1f ps, a delay buffer added" [$inst getName] \
-    [llength $pins] [expr {$mean * 1e12}] [expr {[mean_arrival $pins] * 1e12}] [expr {$::target * 1e12}]]
+  for {set count 0} {$count < 4 && $::target - $mean > $::delay_buffer / 2} {incr count} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins -of_objects [get_cells [$inst getName]] \
+      -filter "lib_pin_name == $input"] -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
+      -buffer_name clkbuf_delay_eco_${count}_$name -net_name clknet_delay_eco_${count}_$name
+    set mean [mean_arrival $pins]
+  }
+  if {$count} {
+    puts [format "eco: %s, %d pins from %.1f to %.1f ps against %.1f ps, %d delay buffers added" [$inst getName] \
+      [llength $pins] [expr {$start * 1e12}] [expr {$mean * 1e12}] [expr {$::target * 1e12}] $count]
+  }
 }
 
 # Taps first, then the clock gates below them
@@ -138,16 +144,6 @@ dict for {tap pins} $tap_pins {
 dict for {gate pins} $gate_pins {
   swap_to_target "gate [$gate getName]" $pins [delays_before $gate CLK clkbuf_delay_gates*]
   delay_early $gate CLK $pins
-}
-
-# Each memory has a clock buffer of its own beside its leaf, and the long wire from it put the memories 6 to 33 ps
-# after the partitions in t18 (k5), which set the worst hold pair skew
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"] {
-  set buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
-    error "eco: [sta::get_full_name $pin] has no clock buffer of its own"
-  }
-  swap_to_target "memory [$buffer getName]" [list $pin] [list $buffer]
 }
 
 # Electrical repair, on the kit's limits and the partitions' pin limits from their views
