@@ -40,21 +40,21 @@ cases:
 include flow/flow.mk
 
 # Full sign-off, outside CI (hours): every level to GDS from this checkout with the partitions' views taken
-# from their finished databases, the signoff command at every level, then the project's own checks. Every
-# step runs, and the target fails at the end if any step failed; build/checks/summary.txt lists them.
-SIGNOFF_RUN_CORES ?= 4
+# from their finished databases, the signoff command at every level as soon as that level is built, then the
+# project's own checks. With make -j3 signoff the partitions build side by side and are signed off while the
+# top is built. Every step runs, and the target fails at the end if any step failed; build/checks/summary.txt
+# lists them.
+SIGNOFF_RUN_CORES ?= 3
 OWN_CHECKS := scan-shift xcheck flat-timing bus-latency targets ir-budget
 CHECK_LOG = build/checks/$(1).log
 
-.PHONY: signoff signoff-build $(LEVELS:%=signoff-%) $(OWN_CHECKS:%=check-%)
+.PHONY: signoff $(LEVELS:%=signoff-built-%) $(LEVELS:%=signoff-%) $(OWN_CHECKS:%=check-%)
 
 signoff:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary.txt
-	@$(MAKE) --no-print-directory signoff-build || echo "build: failed" >> build/checks/summary.txt
-	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || echo "$$level: SIGNOFF FAIL" >> build/checks/summary.txt; \
-	done
+	@$(MAKE) --no-print-directory -k VIEW_STAGE=final $(LEVELS:%=signoff-built-%) || \
+	  echo "build: failed" >> build/checks/summary.txt
 	@for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory check-$$check > build/checks/$$check.log 2>&1; then \
 	    echo "$$check: pass, $$(tail -n 1 build/checks/$$check.log)"; \
@@ -64,9 +64,12 @@ signoff:
 	done
 	@if [ -s build/checks/summary.txt ]; then cat build/checks/summary.txt; exit 1; fi
 
-signoff-build:
-	$(MAKE) VIEW_STAGE=final dfd_slice-views dfd_selector-views
-	$(MAKE) VIEW_STAGE=final dfd_top-finish
+# A level's sign-off once it is built, within make signoff
+signoff-built-dfd_slice: dfd_slice-views
+signoff-built-dfd_selector: dfd_selector-views
+signoff-built-dfd_top: dfd_top-finish
+$(LEVELS:%=signoff-built-%): signoff-built-%:
+	@$(MAKE) --no-print-directory signoff-$* || echo "$*: SIGNOFF FAIL" >> build/checks/summary.txt
 
 # OPEN counts as a pass here: every failure that remains is listed in signoff/pending
 $(LEVELS:%=signoff-%): signoff-%:

@@ -5,9 +5,11 @@
 # beside its output. File dates are not used, because the checkout is laid anew each session while build/
 # survives. This file itself is not an input, so that a change to one rule does not rerun every stage.
 
-# Thread counts are pinned, because a stage repeats exactly only at the same count
+# Thread counts are pinned, because a stage repeats exactly only at the same count. The top routes alone, after
+# the partitions, so it takes more.
 THREADS ?= 4
 ROUTE_THREADS ?= 6
+dfd_top_ROUTE_THREADS ?= 12
 # Partition views for the top: from the placed database (place, for CI), the clock tree's (cts, to start the
 # top early) or the finished one (final)
 VIEW_STAGE ?= place
@@ -33,21 +35,21 @@ flow_block_gds = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/6_fina
 flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if $(filter cts,$(VIEW_STAGE)),5_cts.odb,4_place.odb))
 flow_hook = $(wildcard flow/$(1)/$(2).tcl)
 flow_out = $(FLOW_BUILD)/$(1)
-stage_threads = $(if $(filter route eco,$(1)),$(ROUTE_THREADS),$(THREADS))
+stage_threads = $(if $(filter route eco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(THREADS))
 # A level with an ECO hook finishes from the ECO's database, any other from the route's
 flow_routed = $(if $(call flow_hook,$(1),eco),eco,route)
 
 # $(call flow_stage,level,stage,output,inputs,command)
 define flow_stage
 	@mkdir -p $(call flow_out,$(1))/logs $(call flow_out,$(1))/reports
-	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(call stage_threads,$(2))"; \
+	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(call stage_threads,$(1),$(2))"; \
 	  echo 'COMMAND=$(subst $$,,$(subst ',,$(5)))'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(3) ] && [ "$$(cat $(3).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1)-$(2): up to date"; \
 	else \
 	  rm -f $(3).sha256; \
 	  echo "$(1)-$(2): running, log in $(call flow_out,$(1))/logs/$(2).log"; \
-	  if env LEVEL=$(1) THREADS=$(call stage_threads,$(2)) BUILD_DIR=$(abspath $(call flow_out,$(1))) RTL_FILES="$($(1)_RTL)" \
+	  if env LEVEL=$(1) THREADS=$(call stage_threads,$(1),$(2)) BUILD_DIR=$(abspath $(call flow_out,$(1))) RTL_FILES="$($(1)_RTL)" \
 	      /usr/bin/time -v -o $(call flow_out,$(1))/logs/$(2).time $(5) > $(call flow_out,$(1))/logs/$(2).log 2>&1; then \
 	    echo $$sum > $(3).sha256; \
 	    grep -E "Elapsed|Maximum resident" $(call flow_out,$(1))/logs/$(2).time | sed 's/^\s*/  /'; \

@@ -51,8 +51,8 @@ set place_density 0.6
 set repair_design_args {-slew_margin 20 -cap_margin 10}
 set scan_chains {{core_clk {scan_in[10] scan_in[11]} {scan_out[10] scan_out[11]}} {fab_clk {scan_in[12]} {scan_out[12]}}}
 
-# clock tree: the top's registers at SS, in ps. The partitions' own trees come from their views, whose clock
-# tree paths the tree builder balances against; the flat clock report holds the whole to 595 and 100 ps.
+# clock tree: the top's registers at SS, in ps. The partitions' own trees come from their views, whose measured
+# mean latency the branches are balanced against; the flat clock report holds the whole to 595 and 100 ps.
 set clock_insertion_budget 595
 
 # A partition's registers clock at its pin plus the mean latency that its views measured at a corner
