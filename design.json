@@ -54,16 +54,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
-      "+test=late_tiles +seed=13",
       "+test=config_while_running +seed=3",
       "+test=core_reset +seed=22",
       "+test=fab_reset +seed=5",
       "+test=reset_first_cycle +seed=6",
-      "+test=reset_min +seed=7",
+      "+test=reset_min +seed=7 +offsets=even",
+      "+test=reset_min +seed=7 +offsets=odd",
       "+test=realign +seed=9",
-      "+test=saturate +seed=10",
-      "+test=frame_edge +seed=11",
-      "+test=zones +seed=12"
+      "+test=cases +seed=10",
+      "+test=fab_reset_commit +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,7 +63,9 @@ tiles 0 to N-1 of one frame, then compares every depth word with the file.
      - WEIGHT, CONF_THRESHOLD
    * - 10
      - Number of tiles N
-   * - 11 to 15
+   * - 11
+     - 0, or 1 + the address of a kernel whose coefficients are all 0
+   * - 12 to 15
      - 0
    * - 16 onwards
      - 225 N depth words, tile by tile in output order
@@ -71,7 +73,8 @@ tiles 0 to N-1 of one frame, then compares every depth word with the file.
 The cases are written by ``python3 model/make_cases.py``, which also prints a summary of
 each one. Apart from ``zones``, the cases put the optical centre at the frame centre
 (OX = 1020, OY = 780). Thresholds ZONE0 to ZONE2 are 1,300,000, 1,500,000 and 2,000,000
-in ``workload`` and ``saturate``, and 600,000, 1,000,000 and 1,400,000 in ``frame_edge``.
+in ``workload``, ``saturate`` and ``cleared_kernel``, and 600,000, 1,000,000 and 1,400,000
+in ``frame_edge``.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +112,14 @@ in ``workload`` and ``saturate``, and 600,000, 1,000,000 and 1,400,000 in ``fram
        are 32400, 14400 and 3600, so every threshold is met with equality and the list is
        in descending order. The tiles land in zones 0, 1, 2 and 3 only if each threshold
        is counted with ``>=``.
+   * - cleared_kernel
+     - 1
+     - 0x1234, 0x1, 29
+     - 96, 250
+     - The workload's first tile after kernel 45 has been committed from the staging
+       buffer at its reset value, so all its coefficients are 0. Kernel 45 (candidate 13)
+       wins 210 of the tile's windows in ``workload``, and 223 of the 225 depth words
+       differ between the two cases.
 
 No case sets bit 26 of a window cost, because uniform 10-bit pixels keep every window
 below 2^26 (the largest in ``saturate`` is about 37.5 million). CONFIDENCE reaches at most
@@ -133,11 +144,12 @@ Top-level testbench
 and an AHB-Lite master would, and checks every depth word against a case file. It was
 written from the interface specification. The sign-off tool builds it with Verilator and
 runs it once for each run below (``design.json``), and ``tb/run_bench.sh`` does the same
-by hand. A run passes when its last line is ``BENCH PASS``. RTL assertions in the tile
-input (no write queue overflows, and ``tile_tready`` is high whenever a slot is free) and
-in the depth output (no buffer overflow) fail a run too. They check only once
-``core_rst_n`` has been released at the pin, because a partition's gate-level runs start
-the top's RTL from random state. For the same reason the testbench checks no depth word
+by hand (given part of a run's name, it runs only the runs that match). A run passes when
+its last line is ``BENCH PASS``. RTL assertions in the tile input (no write queue
+overflows, and ``tile_tready`` is high whenever a slot is free), in the column source (no
+kernel beat over a pixel column) and in the depth output (no buffer overflow) fail a run
+too. They check only once ``core_rst_n`` has been released at the pin, because a
+partition's gate-level runs start the top's RTL from random state. For the same reason the testbench checks no depth word
 taken while ``core_rst_n`` is low.
 
 .. list-table::
@@ -154,7 +166,12 @@ taken while ``core_rst_n`` is low.
    * - stalls
      - workload
      - Random and long ``depth_tready`` stalls and random ``tile_tvalid`` gaps. Exactly
-       225 words a tile, ``depth_tlast`` on the last, nothing repeated or lost.
+       225 words a tile, ``depth_tlast`` on the last, nothing repeated or lost. Then a
+       second frame after a disable and an enable, in which tiles 1 and 2 are held at
+       their last beat until the tile before has left, tile 2 one clock longer than tile 1,
+       so that tiles start after an idle gap on both clock parities. The second frame's top
+       windows must take no upper term, although the first frame has left its bottom
+       windows in the upper-row memory.
    * - config_while_running
      - workload
      - Configuration, staging and commit writes while enabled get ERROR and change
@@ -169,45 +186,55 @@ taken while ``core_rst_n`` is low.
      - zones
      - ``ahb_hresetn`` alone in mid-traffic and in mid-commit. The tile in progress
        finishes, the engine then stays idle, and the registers read their reset values.
-       While the finishing tile waits in its last pass (the sink holds its first word),
-       different kernels are committed after the reset. The tile must still match the
-       case file, because kernels apply from the next tile.
+       While the finishing tile waits in its last pass (the sink holds its first word), a
+       garbage kernel of its focus 3 is committed after the reset. The tile must still
+       match the case file, because kernels apply from the next tile. When that commit is
+       acknowledged is checked by ``fab_reset_commit``.
+   * - fab_reset_commit
+     - workload, cleared_kernel
+     - ``ahb_hresetn`` alone 1,000 clocks into a tile (tile clocks count from its last
+       input beat), then a request later in that tile while it finishes. The commits are
+       written in the first transfer after the reset (fabric cycle 1, tile clock about
+       1,016), at tile clocks 3,000, 7,700 and 15,000 of the column phase, and after the
+       columns while the sink holds the last 25 depth words. The enables are written at tile clock 1,500 and after the columns. Each
+       request must keep PENDING at 1 until every depth word of the tile has left. After an
+       enable, STATUS must then show the count and the error flags cleared. After a commit
+       the engine is enabled again. Either way the next tile is checked, and the commits
+       move kernel 45 between the workload's coefficients and zeros (the staging buffer's
+       reset value), so every tile must match ``workload`` or ``cleared_kernel`` as the
+       last acknowledged commit left the kernel.
    * - reset_first_cycle
      - workload
      - An AHB write and a read in the first cycle after each reset ends, and STATUS at 0
        in the first cycle after a fabric reset.
-   * - reset_min
+   * - reset_min, two runs
      - zones
-     - Both resets at their minimum length, alone and together, at every other cycle
-       offset of an enable's and a commit's handshake, each followed by a checked tile.
+     - Both resets at their minimum length, alone and together, at every offset of an
+       enable's and a commit's handshake, from the cycle that accepts the request to one
+       cycle after PENDING is seen at 0. Each run measures both handshakes first, and
+       covers the even offsets (``+offsets=even``) or the odd ones (``+offsets=odd``). Both
+       take the same seed, so they measure the same spans (8 and 12 fabric cycles) and
+       together cover offsets 0 to 13. Each reset kind at each offset, after one hit on an
+       enable and one on a commit, is followed by a checked tile, 42 tiles in all.
    * - realign
      - workload
      - A core reset after beat 700 while the front end keeps its place. The input discards
        until ``tile_tuser``. A misplaced ``tile_tlast`` and a stray ``tile_tuser`` set
        FRAME_ERROR without losing the count.
-   * - saturate
-     - saturate, margins
-     - Saturated costs, then a second frame without a reset on new settings and kernels
-       whose candidates score close together (median confidence 132), so that the
-       runner-up's low bits decide the confidence.
-   * - frame_edge, zones
-     - as named
-     - Upper neighbours from the tile row above, and four zones.
-   * - late_tiles
-     - workload
-     - Two frames of three tiles, with a disable and an enable between them. In the second
-       frame, tiles 1 and 2 are held at their last beat until the tile before has left, tile
-       2 one clock longer than tile 1, so that tiles start after an idle gap on both clock
-       parities. The second frame's top windows must take no upper term, although the
-       first frame has left its bottom windows in the upper-row memory.
+   * - cases
+     - saturate, margins, frame_edge, zones
+     - One frame of each case after a single boot, each on its own settings and kernels.
+       Saturated costs, then without a reset a tile on kernels whose candidates score close
+       together (median confidence 132), so that the runner-up's low bits decide the
+       confidence. Then upper neighbours from the tile row above, and four zones.
 
 Mutants
 ~~~~~~~
 
-Without ``late_tiles``, the sign-off tool's default draw leaves the survivors below at
-the three levels. A mutant in a slice is in all four slices, because they are instances
-of one module. Only one of the survivors changes anything at the ports, and
-``late_tiles`` was added for it.
+Without the late tiles of ``stalls``, the sign-off tool's default draw leaves the
+survivors below at the three levels. A mutant in a slice is in all four slices, because
+they are instances of one module. Only one of the survivors changes anything at the ports,
+and the late tiles were added for it.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +246,7 @@ of one module. Only one of the survivors changes anything at the ports, and
    * - dfd_slice
      - 93
      - ``dfd_slice_window``, ``tile_y[2]`` inverted at the register's output
-     - Caught by ``late_tiles``
+     - Caught by ``stalls`` (late tiles)
    * - dfd_slice
      - 4
      - ``dfd_slice_window``, clock inverted at the gate of window column 13's accumulator
@@ -273,8 +300,8 @@ The reasoning for each follows. None of it is a proof.
   frame's top tile row, so the selector takes the upper term of its top windows from the
   upper-row memory. UPPER_USED then differs wherever that memory holds a confident entry,
   which is certain only once an earlier frame has written its bottom windows there. That
-  is what ``late_tiles`` sets up, and it fails on tile 2 with UPPER_USED set in window
-  row 0.
+  is what the second frame of ``stalls`` sets up, and it fails on tile 2 with UPPER_USED
+  set in window row 0.
 * Survivor 4. The accumulator then loads on the falling edge in the middle of the clock
   after its window's last pixel, not on the rising edge at its end. Its data and enable
   come from registers that change only on rising edges, so it loads the same value half
@@ -327,24 +354,34 @@ The reasoning for each follows. None of it is a proof.
 Known gaps
 ~~~~~~~~~~
 
-* ``reset_min`` covers the even or the odd handshake offsets, depending on its seed; the
-  registered run covers one set only, to keep all runs under 40 seconds.
-* After a fabric reset, ENABLE and PENDING read 0 while the core may still finish its
-  tile, so a commit is accepted then. A commit while that tile still sends columns
-  stopped the simulation on the column source's assertion (kernel beats launched over
-  pixel columns), in a scratch run outside the bench. The bench commits only while the
-  tile waits for depth buffer room, where the design meets the specification. The
-  interface specification now tells software to wait for BUSY at 0 after a fabric reset
-  before it commits. The RTL is frozen and is not changed for this, and no bench run
-  follows that rule through to a commit.
+* An enable or a commit that reaches the core after a fabric reset alone, while the tile
+  in progress finishes, must now wait in the core until that tile has left (interface
+  specification, section Resets). ``fab_reset_commit`` checks this, and the RTL does not
+  do it yet, so the run fails and stands in the list of open items. On this RTL both
+  enables are acknowledged at once, with 225 and then 25 of the tile's depth words still
+  to leave, and TILE_COUNT reads 1 once the tile has left. The first commit, in fabric
+  cycle 1 after the reset (tile clock 1,016), then stops the run on the column source's
+  assertion, so the later cases are not reached on this RTL.
+* While ``fab_reset_commit`` fails, the sign-off tool does not measure coverage or run
+  the mutants at the top, because both need every run to pass. Those two checks stand
+  in the list of open items with the figures of the other ten runs, which are those of
+  the earlier twelve: 794 of 798 lines and 296 of 302 branches, and 29 of 30 and 19 of
+  20 mutants caught, with survivors 27 and 107. The partitions' bench lists leave
+  ``fab_reset_commit`` out until it passes, so their coverage and mutant checks still
+  run.
 * ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
   modes were checked only in a unit bench that is not part of the repository.
 * Twelve survivors of the default draw remain (see Mutants). None of them changes the
   ports. The selector's tag check, and the cost beat's FRAME field that only this check
   reads, are never exercised, because no stimulus at the ports makes the four slices'
   cost beats disagree.
-* All runs together take 35 to 52 seconds depending on the machine's load, against the
-  40 seconds that the sign-off tool asks for. ``late_tiles`` adds about 3 seconds of it.
+* All runs together are over the 40 seconds that the sign-off tool asks for. They
+  simulate 1,774 us, against 1,366 us for the twelve runs before the whole ``reset_min``
+  sweep and ``fab_reset_commit`` were added. Back to back on a loaded machine, the tool
+  measured 43.8 s for them with ``fab_reset_commit`` passing, and 27.4 s for the earlier
+  runs. A checked tile costs about 15 us of simulation, and the 42 tiles of the two
+  ``reset_min`` runs and the 43 of ``cases`` take most of it. The late tiles now follow
+  the frame of ``stalls`` in place of a first frame of their own, which saved 47 us.
 
 Checks on the netlists
 ----------------------

@@ -22,6 +22,7 @@ class Case:
     kshift: int
     config: model.Config
     tiles: int
+    cleared_kernel: int = -1
 
 
 # Frame centre is (1020, 780), so tiles near the top-left corner spread over several zones.
@@ -80,6 +81,19 @@ CASES = [
         ),
         tiles=1,
     ),
+    # The workload's first tile after a commit of the staging buffer at its reset value to
+    # kernel 45, the winner of 210 of its windows
+    Case(
+        "cleared_kernel",
+        seed=0x1234,
+        kseed=0x1,
+        kshift=29,
+        config=model.Config(
+            ox=1020, oy=780, zone0=1_300_000, zone1=1_500_000, zone2=2_000_000, weight=96, conf_threshold=250
+        ),
+        tiles=1,
+        cleared_kernel=45,
+    ),
 ]
 
 
@@ -99,20 +113,26 @@ def header_words(case):
         config.weight,
         config.conf_threshold,
         case.tiles,
+        case.cleared_kernel + 1,
     ]
     return words + [0] * (HEADER_WORDS - len(words))
 
 
 def case_from_header(name, header):
-    if any(header[11:HEADER_WORDS]):
-        raise ValueError("header words 11 to 15 must be zero")
+    if any(header[12:HEADER_WORDS]):
+        raise ValueError("header words 12 to 15 must be zero")
+    if header[11] > model.KERNELS:
+        raise ValueError("header word 11 names no kernel")
     config = model.Config(*header[3:10])
-    return Case(name, seed=header[0], kseed=header[1], kshift=header[2], config=config, tiles=header[10])
+    return Case(name, seed=header[0], kseed=header[1], kshift=header[2], config=config, tiles=header[10],
+                cleared_kernel=header[11] - 1)
 
 
 def run_case(case):
     tiles = model.generated_tiles(case.seed, case.tiles)
     kernels = model.generated_kernels(case.kseed, case.kshift)
+    if case.cleared_kernel >= 0:
+        kernels[case.cleared_kernel] = 0
     return model.run_frame(tiles, kernels, case.config)
 
 

@@ -52,6 +52,7 @@ module dfd_tb;
   localparam int CASE_HEADER = 16;
   localparam int CASE_MAX_TILES = 40;
   localparam int CASE_WORDS = CASE_HEADER + WINDOWS_PER_TILE * CASE_MAX_TILES;
+  localparam string PLAYED_CASES [2] = '{"frame_edge", "zones"};
 
   // Core edges with core_rst_n low before the ports must show the reset. This
   // allows the two-stage synchronizer, the port register and two spare clocks.
@@ -68,6 +69,7 @@ module dfd_tb;
   int unsigned seed = 1;
   string test_name = "workload";
   string case_name = "workload";
+  string offset_set = "all";
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -165,6 +167,7 @@ module dfd_tb;
   logic [31:0] case_zone [3];
   logic [31:0] case_penalty;
   int case_tiles = 0;
+  int case_cleared_kernel = -1;
 
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] x;
@@ -218,6 +221,7 @@ module dfd_tb;
   function automatic logic [31:0] kernel_word(input int address, input int word, input logic garbage);
     logic [31:0] value;
     value = '0;
+    if (!garbage && address == case_cleared_kernel) return value;
     for (int m = 0; m < 4; m++) begin
       if (4 * word + m < KERNEL_TAPS) begin
         value[8*m +: 8] = coefficient(address, 4 * word + m, garbage);
@@ -259,7 +263,9 @@ module dfd_tb;
     case_zone[2] = case_words[7];
     case_penalty = {4'b0, case_words[9][11:0], 8'b0, case_words[8][7:0]};
     case_tiles = int'(case_words[10]);
-    if (case_tiles < 1 || case_tiles > CASE_MAX_TILES || case_kshift < 24 || case_kshift > 31) begin
+    case_cleared_kernel = int'(case_words[11]) - 1;
+    if (case_tiles < 1 || case_tiles > CASE_MAX_TILES || case_kshift < 24 || case_kshift > 31 ||
+        case_cleared_kernel >= KERNELS) begin
       fail($sformatf("case tests/cases/%s.hex is missing or malformed", case_name));
       $finish;
     end
@@ -654,6 +660,7 @@ module dfd_tb;
   logic [31:0] source_draws = '0;
   logic [TILE_SIZE*PIXEL_BITS-1:0] source_row = '0;
   int source_row_key = -1;
+  longint source_last_cycle = 0;
 
   always @(posedge core_clk) begin
     logic accepted;
@@ -679,6 +686,7 @@ module dfd_tb;
       end
       source_beat++;
       if (source_beat == BEATS_PER_TILE) begin
+        source_last_cycle = core_cycle;
         source_beat = 0;
         source_tile++;
         source_tile_stall_runs = 0;
@@ -763,6 +771,7 @@ module dfd_tb;
   int tiles_checked = 0;
   longint words_checked = 0;
   longint tlast_cycles[$];
+  logic [31:0] expect_words [WINDOWS_PER_TILE * CASE_MAX_TILES];
 
   always @(posedge core_clk) begin
     logic [31:0] draw;
@@ -800,7 +809,7 @@ module dfd_tb;
       fail($sformatf("unexpected depth word %s", depth_fields(word)));
       return;
     end
-    expected = case_words[CASE_HEADER + expect_tile * WINDOWS_PER_TILE + expect_window];
+    expected = expect_words[expect_tile * WINDOWS_PER_TILE + expect_window];
     if (word[27:20] != {4'(expect_window / WINDOWS_PER_ROW), 4'(expect_window % WINDOWS_PER_ROW)}) begin
       fail($sformatf("tile %0d window %0d: depth word out of order, got %s", expect_tile, expect_window,
                      depth_fields(word)));
@@ -821,7 +830,9 @@ module dfd_tb;
     end
   endfunction
 
+  // The expected words are those of the case loaded at the enable
   function automatic void open_scoreboard(input int tiles);
+    for (int i = 0; i < WINDOWS_PER_TILE * CASE_MAX_TILES; i++) expect_words[i] = case_words[CASE_HEADER + i];
     expect_open = 1'b1;
     expect_limit = tiles;
     expect_tile = 0;
@@ -1034,8 +1045,13 @@ module dfd_tb;
   // Runs
 
   task automatic run_case();
-    int tiles;
     setup(case_name);
+    play_case();
+  endtask
+
+  // The loaded case's frame, with every kernel loaded first
+  task automatic play_case();
+    int tiles;
     tiles = case_tiles;
     load_kernels(-1);
     enable_engine(tiles);
@@ -1048,11 +1064,10 @@ module dfd_tb;
     end
   endtask
 
-  // Both ends of the confidence range: saturated costs, then a tile of close margins.
-  // The second frame follows without a reset, with new settings and its zone's kernels.
-  task automatic run_saturate();
+  // A tile of close margins after the saturated costs, without a reset, on new settings
+  // and its zone's kernels
+  task automatic play_margins();
     int zone;
-    run_case();
     case_name = "margins";
     load_case();
     configure();
@@ -1065,6 +1080,20 @@ module dfd_tb;
     start_source(1, 0);
     wait_frame(1, 1'b0);
     disable_engine();
+  endtask
+
+  // Both ends of the confidence range (saturated costs, then close margins), then the
+  // frame edge and the zones, after a single boot
+  task automatic run_cases();
+    setup("saturate");
+    play_case();
+    play_margins();
+    foreach (PLAYED_CASES[i]) begin
+      case_name = PLAYED_CASES[i];
+      load_case();
+      configure();
+      play_case();
+    end
   endtask
 
   task automatic run_workload();
@@ -1086,6 +1115,11 @@ module dfd_tb;
     end
   endtask
 
+  // A frame of three tiles with stalls at both ends, then a frame of late tiles. In the
+  // second, tiles 1 and 2 are held at their last beat until the tile before has left, tile 2
+  // one clock longer than tile 1, so that late tiles start on both clock parities. The first
+  // frame's bottom windows are then in the upper-row memory, and the second frame's top
+  // windows must not use them.
   task automatic run_stalls();
     int tiles;
     setup("workload");
@@ -1097,23 +1131,9 @@ module dfd_tb;
     wait_frame(tiles, 1'b0);
     disable_engine();
     if (!sink_long_stall_done) fail("the 3,000-clock sink stall never happened");
-  endtask
 
-  // Two frames of three tiles. In the second, tiles 1 and 2 are held at their last
-  // beat until the tile before has left, tile 2 one clock longer than tile 1, so that
-  // late tiles start on both clock parities. The first frame's bottom windows are then
-  // in the upper-row memory, and the second frame's top windows must not use them.
-  task automatic run_late_tiles();
-    int tiles;
-    setup("workload");
-    tiles = 3;
-    load_kernels(-1);
-
-    enable_engine(tiles);
-    start_source(tiles, 0);
-    wait_frame(tiles, 1'b0);
-    disable_engine();
-
+    // Late tiles
+    sink_mode = 0;
     enable_engine(tiles);
     start_source(tiles, 0);
     for (int tile = 1; tile < tiles; tile++) begin
@@ -1380,8 +1400,9 @@ module dfd_tb;
     // Mid-tile: tile 1 is in progress, so it finishes and tiles 2 and 3 are dropped.
     // The sink holds tile 1's first word. Two window rows fill the depth buffer, so within
     // 1,000 clocks (four window rows) the tile waits in its last pass. After the fabric
-    // reset a commit is accepted, and it puts garbage in the tile's focus 3 kernels. Kernels
-    // apply from the next tile, so tile 1 must still come out as the case file has it.
+    // reset a commit of a garbage kernel for the tile's focus 3 is accepted. Kernels apply
+    // from the next tile, so tile 1 must still come out as the case file has it. Whether the
+    // commit is acknowledged before the tile leaves is for fab_reset_commit to judge.
     enable_engine(4);
     start_source(4, 0);
     wait_tiles(1);
@@ -1392,13 +1413,14 @@ module dfd_tb;
     fab_reset_pulse(6);
     check_reset_values();
     kernel = 16 * tile_zone(1) + 12;
-    for (int radius = 0; radius < 4; radius++) begin
-      stage_kernel(kernel + radius, 1'b1);
-      commit_kernel(kernel + radius);
-    end
-    if (tiles_checked != 1 || expect_window != 0) fail("tile 1 left before the commits were acknowledged");
+    stage_kernel(kernel, 1'b1);
+    write_register(KERNEL_COMMIT, 32'(kernel), RESPONSE_OKAY);
+    wait_core_cycles(500);
+    if (tiles_checked != 1 || expect_window != 0) fail("tile 1 left while the sink held it");
     sink_hold = 1'b0;
     wait_tiles(2);
+    poll_status(status_bit(STATUS_PENDING), '0, 8, 2000.0, "the commit to be acknowledged", status);
+    check_register(KERNEL_COMMIT, 32'(kernel));
     wait_source_done();
     poll_status(status_bit(STATUS_RUNNING) | status_bit(STATUS_BUSY), '0, 8, 2000.0, "the engine to go idle", status);
     expect_idle_ready = 1'b1;
@@ -1407,15 +1429,138 @@ module dfd_tb;
     if (status[STATUS_RUNNING] || status[STATUS_BUSY]) fail($sformatf("STATUS %08x, the engine took a tile after the fabric reset", status));
     if (tiles_checked != 2) fail($sformatf("%0d tiles arrived around the fabric reset, expected 2", tiles_checked));
 
-    // Good kernels back
-    for (int radius = 0; radius < 4; radius++) begin
-      stage_kernel(kernel + radius, 1'b0);
-      commit_kernel(kernel + radius);
-    end
+    // Good kernel back
+    stage_kernel(kernel, 1'b0);
+    commit_kernel(kernel);
 
     configure();
     enable_engine(1);
     start_source(1, 0);
+    wait_frame(1, 1'b0);
+    disable_engine();
+  endtask
+
+  // Requests after a fabric reset alone
+  //
+  // Each case resets the fabric 1,000 clocks into a tile and writes an enable or a commit
+  // later in that tile: in the first transfer after the reset, at a clock of its column
+  // phase, or after its columns while the sink holds its last words. The request must stay
+  // pending until the tile has left, and the tile after it must see the new kernel. The
+  // commits swap kernel 45 between the workload's coefficients and zeros, which is what
+  // the staging buffer holds after the reset.
+  localparam int FAB_RESET_CLOCK = 1000;
+  localparam int REQUEST_FIRST = 0;
+  localparam int REQUEST_AFTER_COLUMNS = -1;
+  localparam int REQUEST_CASES = 7;
+  localparam logic REQUEST_COMMIT [REQUEST_CASES] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+  localparam int REQUEST_CLOCK [REQUEST_CASES] = '{1500, REQUEST_AFTER_COLUMNS, REQUEST_FIRST, 3000, 7700, 15000,
+                                                   REQUEST_AFTER_COLUMNS};
+  localparam int HOLD_WINDOW = 200;
+  localparam int HOLD_CLOCK = CLOCKS_PER_TILE + 600;
+  localparam int HOLD_READS = 30;
+
+  task automatic request_after_fab_reset(input logic commit, input int moment, input int kernel);
+    int id;
+    int outcome;
+    int offset;
+    int reads;
+    longint tile_start;
+    longint clock;
+    logic hold;
+    logic [31:0] unused;
+    logic [31:0] status;
+    string what;
+    hold = moment == REQUEST_AFTER_COLUMNS;
+    wait (source_done);
+    tile_start = source_last_cycle;
+    while (core_cycle < tile_start + longint'(FAB_RESET_CLOCK)) @(posedge core_clk);
+
+    fork
+      fab_reset_pulse(4);
+    join_none
+    wait (!ahb_hresetn);
+    wait_fab_cycles(1);
+
+    // Kernels as software will know them after the commit
+    if (commit) begin
+      case_name = case_cleared_kernel == kernel ? "workload" : "cleared_kernel";
+      load_case();
+    end
+
+    // Staging or configuration first, then the request
+    if (moment == REQUEST_FIRST) begin
+      if (case_cleared_kernel != kernel) fail("a commit in the first transfer can only write the staging buffer's reset value");
+      push_transfer(1'b1, KERNEL_COMMIT, 32'(kernel), 3'd2, 1'b1, id);
+    end else begin
+      if (!commit) configure();
+      else if (case_cleared_kernel == kernel) check_staging(kernel, 1'b0);
+      else stage_kernel(kernel, 1'b0);
+      if (hold) begin
+        while (tiles_checked == 0 && expect_window < HOLD_WINDOW) @(posedge core_clk);
+        sink_hold = 1'b1;
+        while (core_cycle < tile_start + longint'(HOLD_CLOCK)) @(posedge core_clk);
+      end else begin
+        if (core_cycle > tile_start + longint'(moment)) fail($sformatf("the request missed tile clock %0d", moment));
+        while (core_cycle < tile_start + longint'(moment)) @(posedge core_clk);
+      end
+      push_transfer(1'b1, commit ? KERNEL_COMMIT : CTRL, commit ? 32'(kernel) : 32'h1, 3'd2, 1'b1, id);
+    end
+    wait_accepted(id);
+    clock = core_cycle - tile_start;
+    offset = transfer_edge[id] - hresetn_high_edge;
+    what = $sformatf("%s in fab cycle %0d after the fabric reset, tile clock %0d", commit ? "commit" : "enable", offset, clock);
+    if (hold) what = {what, " with the sink holding the last words"};
+    note(what);
+    wait_transfer(id, outcome, unused);
+    check_response(outcome, RESPONSE_OKAY, what);
+    if (moment == REQUEST_FIRST && offset != 1) fail($sformatf("%s: not the first transfer", what));
+
+    // PENDING until the tile has left
+    status = status_bit(STATUS_PENDING);
+    reads = 0;
+    while (status[STATUS_PENDING] && core_cycle < tile_start + longint'(3 * CLOCKS_PER_TILE)) begin
+      read_register(STATUS, status);
+      reads++;
+      if (!status[STATUS_PENDING] && tiles_checked == 0) begin
+        fail($sformatf("%s: PENDING read 0 with %0d of the tile's %0d depth words still to leave", what,
+                       WINDOWS_PER_TILE - expect_window, WINDOWS_PER_TILE));
+      end
+      if (hold && reads == HOLD_READS) sink_hold = 1'b0;
+      wait_fab_cycles(4);
+    end
+    sink_hold = 1'b0;
+    if (status[STATUS_PENDING]) fail($sformatf("%s: never acknowledged", what));
+    wait_tiles(1);
+
+    // Then the request is done, and the next tile starts on it
+    if (commit) begin
+      check_register(KERNEL_COMMIT, 32'(kernel));
+      poll_status(status_bit(STATUS_RUNNING) | status_bit(STATUS_BUSY), '0, 0, 500.0, "the engine to go idle", status);
+      configure();
+      enable_engine(1);
+    end else begin
+      poll_status(status_bit(STATUS_RUNNING) | status_bit(STATUS_BUSY), status_bit(STATUS_RUNNING), 0, 500.0,
+                  "RUNNING with BUSY 0", status);
+      if (!status[STATUS_ENABLE] || status[STATUS_FRAME_ERROR] || status[STATUS_TAG_ERROR] ||
+          status[31:STATUS_TILE_COUNT_LSB] != 0) begin
+        fail($sformatf("%s: STATUS %08x once the tile had left, expected ENABLE 1, errors 0 and TILE_COUNT 0", what, status));
+      end
+      check_register(CTRL, 32'h1);
+      open_scoreboard(1);
+    end
+    start_source(1, 0);
+  endtask
+
+  task automatic run_fab_reset_commit();
+    int kernel;
+    case_name = "cleared_kernel";
+    load_case();
+    kernel = case_cleared_kernel;
+    setup("workload");
+    load_kernels(-1);
+    enable_engine(1);
+    start_source(1, 0);
+    for (int i = 0; i < REQUEST_CASES; i++) request_after_fab_reset(REQUEST_COMMIT[i], REQUEST_CLOCK[i], kernel);
     wait_frame(1, 1'b0);
     disable_engine();
   endtask
@@ -1588,13 +1733,14 @@ module dfd_tb;
   endtask
 
   // A one-tile run follows each reset kind at each offset, after one hit on an
-  // enable and one on a commit. Offsets step by two from the seed's parity to
-  // keep the run inside its time budget, so two seeds cover every offset.
+  // enable and one on a commit. +offsets=even and +offsets=odd split the sweep
+  // into two runs that each fit the time budget.
   task automatic run_reset_min();
     int kernel;
     int enable_span;
     int commit_span;
     int first;
+    int step;
     setup("zones");
     kernel = 16 * tile_zone(0) + 13;
     load_kernels(-1);
@@ -1604,11 +1750,28 @@ module dfd_tb;
     stage_kernel(kernel, 1'b0);
     measure_handshake(KERNEL_COMMIT, 32'(kernel), commit_span);
     stage_kernel(kernel, 1'b1);
-    first = int'(seed % 2);
-    note($sformatf("handshakes: enable %0d fab cycles, commit %0d fab cycles, offsets from %0d in steps of 2",
-                   enable_span, commit_span, first));
+    case (offset_set)
+      "all": begin
+        first = 0;
+        step = 1;
+      end
+      "even": begin
+        first = 0;
+        step = 2;
+      end
+      "odd": begin
+        first = 1;
+        step = 2;
+      end
+      default: begin
+        fail($sformatf("+offsets=%s, expected all, even or odd", offset_set));
+        return;
+      end
+    endcase
+    note($sformatf("handshakes: enable %0d fab cycles, commit %0d fab cycles, offsets from %0d in steps of %0d",
+                   enable_span, commit_span, first, step));
 
-    for (int offset = first; offset <= commit_span + 1 || offset <= enable_span + 1; offset += 2) begin
+    for (int offset = first; offset <= commit_span + 1 || offset <= enable_span + 1; offset += step) begin
       for (int kind = 0; kind < 3; kind++) begin
         if (offset <= enable_span + 1) hit_request(kind, 1'b0, offset, kernel);
         if (offset <= commit_span + 1) hit_request(kind, 1'b1, offset, kernel);
@@ -1682,8 +1845,8 @@ module dfd_tb;
   localparam int RUN_RESET_MIN = 7;
   localparam int RUN_REALIGN = 8;
   localparam int RUN_CASE = 9;
-  localparam int RUN_SATURATE = 10;
-  localparam int RUN_LATE_TILES = 11;
+  localparam int RUN_CASES = 10;
+  localparam int RUN_FAB_RESET_COMMIT = 12;
 
   int active_run = RUN_NONE;
 
@@ -1742,14 +1905,14 @@ module dfd_tb;
   end
 
   always begin
-    wait (active_run == RUN_SATURATE);
-    run_saturate();
+    wait (active_run == RUN_CASES);
+    run_cases();
     active_run = RUN_NONE;
   end
 
   always begin
-    wait (active_run == RUN_LATE_TILES);
-    run_late_tiles();
+    wait (active_run == RUN_FAB_RESET_COMMIT);
+    run_fab_reset_commit();
     active_run = RUN_NONE;
   end
 
@@ -1789,6 +1952,7 @@ module dfd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("offsets=%s", offset_set)) offset_set = "all";
     case_name = test_name;
 
     // Fabric clock phase: never a whole number of core periods, and new for every seed
@@ -1796,7 +1960,7 @@ module dfd_tb;
     if (fab_phase_ns - period_ns * $floor(fab_phase_ns / period_ns) < 0.01) fab_phase_ns += 0.137;
 
     case (test_name)
-      "frame_edge": tile_budget = 44;
+      "cases", "frame_edge": tile_budget = 60;
       "reset_min": tile_budget = 80;
       default: tile_budget = 16;
     endcase
@@ -1818,10 +1982,9 @@ module dfd_tb;
       "reset_first_cycle": active_run = RUN_RESET_FIRST_CYCLE;
       "reset_min": active_run = RUN_RESET_MIN;
       "realign": active_run = RUN_REALIGN;
-      "saturate": active_run = RUN_SATURATE;
-      "late_tiles": active_run = RUN_LATE_TILES;
-      "frame_edge", "zones": active_run = RUN_CASE;
-      default: fail($sformatf("unknown run %s", test_name));
+      "cases": active_run = RUN_CASES;
+      "fab_reset_commit": active_run = RUN_FAB_RESET_COMMIT;
+      default: active_run = RUN_CASE;
     endcase
     wait (active_run == RUN_NONE);
 

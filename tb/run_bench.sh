@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench once with Verilator and run every run
+# Build the top-level testbench once with Verilator and run every run, or those whose name holds $1
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -49,22 +49,24 @@ printf 'build %.1f s\n' "$(echo "$build_end - $build_start" | bc)"
 runs=(
   "+test=workload +seed=1"
   "+test=stalls +seed=2"
-  "+test=late_tiles +seed=13"
   "+test=config_while_running +seed=3"
   "+test=core_reset +seed=22"
   "+test=fab_reset +seed=5"
   "+test=reset_first_cycle +seed=6"
-  "+test=reset_min +seed=7"
+  "+test=reset_min +seed=7 +offsets=even"
+  "+test=reset_min +seed=7 +offsets=odd"
   "+test=realign +seed=9"
-  "+test=saturate +seed=10"
-  "+test=frame_edge +seed=11"
-  "+test=zones +seed=12"
+  "+test=cases +seed=10"
+  "+test=fab_reset_commit +seed=14"
 )
 
 total=0
 status=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed -e 's/+test=//' -e 's/ +seed=/_/')
+  name=$(echo "$run" | sed -e 's/+test=//' -e 's/ +[a-z]*=/_/g')
+  if [ -n "${1:-}" ] && [[ "$name" != *$1* ]]; then
+    continue
+  fi
   log="$work/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
@@ -73,7 +75,7 @@ for run in "${runs[@]}"; do
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  printf '%-36s %6.1f s  %s\n' "$run" "$seconds" "$last"
+  printf '%-40s %6.1f s  %s\n' "$run" "$seconds" "$last"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     status=1
   fi

@@ -322,3 +322,9 @@ def test_cases_cover_their_purpose():
     assert sum(field(result.words, "upper_used", 0, wcol) for result in below for wcol in range(15)) >= 10
 
     assert [result.zone for result in results["zones"]] == [0, 1, 2, 3]
+
+    # Kernel 45 decides most of the workload's first tile, so clearing it shows
+    workload_first = results["workload"][0].words
+    cleared = results["cleared_kernel"][0].words
+    assert sum(model.unpack_depth_word(word)["candidate"] == 13 for word in workload_first) >= 200
+    assert sum(before != after for before, after in zip(workload_first, cleared)) >= 200
