@@ -52,7 +52,8 @@
       "+test=reset_min +seed=7 +offsets=even",
       "+test=reset_min +seed=7 +offsets=odd",
       "+test=realign +seed=9",
-      "+test=cases +seed=10"
+      "+test=cases +seed=10",
+      "+test=fab_reset_commit +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

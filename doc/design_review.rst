@@ -127,3 +127,16 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - ``tile_tuser`` marks a frame's first beat and ``tile_tlast`` a tile's last. After a
        reset or an enable the input discards beats until ``tile_tuser``.
      - Bench ``realign``.
+   * - T1
+     - Found by a test after the review. A fabric reset alone acts as a disable, and the
+       tile in progress finishes with ENABLE and PENDING at 0. A commit written in the
+       first transfer after the reset is accepted, reaches the core while the tile still
+       sends columns, and its kernel beats are launched over pixel columns. An enable at
+       that point reloads the shadows under the finishing tile.
+     - serious
+     - The core takes an enable or a commit only while it is idle (no tile in progress and
+       every depth word gone), and holds one that arrives earlier, with PENDING at 1,
+       until then. The software rule to wait for BUSY = 0 after a fabric reset is gone.
+     - Bench ``fab_reset_commit``: a commit or an enable at offsets from the first
+       transfer after the reset to after the tile's last column, each followed by a tile
+       checked against the model with the kernels software believes are loaded.

@@ -354,21 +354,13 @@ The reasoning for each follows. None of it is a proof.
 Known gaps
 ~~~~~~~~~~
 
-* An enable or a commit that reaches the core after a fabric reset alone, while the tile
-  in progress finishes, must now wait in the core until that tile has left (interface
-  specification, section Resets). ``fab_reset_commit`` checks this, and the RTL does not
-  do it yet, so the run fails and stands in the list of open items. On this RTL both
-  enables are acknowledged at once, with 225 and then 25 of the tile's depth words still
-  to leave, and TILE_COUNT reads 1 once the tile has left. The first commit, in fabric
-  cycle 1 after the reset (tile clock 1,016), then stops the run on the column source's
-  assertion, so the later cases are not reached on this RTL.
-* While ``fab_reset_commit`` fails, the sign-off tool does not measure coverage or run
-  the mutants at the top, because both need every run to pass. Those two checks stand
-  in the list of open items with the figures of the other ten runs, which are those of
-  the earlier twelve: 794 of 798 lines and 296 of 302 branches, and 29 of 30 and 19 of
-  20 mutants caught, with survivors 27 and 107. The partitions' bench lists leave
-  ``fab_reset_commit`` out until it passes, so their coverage and mutant checks still
-  run.
+* ``fab_reset_commit`` was written before the core held an enable or a commit after a
+  fabric reset alone, and it failed then: both enables were acknowledged at once, with 225
+  and then 25 of the tile's depth words still to leave, and TILE_COUNT read 1 once the tile
+  had left. The first commit, in fabric cycle 1 after the reset (tile clock 1,016), stopped
+  the run on the column source's assertion. With the core holding such requests until it is
+  idle, the run passes at every level (bench runs of this landing, with coverage at 794 of
+  798 lines and 296 of 302 branches, and 29 of 30 and 18 of 20 mutants caught at the top).
 * ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
   modes were checked only in a unit bench that is not part of the repository.
 * Twelve survivors of the default draw remain (see Mutants). None of them changes the
