@@ -231,10 +231,14 @@ taken while ``core_rst_n`` is low.
 Mutants
 ~~~~~~~
 
-Without the late tiles of ``stalls``, the sign-off tool's default draw leaves the
-survivors below at the three levels. A mutant in a slice is in all four slices, because
-they are instances of one module. Only one of the survivors changes anything at the ports,
-and the late tiles were added for it.
+This testbench checks the mutants at all three levels. At the slice and selector levels the
+sign-off tool replaces the partition's module inside the whole top, so a slice mutant is in
+all four slices. At the top a mutant sits in one instance, and survivor 95 is in slice 0
+alone. The sign-off mutant runs of commit 3f2ff19 (the tool's default draw) catch 29 of 30
+and 18 of 20 control mutants at the top, 28 of 30 and 19 of 20 in the slice, and 29 of 30
+and 14 of 20 in the selector. The survivors are listed below. None of them changes the
+top's ports, so no stimulus there can catch them. Mutant 93 of the slice level, which did
+change them, is caught by the late tiles of ``stalls`` and no longer survives.
 
 .. list-table::
    :header-rows: 1
@@ -243,113 +247,154 @@ and the late tiles were added for it.
      - Survivor
      - Mutant
      - Verdict
-   * - dfd_slice
-     - 93
-     - ``dfd_slice_window``, ``tile_y[2]`` inverted at the register's output
-     - Caught by ``stalls`` (late tiles)
+   * - dfd_top
+     - 27
+     - ``dfd_selector_cost_store``, pass-0 cost memory enabled on every window beat
+     - Power only. The extra reads are never used.
+   * - dfd_top
+     - 95
+     - ``dfd_slice`` (slice 0 only), kernel read and kernel register loaded on every pixel
+       column, not only on a pass's first
+     - Power only. Each extra load rewrites the kernel that the register already holds.
+   * - dfd_top
+     - 107
+     - ``dfd_sequencer``, ``pass[0]`` inverted on the hold path of columns 0 to 62
+     - No effect at the ports. PASS is right in every column where it is read.
    * - dfd_slice
      - 4
      - ``dfd_slice_window``, clock inverted at the gate of window column 13's accumulator
-     - No effect in a simulation without delays
+     - No effect in a simulation without delays. The same value is loaded half a clock
+       early.
    * - dfd_slice
      - 9
      - ``dfd_slice_window``, bit 0 of ``frame + 1`` inverted at a frame's start
-     - No effect at the ports
+     - Unreachable from the top's ports. Only the tag check reads FRAME, and the four
+       slices count alike.
    * - dfd_slice
      - 99
-     - ``dfd_slice_kernel_store``, beat 2's assembly gate enabled on every kernel beat
-     - Power only
+     - ``dfd_slice_kernel_store``, beat 2's assembly register loaded on every kernel beat
+     - Power only. It still holds beat 2 when beat 3 writes the kernel.
    * - dfd_selector
      - 96, 106, 110
-     - ``dfd_selector_input``, tag check and valid check stuck
-     - No effect at the ports
+     - ``dfd_selector_input``, tag comparison, tag result and valid comparison of the tag
+       check stuck
+     - Unreachable from the top's ports. The four slices' cost beats always agree.
    * - dfd_selector
      - 29
      - ``dfd_selector_context``, upper-row memory read for every window row
-     - Power only
+     - Power only. No extra read replaces a read whose data is used.
    * - dfd_selector
      - 98
      - ``dfd_selector_decision``, ``res_entry`` loaded in every clock
-     - Power only
-   * - dfd_selector
-     - 90
-     - ``dfd_selector_cost_store``, pass-1 cost memory enabled on every window beat
-     - Power only
+     - Power only. The entry is unchanged while the row-14 update reads it.
    * - dfd_selector
      - 103, 105
      - ``dfd_selector_context``, left-column registers of window rows 10 and 6 loaded
        whenever the result register holds that row
-     - Power only
-   * - dfd_top
-     - 27
-     - ``dfd_selector_cost_store``, pass-0 cost memory enabled on every window beat
-     - Power only
-   * - dfd_top
-     - 107
-     - ``dfd_sequencer``, ``pass[0]`` inverted on the hold path of columns 0 to 62
-     - No effect at the ports
+     - Power only. The last load is still the left tile's window (r, 14).
 
-The reasoning for each follows. None of it is a proof.
+The tool proves none of them equivalent. At the top its proof did not finish on 27, 95 and
+107. At the slice and selector levels it proves against the partition's own ports with free
+inputs, and there each of these survivors changes an output. The arguments below therefore
+rest on what the top can feed each partition. They are read from the RTL and are not formal
+proofs.
 
-* Survivor 93. The inverted bit feeds the register's own hold path too, so bit 2 of
-  TILE_Y toggles in every clock in which it is not loaded. A cost beat therefore carries
-  the right TILE_Y only at one clock parity, counted from the first pass-0 column of the
-  tile row's first tile, where the register was last loaded. With tiles back to back,
-  every beat lands on that parity. A tile that starts an odd number of clocks late,
-  counting every idle gap since the tile row's first tile, reports TILE_Y = 4 in the
-  frame's top tile row, so the selector takes the upper term of its top windows from the
-  upper-row memory. UPPER_USED then differs wherever that memory holds a confident entry,
-  which is certain only once an earlier frame has written its bottom windows there. That
-  is what the second frame of ``stalls`` sets up, and it fails on tile 2 with UPPER_USED
-  set in window row 0.
+* Survivor 27. The pass-0 memory then also reads in passes 1 and 2. A memory's read data
+  reaches the depth word only in the clock after a pass-3 window's read, because the result
+  registers load only for pass-3 windows, and every pass-3 window reads its own address
+  again. One window beat comes at most each clock, so an extra read never falls in a
+  pass-3 window's read clock, and only power is wasted. The same change on the pass-1
+  memory is mutant 90 of the selector level, which the tool sets aside by its rule for RAM
+  pins. On the whole top that analysis does not finish in time, so 27 stays.
+* Survivor 95. A slice's kernel memory is written only by a commit's beat 3. The register
+  block takes a commit only while ENABLE, PENDING and CORE_RESET are 0. The core's running
+  flag is set only by an enable and cleared by a disable and by either reset. With ENABLE
+  and PENDING at 0, every enable has been followed by a disable or a reset, so the flag is
+  0 and no tile starts while a commit is carried out. The core also performs a commit only
+  once BUSY is 0, that is with no tile in progress and the last tile's depth words gone,
+  which is long after that tile's last column has passed the slices. The kernel memories
+  therefore never change while a tile's columns are in the slices. Within a pass the read
+  address (ZONE, PASS and the slice number) is the same on every column, because the
+  sequencer changes PASS only after the pass's last column, and ZONE is the read slot's,
+  which is not refilled while it is read. Every tile, after a reset too, starts on a pass's
+  first column. Each further column of a pass therefore reads the word that the pass's
+  first column read and loads it into a register that already holds it, and at a pass
+  change the new kernel arrives in the same clock as before. The cost is power only, a
+  256-bit read and a 200-bit register load on every pixel column. We also ran the eleven
+  runs on a copy of the RTL (not part of the repository) with a model of the mutated
+  register beside the real one in every slice, and the two matched in every clock after the
+  first pass start. The survivor is new in the list. Before the core held a commit until it
+  was idle, a commit after a fabric reset alone could change a kernel while the finishing
+  tile still ran (``fab_reset`` commits one in that tile's last pass), and this mutant
+  would then have loaded it in mid-pass.
+* Survivor 107. The inversion sits in the branch taken by an issued column, so
+  ``pass[0]`` toggles on every issued column except column 63. In row ``r`` of a pass
+  (from 0) and column ``x``, PASS is therefore wrong exactly when ``r + x`` is odd, and
+  the pass still advances correctly at column 63 of row 59. Every reader sees a column
+  where ``r + x`` is even: the depth credit gate reads PASS at column 0 of a band's first
+  row (``r`` a multiple of 4), the tile's end at column 63 of row 59, and the slices read
+  the PASS tag only on a pass's first column (the kernel address, and the window stage's
+  pass and tile registers). The extra toggles of the pass register and of column bit 62
+  cost some power.
 * Survivor 4. The accumulator then loads on the falling edge in the middle of the clock
   after its window's last pixel, not on the rising edge at its end. Its data and enable
-  come from registers that change only on rising edges, so it loads the same value half
-  a clock early. It is read only at the end of window column 13 in the next pixel row,
-  at least 64 clocks later. The accumulator path becomes a half-cycle path, which only
-  static timing can see. The gate pulses as often as before, so no power is wasted.
+  come from registers that change only on rising edges, so it loads the same value half a
+  clock early. It is read only at the end of window column 13 in the next pixel row, at
+  least 64 clocks later. The accumulator path becomes a half-cycle path, which only static
+  timing can see. The gate pulses as often as before, so no power is wasted.
 * Survivor 9. FRAME goes only into the cost beat, and the selector reads FRAME only in its
   tag check, which compares the four slices' beats with each other. All four slices count
-  frames in the same wrong way, so their beats agree and TAG_ERROR stays 0.
+  frames in the same wrong way, so their beats agree and TAG_ERROR stays 0. A bench on the
+  slice's own ports would see the wrong FRAME field.
 * Survivor 99. Beat 3 writes the kernel memory with the value that the beat-2 register
   held before that edge. The four beats of a kernel come on consecutive clocks (interface
-  specification, section Broadcast column), so that value is still beat 2's, and every
-  commit loads the register again before its beat 3. Only power is wasted (three extra
-  loads of 50 flops a commit).
-* Survivors 96, 106 and 110. TAG_ERROR needs the four beats of a window to differ in bits
-  63:29, in RADIUS or in their valid bits. The slices are the same design, are reset
-  together and receive every column in the same cycle, so no stimulus at the ports makes
-  them disagree, and these mutants only switch the check off. A selector bench that drives
-  the cost ports directly would catch them. The sign-off tool counts such a bench for the
-  mutants but not at a release, so none was written.
+  specification, section Broadcast column), and a reset only cuts the tail off the beats
+  in flight, so that value is still beat 2's. Only power is wasted (three extra loads of
+  50 flops a commit).
+* Survivors 96, 106 and 110. TAG_ERROR is set when, in a clock with any cost beat valid,
+  the four valid bits differ, or the beats differ in bits 63:29 (PASS, ZONE, WCOL, WROW,
+  TILE_X, TILE_Y and FRAME), or a beat's RADIUS is not its slice's number. Mutant 96 drops
+  a comparison of bits 63:29, 106 drops the tag result as a whole, and 110 the comparison
+  of the valid bits. At the top none of these conditions can hold:
+
+  - The four slices are instances of one module. Their columns come from the same launch
+    register through one broadcast station each, their reset from the same register
+    through one reset station each, and their cost beats reach the selector through one
+    station each. ``scan_en`` is shared and ``scan_in`` is not read.
+  - The slices differ only in ``slice_id``, which goes into RADIUS and into the kernel's
+    read address. The kernel goes only into the convolution's datapath, whose result
+    reaches bits 26:0 of the beat and nothing else.
+  - Every flop of a slice that decides when a beat leaves or what its tag fields hold is
+    reset, or is loaded together with a reset valid bit before a beat carries it (the
+    convolution's tag stages, the window column and the band flags). These flops therefore
+    depend only on the reset and on the column stream, and not on the state at power-up.
+
+  In every clock the four valid bits are therefore equal, bits 63:29 of the four beats are
+  equal and RADIUS is right, so the check never fires and the mutants only remove a term
+  that is always 0. A selector bench that drives the cost ports directly would catch all
+  three. The sign-off tool counts such a bench for the mutants but not at a release, so
+  none was written.
 * Survivor 29. The extra reads are for lookups of window rows 1 to 14 below the frame's
-  top tile row. The memory's read data is used in two places only: in the clock after a
-  row-0 lookup's own read, and in the clock after a row-14 result's update read, which
-  wins the address over a lookup in the same clock. An extra read therefore never
-  replaces a read whose data is used, and only power is wasted.
+  top tile row. The read data is used in two places only. The upper term registers take it
+  while the window register holds a row-0 window, and only a row-0 lookup uses them. That
+  lookup's own read comes in the window's first clock, and the next lookup, and so the
+  next extra read, comes only with the next window. The row-14 update merges the data in
+  the clock after its own read, and that read wins the address over a lookup in the same
+  clock. An extra read therefore never replaces a read whose data is used, and only power
+  is wasted.
 * Survivor 98. ``res_entry`` is read only by the row-14 update, in the two clocks after the
   window's result. The entry at the end of the tag pipeline changes only when a new cost
   beat arrives, and beats are at least four clocks apart, so in those two clocks it still
   holds the window's own entry. The extra loads only waste power.
 * Survivors 103 and 105. The register of window row ``r`` then loads in every clock in
-  which the result register shows row ``r``, and not only at window (r, 14). After the left
-  tile's window (r, 14), the result register shows that tile's rows r + 1 to 14 and the
-  next tile's rows 0 to r - 1 until the next tile's window (r, 0) has been looked up, ten
-  clocks before its own result. The register therefore still holds the left tile's window
-  (r, 14) when it is read, and its later loads in row ``r`` end on window (r, 14) again.
-  Only power is wasted.
-* Survivors 27 and 90. The pass-0 memory then also reads in passes 1 and 2, and the
-  pass-1 memory in passes 0 and 2, 450 extra reads a tile. A memory's read data is used
-  only in the clock after a pass-3 read, and every pass-3 window reads it again, so only
-  power is wasted. The sign-off tool sets such a mutant aside by rule when its analysis
-  finishes in time. Mutant 90 is then replaced by 110, so a selector run shows one of the
-  two.
-* Survivor 107. ``pass[0]`` then toggles on every issued column except column 63, so PASS
-  is wrong on every other column. It is right at column 0 of every even row of a pass,
-  which includes the pass's first column and every band start where the depth credit gate
-  reads it, and at column 63 of the last row, where the pass advances and the tile ends.
-  The slices read the PASS tag only on a pass's first column, so no reader sees a wrong
-  value. The extra toggles of the pass register and of column bit 62 cost some power.
+  which the result register shows row ``r``, and not only at window (r, 14). Results come
+  in raster order, so after the left tile's window (r, 14) the result register shows that
+  tile's rows r + 1 to 14 and the next tile's rows 0 to r - 1. The next tile's window
+  (r, 0) reads the register in the clock after its lookup, ten clocks before its own
+  result, when the result register still shows a window at least three windows earlier,
+  in row r - 1 at the latest. The register therefore still holds the left tile's window
+  (r, 14) when it is read. After a core reset the result register shows row 0 and the next
+  tile starts a frame, where the left term is not used. Only power is wasted.
 
 Known gaps
 ~~~~~~~~~~
@@ -363,10 +408,13 @@ Known gaps
   798 lines and 296 of 302 branches, and 29 of 30 and 18 of 20 mutants caught at the top).
 * ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
   modes were checked only in a unit bench that is not part of the repository.
-* Twelve survivors of the default draw remain (see Mutants). None of them changes the
-  ports. The selector's tag check, and the cost beat's FRAME field that only this check
-  reads, are never exercised, because no stimulus at the ports makes the four slices'
-  cost beats disagree.
+* Thirteen survivors of the default draw remain (see Mutants), and none of them changes the
+  top's ports. The selector's tag check, and the cost beat's FRAME field that only this
+  check reads, are never exercised, because no stimulus at the ports makes the four
+  slices' cost beats disagree. Three of the selector's six control survivors are in that
+  check, and its control mutants sit exactly at the tool's bar (14 of 20 caught, at least
+  70 % needed), so one more survivor there fails the level. A selector bench on the cost
+  ports would catch those three.
 * All runs together are over the 40 seconds that the sign-off tool asks for. They
   simulate 1,774 us, against 1,366 us for the twelve runs before the whole ``reset_min``
   sweep and ``fab_reset_commit`` were added. Back to back on a loaded machine, the tool
