@@ -122,6 +122,39 @@ proc field_channel {x} {
   return [expr {$index - 1}]
 }
 
+# Clock gates among their registers
+# The placer puts a clock gate near its enable logic, which can leave it on the far side of a memory from its
+# registers. In a first tree of this top (t20) bank 3's entry gate stood east of its memory with 66 of its 73
+# registers west of it, and its gate buffer and delay buffer were legalised 37 um away from it, so that its
+# registers clocked 100 ps after the rest of the field. A gate more than 20 um from its registers' centre moves
+# there, and the enable path takes the difference, which timing repair sees.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {![llength $loads]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 0 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [$load getLocation] 1 }]] / [llength $loads]}]
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
+  if {$distance > 20} {
+    $inst setLocation $x $y
+    puts [format "cts: %s moved %.1f um to its %d registers" [$inst getName] $distance [llength $loads]]
+  }
+}
+detailed_placement
+
+# Inserted clock buffers are legalised before each measurement, because a buffer placed on a full row can land
+# tens of microns from where it was put
+proc legalise_and_estimate {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Sinks by region
 # The top's registers go to taps by region, with clock gates apart from plain registers, because the tree
 # builder does not balance a gated branch against a plain one. The channels north and south of the quad
@@ -325,7 +358,7 @@ proc align_groups {label groups {with_partitions 0}} {
       incr added $count
     }
     if {!$added} break
-    estimate_parasitics -placement
+    legalise_and_estimate
     eval $measure
   }
   dict for {root arrival} $arrivals {
@@ -415,7 +448,7 @@ proc balance_clock_tree {} {
     $input connect [[$tap findITerm Y] getNet]
     puts "cts: [$inst getName] moved to [$tap getName]"
   }
-  estimate_parasitics -placement
+  legalise_and_estimate
 
   # A clock gate drives the root of its own tree, which stands among its registers, through a buffer beside
   # it, because an ICGx1 on that wire gave 84 ps and a 156 ps slew in a trial of this trunk
@@ -427,7 +460,7 @@ proc balance_clock_tree {} {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -location [list [microns $x] [microns $y]] \
       -buffer_name clkbuf_gate_$name -net_name clknet_gate_$name
   }
-  estimate_parasitics -placement
+  legalise_and_estimate
 
   set branches [dict create]
   set gates [dict create]
