@@ -384,7 +384,8 @@ proc clock_summary {arrivals} {
     if {$group eq "late"} continue
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    lappend rows [list $group [llength $values] $low $high [expr {$high - $low}]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend rows [list $group [llength $values] $low $mean $high [expr {$high - $low}]]
   }
   if {![dict exists $groups "depth output registers"]} {
     error "no depth output registers (u_depth_output.*) among the clock sinks"
@@ -621,7 +622,7 @@ proc session_problems {summary} {
     if {[dict get $clock spread] > $::skew_limit} {
       set groups [lsearch -all -inline -not -index 0 [dict get $clock rows] all]
       set earliest [lindex [lsort -real -index 2 $groups] 0 0]
-      set latest [lindex [lsort -real -decreasing -index 3 $groups] 0 0]
+      set latest [lindex [lsort -real -decreasing -index 4 $groups] 0 0]
       lappend problems "clock arrivals spread [format %.1f [dict get $clock spread]] ps, over $::skew_limit, from $earliest to $latest"
     }
     foreach side {setup hold} {
@@ -670,16 +671,34 @@ proc print_results {summaries} {
     set clock [dict get $summary clock]
     puts ""
     puts "core_clk arrivals at SS, func (ps, midway between early and late)"
-    puts [format "%-24s %7s %8s %8s %8s" "Sinks" "count" "min" "max" "spread"]
+    puts [format "%-24s %7s %8s %8s %8s %8s" "Sinks" "count" "min" "mean" "max" "spread"]
+    set means {}
     foreach row [lsort -index 0 [dict get $clock rows]] {
-      lassign $row group count low high spread
-      puts [format "%-24s %7d %8.1f %8.1f %8.1f" $group $count $low $high $spread]
+      lassign $row group count low mean high spread
+      puts [format "%-24s %7d %8.1f %8.1f %8.1f %8.1f" $group $count $low $mean $high $spread]
+      dict set means $group $mean
     }
     set line "behind the partitions' clock pins:"
     dict for {instance time} [dict get $clock partition_pins] {
       append line [format " %s %.1f" $instance $time]
     }
     puts "$line ps"
+
+    # The top balances its branches against each partition's pin plus the mean latency that its SS view measured
+    puts "partitions' registers against their views (ps): pin, view's mean latency, pin plus view, flat mean, flat less view"
+    foreach {instance module} $::partitions {
+      set path $::build_root/$module/views/${module}_SS.clock
+      set file [open $path]
+      set text [read $file]
+      close $file
+      if {![regexp {core_clk registers \d+ mean ([0-9.]+)} $text -> latency]} {
+        error "$path gives no measured clock latency"
+      }
+      set pin [dict get $clock partition_pins $instance]
+      set flat [dict get $means "$instance registers"]
+      puts [format "  %-11s %7.1f %7.1f %7.1f %7.1f %+6.1f" $instance $pin $latency [expr {$pin + $latency}] $flat \
+        [expr {$flat - $pin - $latency}]]
+    }
     puts [format "insertion %.1f ps (limit %.0f), latest late arrival %.1f ps, spread %.1f ps (limit %.0f)" \
       [dict get $clock insertion] $::insertion_limit [dict get $clock latest] [dict get $clock spread] $::skew_limit]
     foreach side {setup hold} {
