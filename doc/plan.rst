@@ -290,20 +290,26 @@ buffers outside the quad (runs t11 and t12).
 The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, shared as
 330 ps and 40 ps inside a partition and 265 ps in the top to a partition's clock pin. The
 top balances its branches against the partitions' registers, which it takes at the clock
-pin plus the view's clock tree path, by delay buffers at the root of each early branch.
-The placement estimate runs late against flat timing on the routed design, and by a
-different amount on each branch (7.6 to 78.5 ps in run t13, most on the selector's and the
-east channel's branches), so each root's offset from that run is added to its estimate
-before the branches are balanced. Those offsets did not fit the tile-bank field on the
-routed t16, whose registers clocked 20 to 33 ps after the partitions' in flat timing (run
-k4), so the top's ECO stage balances the field once more on the extracted parasitics. It
-swaps delay buffers in front of the field's taps, clock gates and memories from RVT to SLVT
-of the same footprint, measuring after each swap, and gives an early clock gate one more
-delay buffer (runs t18 and t19). The balance holds at SS. The trunk's long
-wires scale less between corners than the partitions' buffered trees, and they get faster
-once routed on M6 and M7. At FF the slices' cost outputs therefore reach the top's
-stations early, by 65 ps after the tree and by up to 196 ps on global-route parasitics
-(run t10), and hold repair covers the difference on the cost buses.
+pin plus the mean register latency that each partition's view measured on its finished
+database (about 218 ps in a slice and 222 ps in the selector at SS). Liberty's own clock
+tree paths give the earliest and the latest register, late-derated, and balancing to the
+latest one put the top's registers about 20 ps late against flat timing. Delay buffers at
+the root of each early branch do the balancing. The clock tree stage works on placement
+estimates and legalises every buffer it adds before it measures again. Those estimates
+run 20 to 70 ps late against extraction, by a different amount on each branch (most on the
+east channel's and the selector's), so the top's ECO stage measures every tap and clock
+gate once more on the extracted parasitics of the routed top. It swaps delay buffers from
+RVT to SLVT of the same footprint on late branches and adds delay buffers on early ones,
+measuring after each edit.
+
+A clock gate that the placer leaves more than 20 um from its registers is moved to them
+before the tree is built, because a gate on the far side of a memory from its registers
+set the whole field 100 ps late in a first tree (t20). The tile banks' memories take their
+clock from their tap, ahead of the register tree's levels, so that they clock before the
+registers that write them. Their model holds every input 50 ps past the clock at every
+corner, and on the register tree that took 3,247 hold buffers (t19). Scan chains are
+stitched clock gate by clock gate, since a hop between two gates' registers needs hold
+buffers in shift mode and a hop within one gate needs none.
 
 The static IR budget of 3% a rail is shared as 2.5% in the top and 0.5% in each partition,
 because the top carries every level's current across the die and its SRAM field draws
