@@ -22,6 +22,14 @@ test-model:
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
 
+# Top-level bench at COLUMNS_PER_CLOCK 3 and 4, outside CI (about two minutes). The package is patched under
+# build/columns, so the RTL stays at 5. With COLUMNS_RUNS= every run of the bench is run.
+COLUMNS_RUNS ?= workload stalls core_reset fab_reset realign cases fab_reset_commit
+
+.PHONY: bench-columns
+bench-columns:
+	tb/run_columns.sh $(COLUMNS_RUNS)
+
 # Constraints and taps: the partitions on their placed databases, the top on its netlist
 early-dfd_slice: dfd_slice-place
 	$(SIGNOFF) run signoff/dfd_slice.toml --early build/dfd_slice/4_place.odb --out build/signoff/dfd_slice.early

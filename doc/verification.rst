@@ -144,7 +144,7 @@ Top-level testbench
 and an AHB-Lite master would, and checks every depth word against a case file. It was
 written from the interface specification. The sign-off tool builds it with Verilator and
 runs it once for each run below (``design.json``), and ``tb/run_bench.sh`` does the same
-by hand (given part of a run's name, it runs only the runs that match). A run passes when
+by hand (given parts of run names, it runs only the runs that match one of them). A run passes when
 its last line is ``BENCH PASS``. RTL assertions in the tile input (no write queue
 overflows, and ``tile_tready`` is high whenever a slot is free), in the column source (no
 kernel beat over a pixel column) and in the depth output (no buffer overflow) fail a run
@@ -161,8 +161,9 @@ taken while ``core_rst_n`` is low.
    * - workload
      - workload
      - Front end at one beat a clock with no gaps and the sink always ready. Every tile
-       must end exactly 15,360 clocks after the one before, and the run prints
-       ``FIGURE tile_cycles``. It gives the activity for power.
+       must end exactly 15,360 clocks after the one before (15,360 times
+       ``CLOCKS_PER_COLUMN``), and the run prints ``FIGURE tile_cycles``. It gives the
+       activity for power.
    * - stalls
      - workload
      - Random and long ``depth_tready`` stalls and random ``tile_tvalid`` gaps. Exactly
@@ -227,6 +228,60 @@ taken while ``core_rst_n`` is low.
        Saturated costs, then without a reset a tile on kernels whose candidates score close
        together (median confidence 132), so that the runner-up's low bits decide the
        confidence. Then upper neighbours from the tile row above, and four zones.
+
+Other column settings
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off tool builds the RTL as it stands, so its runs cover only ``COLUMNS_PER_CLOCK``
+= 5. ``make bench-columns`` (``tb/run_columns.sh``, outside CI) builds the same testbench at
+3 and at 4 from a copy of ``dfd_pkg`` under ``build/columns`` in which only that line is
+changed, and ``tb/run_bench.sh`` takes the copy from ``BENCH_PACKAGE``. The target fails if
+the copy differs from the package in more than that line, if the built model's convolution
+is not 3 or 4 columns wide (its column rows are 144 bits a column), or if ``workload``
+gives no tile interval. It prints the interval for each setting. The bench itself follows
+the setting through ``CLOCKS_PER_COLUMN``, so at 3 and 4 ``workload`` expects 30,720 clocks
+between tiles, which is the interface specification's figure (section Throughput) and
+gives 41.4 frames/s at 0.889 ns. The model does not depend on the setting.
+
+By default the target runs ``workload``, ``stalls``, ``core_reset``, ``fab_reset``,
+``realign``, ``cases`` and ``fab_reset_commit``, which cover the sequencer's spaced column
+issue, the depth credit under stalls, late tiles on both clock parities, resets in mid-tile
+and the convolution on every case. ``config_while_running``, ``reset_first_cycle`` and the
+two ``reset_min`` runs exercise the register block and the reset handshakes, which the
+setting does not change, and they run with ``COLUMNS_RUNS=`` (empty). Results of
+``make bench-columns`` and ``make bench-columns COLUMNS_RUNS=`` on this commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS_PER_CLOCK``
+     - Runs
+     - Depth words checked (default runs)
+     - Tile interval
+     - Result
+   * - 3
+     - 7 by default, 11 with ``COLUMNS_RUNS=``
+     - 15,750 (70 tiles)
+     - 30,720 clocks
+     - every run passes
+   * - 4
+     - 7 by default, 11 with ``COLUMNS_RUNS=``
+     - 15,750 (70 tiles)
+     - 30,720 clocks
+     - every run passes
+
+The default runs take about 50 s a setting and the whole list about 75 s, plus about 40 s
+to build each setting. The target was seen to fail when ``tb/run_bench.sh`` ignored the
+copy: the model was then 5 columns wide (column rows 720 bits) and the interval 15,360.
+A copy of the convolution (not part of the repository) that keeps the idle units'
+coefficients in the second half fails ``workload`` at both settings from tile 0 window 7.
+
+``fab_reset`` waits 1,000 clocks after the first depth word for the tile to wait in its last
+pass, which is four window rows at 5 but only two at 3 or 4. The wait counts from the first
+word, which leaves when the depth buffer has already filled, so the tile is waiting at both
+settings as well. A probe of the sequencer in a copy of the testbench (not part of the
+repository) read pass 3, the band gate closed and 30 credits at that moment at 3 as at 5,
+so the run was left as it is.
 
 Mutants
 ~~~~~~~
@@ -406,8 +461,10 @@ Known gaps
   the run on the column source's assertion. With the core holding such requests until it is
   idle, the run passes at every level (bench runs of this landing, with coverage at 794 of
   798 lines and 296 of 302 branches, and 29 of 30 and 18 of 20 mutants caught at the top).
-* ``COLUMNS_PER_CLOCK`` of 3 or 4 is not simulated at the top. The slice's 3 and 4 column
-  modes were checked only in a unit bench that is not part of the repository.
+* ``COLUMNS_PER_CLOCK`` of 3 and 4 is simulated at the top only by ``make bench-columns``,
+  outside CI and sign-off, because the sign-off tool may not override the package. Every
+  run passes at both settings with a tile interval of 30,720 clocks (see Other column
+  settings). Mutants, coverage, synthesis and gate-level runs have not been done at 3 or 4.
 * Thirteen survivors of the default draw remain (see Mutants), and none of them changes the
   top's ports. The selector's tag check, and the cost beat's FRAME field that only this
   check reads, are never exercised, because no stimulus at the ports makes the four

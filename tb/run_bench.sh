@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench once with Verilator and run every run, or those whose name holds $1
+# Build the top-level testbench once with Verilator and run every run, or those whose name holds one of the arguments
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -28,7 +28,7 @@ endmodule
 EOF
 
 # Sources
-sources=(rtl/dfd_pkg.sv rtl/lib/*.sv)
+sources=("${BENCH_PACKAGE:-rtl/dfd_pkg.sv}" rtl/lib/*.sv)
 while IFS= read -r file; do
   sources+=("$file")
 done < <(find rtl -name '*.sv' ! -path 'rtl/lib/*' ! -name dfd_pkg.sv | sort)
@@ -64,8 +64,12 @@ total=0
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/+test=//' -e 's/ +[a-z]*=/_/g')
-  if [ -n "${1:-}" ] && [[ "$name" != *$1* ]]; then
-    continue
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for part in "$@"; do
+      if [[ "$name" == *$part* ]]; then wanted=1; fi
+    done
+    [ $wanted = 1 ] || continue
   fi
   log="$work/$name.log"
   start=$(date +%s.%N)

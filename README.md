@@ -68,6 +68,9 @@ with the partitions' views from their finished databases, runs the sign-off comm
 the scan shift simulation, the four-state check, flat timing, bus latency, the
 utilisation, channel and SLVT targets (`checks/targets.py`) and the IR budget shared
 between the levels (`checks/ir_budget.py`). It takes several hours and is not run in CI.
+`make bench-columns`, also outside CI, runs the top-level testbench at `COLUMNS_PER_CLOCK` 3
+and 4 from a patched copy of `dfd_pkg` under `build/` (see Verification, section
+Other column settings).
 
 ## Tools
 
