@@ -690,3 +690,53 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
+   * - r8
+     - dfd_slice
+     - rebuilt with the scan chains stitched clock gate by clock gate, slew repaired again after timing repair at global route, and views with pin limits and the measured clock latency: 1,033 hold buffers at the tree (1,326 in r6), routed and the scan-enable ECO to 0 violations
+     - +8.95
+     - 0
+     - +6.76
+     - 0
+     - 0
+     - 4,086
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - r9
+     - dfd_selector
+     - rebuilt as r8: 825 hold buffers at the tree (837 in r7), routed to 0 violations
+     - +16.67
+     - 0
+     - +2.79
+     - 0
+     - 0
+     - 4,974
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - s16
+     - dfd_slice
+     - sign-off run on r8: SIGNOFF PASS, 28 checks passed
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - s17
+     - dfd_selector
+     - sign-off run on r9: SIGNOFF PASS, 28 checks passed
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - t20a
+     - dfd_top
+     - clock tree on r8 and r9 with the held-request RTL, memories on their taps and no typed-in branch offsets: 1,655 hold buffers, but bank 3's entry gate clocked 100 ps late (spread 110.3 ps), so the stage was run again
+     - -7.93
+     - -19.3
+     - -14.32
+     - -
+     - -
+     - -
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
