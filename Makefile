@@ -98,14 +98,41 @@ check-ir-budget:
 	$(PYTHON) checks/ir_budget.py
 
 # Hand-off views of every level: GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own),
-# netlist, SPEF and the SDC of both modes, collected in build/handoff/LEVEL
-.PHONY: handoff
+# netlist, SPEF and, for each mode and corner, an SDC with the port budgets resolved to plain numbers, collected
+# in build/handoff/LEVEL. Each level's SDC and views are then checked, and the target fails if a check fails;
+# the checks' logs and tables are kept in build/handoff/LEVEL/checks.
+HANDOFF_ROOT ?= $(FLOW_BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF TT
+handoff_env = env LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=$(abspath $(call flow_out,$(1))) \
+  HANDOFF_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) PARTITION_VIEWS=$(abspath $(HANDOFF_ROOT))/%s
+
+.PHONY: handoff $(LEVELS:%=handoff-%)
 handoff:
 	$(MAKE) VIEW_STAGE=final $(LEVELS:%=%-views)
-	for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level && \
-	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef \
-	    build/$$level/views/$$level.lef build/$$level/views/$${level}_SS.lib build/$$level/views/$${level}_FF.lib \
-	    build/$$level/views/$${level}_TT.lib constraints/$$level.func.sdc constraints/$$level.shift.sdc \
-	    build/handoff/$$level/ || exit 1; \
-	done
+	$(MAKE) -j1 -k $(LEVELS:%=handoff-%)
+
+# The top's checks read the partitions' hand-off Liberty, so the partitions go first
+$(LEVELS:%=handoff-%): handoff-%:
+	@mkdir -p $(HANDOFF_ROOT)/$*/checks
+	cp $(addprefix $(call flow_out,$*)/,6_final.gds 6_final.v 6_final.spef views/$*.lef \
+	  $(HANDOFF_CORNERS:%=views/$*_%.lib)) doc/integration.rst $(HANDOFF_ROOT)/$*/
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff $*: SDC $$mode $$corner"; \
+	  $(call handoff_env,$*) MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF_ROOT)/$*/checks/sdc.$$mode.$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_ROOT)/$*/checks/sdc.$$mode.$$corner.log; exit 1; }; \
+	done; done
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_env,$*) MODE=$$mode CORNER=$$corner sta -no_init -exit checks/handoff_sdc.tcl \
+	    > $(HANDOFF_ROOT)/$*/checks/check_sdc.$$mode.$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(HANDOFF_ROOT)/$*/checks/check_sdc.$$mode.$$corner.log; \
+	done; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  { $(call handoff_env,$*) CORNER=$$corner sta -no_init -exit checks/handoff_ports.tcl && \
+	    $(call handoff_env,$*) CORNER=$$corner $(OPENROAD) -no_init -exit checks/handoff_views.tcl; } \
+	    > $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log 2>&1 || status=1; \
+	  grep -E "^MISS" $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log | head -n 20; \
+	  tail -n 1 $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log; \
+	done; \
+	exit $$status
