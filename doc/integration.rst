@@ -79,3 +79,77 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. The static IR budg
 rail, of which 0.5% is used inside the partitions and 2.5% in the top, so the SoC grid must
 deliver the supply at the block's top straps with no further drop. The feed points are
 given in the floorplan document.
+
+Hand-off files
+--------------
+
+``make handoff`` collects each level's files in ``build/handoff/LEVEL`` and checks them.
+For the top these are the files delivered to the SoC team. The partitions' are what the
+top was built and timed with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``6_final.gds``, ``6_final.v``
+     - layout, and the netlist without fill and tap cells
+   * - ``6_final.spef``
+     - extracted parasitics, for every corner
+   * - ``LEVEL.lef``
+     - abstract, pins on the edges and layers of the floorplan
+   * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``, ``LEVEL_TT.lib``
+     - timing views with pin limits
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at SS, FF and TT
+   * - ``checks/``
+     - the checks' logs and the slack tables they compare
+
+The project's own constraints count every port budget from the register whose clock arrives
+nearest the mean of the block's registers, and they find that register by timing the
+layout. The hand-off SDC does without that step. It is written at each corner from the
+finished database and its SPEF, read as sign-off reads it, and the reference is then
+replaced by numbers. OpenSTA counts a ``-max`` delay from the reference pin's late clock
+arrival and a ``-min`` delay from its early one, so an input delay is the budget plus that
+arrival and an output delay is the budget less it. For example, the slice's column inputs
+in functional mode at SS have a 200 ps budget. Their reference register clocks at 264.4 ps
+late and 222.8 ps early, so the file sets 464.4 ps ``-max`` and 222.8 ps ``-min``, and the
+cost outputs' 250 ps budget becomes -14.4 ps ``-max`` and -222.8 ps ``-min``. The
+register and its two arrivals are given at the head of each file. The clocks are
+propagated, scan_en is held at 0 in functional mode, and the inputs have the BUFx4 driving
+cell and the outputs a 10 fF load, as at sign-off.
+
+Extraction has one process corner, because the ASAP7 kit has one set of RC rules. The same
+SPEF is read at SS, FF and TT, so the corners differ only in the cells' Liberty and in the
+SDC's reference arrivals. The SRAMs have one Liberty view for every corner.
+
+The Liberty views are the block's own timing without derates, because
+``write_timing_model`` leaves them out. Timed in a design with 5% derates, the clock to
+output arcs are derated but the setup and hold constraints at the inputs are not, so the
+inputs read up to 23 ps better in setup and 19 ps in hold than the netlist does at SS (the
+slice's, in run h1). Each output also has one clock to output arc, taken from its latest
+path, so even without derates its hold is read up to 26 ps better for the slice and 42 ps
+for the selector at SS.
+The top's sign-off times its partitions' netlists flat, which covers both.
+
+Hand-off checks
+~~~~~~~~~~~~~~~
+
+Each check starts a session of its own and fails ``make handoff`` on a miss.
+
+* ``checks/handoff_sdc.tcl`` reads the hand-off SDC in OpenSTA with the hand-off netlist,
+  SPEF and the kit's Liberty (the partitions' hand-off Liberty for the top). Every port's
+  worst setup and hold slack must be within 1 ps of its slack under the project's
+  constraints, taken when the SDC was written. Both sides time the same netlist and
+  parasitics, so only the SDC's rounding to 1 fs should part them.
+* ``checks/handoff_views.tcl`` reads the LEF and the Liberty view at one corner. Every
+  signal pin must lie on the die edge that ``pin_sides`` in the level's config gives it, on
+  M5 on the north and south edges and M4 on the east and west edges (as
+  ``flow/floorplan.tcl`` places them), and no higher than ``top_layer``. Every Liberty pin
+  must carry a max_transition, and every output a max_capacitance. The view is then timed
+  in a wrapper with the functional SDC, without driving cells and derates, because the
+  views are written without them, against the netlist timed the same way
+  (``checks/handoff_ports.tcl``). Inputs' setup and hold and outputs' setup must agree
+  within 1 ps. An output's table is read at the 10 fF load between two of its indices, which
+  parts the two by up to 0.6 ps. An output's hold is reported and not held to a limit,
+  for the reason above.

@@ -690,3 +690,13 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Field clock ECO <t18-t19-field-clock-eco.rst>`_
+   * - h1
+     - dfd_slice, dfd_selector
+     - hand-off SDC, LEF and Liberty checks at SS, FF and TT: port slack within 0.001 ps of the project's constraints in both modes, views within 0.6 ps of the netlist except outputs' hold (26.0 and 42.4 ps better in the view at SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Partition hand-off <h1-partition-handoff.rst>`_

@@ -69,6 +69,12 @@ the scan shift simulation, the four-state check, flat timing, bus latency, the
 utilisation, channel and SLVT targets (`checks/targets.py`) and the IR budget shared
 between the levels (`checks/ir_budget.py`). It takes several hours and is not run in CI.
 
+`make handoff` collects every level's GDS, netlist, SPEF, LEF and Liberty in
+`build/handoff/LEVEL` with an SDC for each mode and corner whose port budgets are plain
+numbers, and fails if the SDC, read back on the netlist, moves any port's slack by more
+than 1 ps, or if the LEF and Liberty views do not match the level's pin plan and its own
+port timing (integration notes, section Hand-off files).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's sign-off; only
