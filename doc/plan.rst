@@ -292,8 +292,8 @@ The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, share
 top balances its branches against the partitions' registers, which it takes at the clock
 pin plus the mean register latency that each partition's view measured on its finished
 database (about 218 ps in a slice and 222 ps in the selector at SS). Liberty's own clock
-tree paths give the earliest and the latest register, late-derated, and balancing to the
-latest one put the top's registers about 20 ps late against flat timing. Delay buffers at
+tree paths give the earliest and the latest register, and balancing to the latest one put
+the top's registers about 20 ps late against flat timing. Delay buffers at
 the root of each early branch do the balancing. The clock tree stage works on placement
 estimates and legalises every buffer it adds before it measures again. Those estimates
 run 20 to 70 ps late against extraction, by a different amount on each branch (most on the
