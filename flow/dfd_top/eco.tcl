@@ -108,12 +108,15 @@ proc swap_to_target {label pins buffers} {
 # In t18 a clock gate 17 ps early set the worst setup and hold pair skews (k5).
 set delay_buffer 23e-12
 set units [$block getDbUnitsPerMicron]
-proc delay_early {inst input pins} {
+proc delay_early {inst input pins {target ""}} {
+  if {$target eq ""} {
+    set target $::target
+  }
   set start [mean_arrival $pins]
   set mean $start
   lassign [$inst getLocation] x y
   set name [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
-  for {set count 0} {$count < 4 && $::target - $mean > $::delay_buffer / 2} {incr count} {
+  for {set count 0} {$count < 4 && $target - $mean > $::delay_buffer / 2} {incr count} {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins -of_objects [get_cells [$inst getName]] \
       -filter "lib_pin_name == $input"] -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
       -buffer_name clkbuf_delay_eco_${count}_$name -net_name clknet_delay_eco_${count}_$name
@@ -121,7 +124,7 @@ proc delay_early {inst input pins} {
   }
   if {$count} {
     puts [format "eco: %s, %d pins from %.1f to %.1f ps against %.1f ps, %d delay buffers added" [$inst getName] \
-      [llength $pins] [expr {$start * 1e12}] [expr {$mean * 1e12}] [expr {$::target * 1e12}] $count]
+      [llength $pins] [expr {$start * 1e12}] [expr {$mean * 1e12}] [expr {$target * 1e12}] $count]
   }
 }
 
@@ -146,6 +149,37 @@ dict for {gate pins} $gate_pins {
   delay_early $gate CLK $pins
 }
 
+# Memories
+# On their taps the memories clocked 60 ps before the registers on average and up to 85 ps (t20), which took the
+# flat clock spread to 116.5 ps and the worst register-to-memory pair skews to 148.2 and -139.7 ps (k7). Each
+# memory is brought to 30 ps before the partitions' registers by delay buffers in front of its own clock buffer.
+# That still clocks it ahead of the registers that write it, and hold repair below pads the rest.
+set memory_lead 30e-12
+set sized [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"] {
+  set buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
+    error "eco: [sta::get_full_name $pin] has no clock buffer of its own"
+  }
+  delay_early $buffer A [list $pin] [expr {$target - $memory_lead}]
+}
+
+# Clock leaves
+# One leaf of bank 8's window gate reached 67 ps of slope at its registers at SS, where every other register pin
+# stays under 40 ps, and 61.7 ps at TT against the 60 ps that sign-off allows (s18). A leaf buffer whose
+# registers see more than 50 ps at SS is sized up.
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 50} continue
+  set buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$buffer eq "" || [dict exists $sized [$buffer getName]]} continue
+  set master [[$buffer getMaster] getName]
+  if {![regexp {^BUFx(12|12f)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} continue
+  replace_cell [get_cells [$buffer getName]] BUFx16f_ASAP7_75t_$vt
+  dict set sized [$buffer getName] 1
+  puts [format "eco: clock leaf %s from %s to BUFx16f_ASAP7_75t_%s, %.1f ps at %s" [$buffer getName] $master $vt \
+    [get_property $pin slew_max] [get_full_name $pin]]
+}
+
 # Electrical repair, on the kit's limits and the partitions' pin limits from their views
 # The ECO holds scan_en at 0, so that its nets carry no transition and electrical repair passes them by (a first
 # try of this stage repaired 6 nets and left every SE pin as it was). The hold is lifted for that repair alone.
@@ -158,7 +192,8 @@ repair_timing -setup -repair_tns 100
 # Hold at both corners, with scan_en free as in the route stage, so that the scan paths that shift mode times are
 # repaired too
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffer_percent
+# The margin is 10 ps, because 6 left five tile-input paths 1.1 ps short at FF after the detailed route (s18)
+repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 
 report_check_types -max_slew -max_capacitance -violators > [report_file eco.electrical.rpt]
