@@ -239,3 +239,398 @@ buses at its pins. They change only at an enable, while no window is in flight.
 In shift mode every clock is 10 ns and the top's scan ports have 3.0 ns outside. A scan
 input reaches a partition pin over at most 400 um of repeated wire (about 300 ps), so the
 partitions take 3500 ps on ``scan_in`` and ``scan_en`` and give 3500 ps on ``scan_out``.
+
+Measured after routing
+----------------------
+
+This section sets the routed buses beside the plan above. The figures are from the routed top
+of run t20, the flat timing run k7 on it and the partitions that k7 read, and
+each table names its runs. They were taken as follows:
+
+- Width, stations and wire come from ``flow/report_buses.py`` on the top's ``6_final.odb``.
+  It follows every net at a partition pin back to its driver, or forward to its loads, through
+  buffers and inverters, and on through the registers of the top's ``dfd_station`` instances,
+  then adds up each net's routed segments by layer. A net that also feeds a scan input is
+  counted whole. The buffer counts include the inverter behind every station register,
+  because the scan flops have a QN output only.
+- Slack is the flat timing check's worst setup and hold slack over the paths of each hop. The
+  shift-mode figures are against the 10 ns shift clock.
+- Pin timing comes from ``flow/report_pin_budgets.tcl``, because the flat check prints no pin
+  arrivals. It is an OpenSTA session that loads the flat netlists and parasitics as the check
+  does, in functional mode at SS. For an input it takes the latest and earliest arrival at
+  the first cells behind the pin, and for an output the required time at the last cell
+  before it. Both are counted from the partition's mean register clock arrival in the flat
+  design, which is where the partitions' constraints put their port delays. An output's
+  figure is the output delay that gives the same required time, so it is the period less the
+  27 ps setup uncertainty less the required time. A figure at or below the plan's maximum
+  means the top leaves the partition at least the share it was timed with.
+- Latency comes from the bus latency check, which simulates the top and partition netlists.
+  It covers the broadcast and cost buses only.
+
+Broadcast
+~~~~~~~~~
+
+.. list-table:: Broadcast (``col_data``), plan against t20 and k7
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Measured
+   * - Width (bits)
+     - 72
+     - pending
+   * - Stations
+     - ``u_broadcast_station_west``, ``u_broadcast_station_east``
+     - pending
+   * - Launch register to stations
+     - M6 in the spine, one BUFx8 near the west station, 292 ps to the east station
+     - pending
+   * - West station to slices 0 and 1
+     - M5 to the slice pins, 151 ps
+     - pending
+   * - East station to slices 2 and 3
+     - M5 to the slice pins, 151 ps
+     - pending
+   * - Latency, launch register to slice input registers (cycles)
+     - 2
+     - pending/pending/pending/pending
+   * - ``col_data`` at slices 0 and 1 (ps after the slice's mean clock)
+     - 200 max, 0 min
+     - pending
+   * - ``col_data`` at slices 2 and 3
+     - 200 max, 0 min
+     - pending
+
+.. list-table:: Broadcast slack (ps, setup / hold), k7
+   :header-rows: 1
+
+   * - Hop
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Launch register to west station
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Launch register to east station
+     - pending
+     - pending
+     - pending
+     - pending
+   * - West station to slice 0
+     - pending
+     - pending
+     - pending
+     - pending
+   * - West station to slice 1
+     - pending
+     - pending
+     - pending
+     - pending
+   * - East station to slice 2
+     - pending
+     - pending
+     - pending
+     - pending
+   * - East station to slice 3
+     - pending
+     - pending
+     - pending
+     - pending
+
+Partition reset
+~~~~~~~~~~~~~~~
+
+.. list-table:: Partition reset, plan against t20 and k7
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Measured
+   * - Width (bits)
+     - 1
+     - pending
+   * - Stations
+     - ``u_reset_launch``, then ``u_reset_station_west``, ``_east`` and ``_selector``
+     - pending
+   * - Synchronizer to ``u_reset_launch``
+     - not planned
+     - pending
+   * - ``u_reset_launch`` to the three stations
+     - M6, M7 over slice 2, 400 ps to the selector station
+     - pending
+   * - West station to slices 0 and 1
+     - as the broadcast
+     - pending
+   * - East station to slices 2 and 3
+     - as the broadcast
+     - pending
+   * - Selector station to the selector
+     - 20 um, 101 ps
+     - pending
+   * - ``core_rst_n`` at the slices (ps after the mean clock)
+     - 200 max, 0 min
+     - pending
+   * - ``core_rst_n`` at the selector
+     - 200 max, 0 min
+     - pending
+
+.. list-table:: Partition reset slack (ps, setup / hold), k7
+   :header-rows: 1
+
+   * - Hop
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Launch to stations
+     - pending
+     - pending
+     - pending
+     - pending
+   * - West station to slice 0
+     - pending
+     - pending
+     - pending
+     - pending
+   * - West station to slice 1
+     - pending
+     - pending
+     - pending
+     - pending
+   * - East station to slice 2
+     - pending
+     - pending
+     - pending
+     - pending
+   * - East station to slice 3
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Selector station to selector
+     - pending
+     - pending
+     - pending
+     - pending
+
+Cost buses
+~~~~~~~~~~
+
+.. list-table:: Cost buses, plan against t20 and k7
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Cost 0
+     - Cost 1
+     - Cost 2
+     - Cost 3
+   * - Width (bits)
+     - 64 + 1
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Stations
+     - ``g_cost[N].u_cost_station``
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Slice to station
+     - M6 in the spine and over the slices, M5 at the ends, one BUFx8 for slices 0 and 1, 215 ps from slices 0 and 1, 192 ps from slices 2 and 3
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Station to selector
+     - 122 ps
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Latency, slice output register to selector input register (cycles)
+     - 2
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``cost_valid``, ``cost_data`` out of the slice (output delay, ps)
+     - 250 max, 0 min
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``costN_valid``, ``costN_data`` into the selector (ps after the mean clock)
+     - 200 max, 0 min
+     - pending
+     - pending
+     - pending
+     - pending
+
+.. list-table:: Cost bus slack (ps, setup / hold), k7
+   :header-rows: 1
+
+   * - Hop
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Cost 0, slice to station
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 1, slice to station
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 2, slice to station
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 3, slice to station
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 0, station to selector
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 1, station to selector
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 2, station to selector
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Cost 3, station to selector
+     - pending
+     - pending
+     - pending
+     - pending
+
+Result
+~~~~~~
+
+.. list-table:: Result, plan against t20 and k7
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Measured
+   * - Width (bits)
+     - 32 + 2
+     - pending
+   * - Stations
+     - ``u_result_station0`` at the selector, ``u_result_station1`` beside the depth buffer
+     - pending
+   * - Selector to station 0
+     - M5, M6, 131 ps a hop
+     - pending
+   * - Station 0 to station 1
+     - M5, M6, 131 ps
+     - pending
+   * - Station 1 to the depth output
+     - M5, M6, 131 ps
+     - pending
+   * - ``res_valid``, ``res_data``, ``res_last`` out of the selector (output delay, ps)
+     - 150 max, 0 min
+     - pending
+
+.. list-table:: Result slack (ps, setup / hold), k7
+   :header-rows: 1
+
+   * - Hop
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Selector to station 0
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Station 0 to station 1
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Station 1 to the depth output
+     - pending
+     - pending
+     - pending
+     - pending
+
+Other nets into the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These nets have no hop in the flat timing check, so they have no slack rows.
+
+.. list-table:: Other nets into the partitions, plan against t20 and k7
+   :header-rows: 1
+
+   * - Nets
+     - Plan
+     - Width (bits)
+     - Stations
+     - Wire
+     - Pin timing (ps)
+   * - Selector configuration
+     - 8 + 12, M6, no station, 450 max in
+     - pending
+     - pending
+     - pending
+     - pending (``cfg_weight``), pending (``cfg_conf_threshold``)
+   * - Tag error
+     - 1, M6 and M7, four repeaters, 500 max out
+     - pending
+     - pending
+     - pending
+     - pending output delay
+   * - Slice number (``slice_id``)
+     - 2, tied, 200 max in
+     - pending
+     - pending
+     - pending
+     - constant
+   * - Scan in
+     - 2 a partition, 3500 in shift
+     - pending
+     - pending
+     - pending
+     - not measured
+   * - Scan out
+     - 2 a partition, 3500 in shift
+     - pending
+     - pending
+     - pending
+     - not measured
+   * - Scan enable
+     - 1, 3500 in shift
+     - pending
+     - pending
+     - pending
+     - not measured
+   * - Clock, last net into each partition
+     - branch of the top's tree
+     - pending
+     - pending
+     - pending
+     - in the flat clock report
+   * - Credit return (top only)
+     - 2, M6 in channels, M7 over slice 2
+     - pending
+     - pending
+     - pending
+     - no partition pin
