@@ -96,6 +96,7 @@ def bus_of(inst, pin):
 # Walks and what they found, per bus
 hops = collections.defaultdict(lambda: {"nets": set(), "sinks": set(), "buffers": set()})
 stations = collections.defaultdict(collections.Counter)
+places = collections.defaultdict(list)
 sources = collections.defaultdict(lambda: collections.defaultdict(set))
 pins = collections.defaultdict(collections.Counter)
 parent = {}
@@ -149,6 +150,7 @@ def walk_back(bus, net, sink, crossing):
     if (bus, inst.getId()) not in visited:
         visited.add((bus, inst.getId()))
         stations[bus][source] += 1
+        places[source].append(inst.getLocation())
         walk_back(bus, data, source, crossing)
 
 
@@ -193,6 +195,7 @@ def walk_forward(bus, net, source, crossing):
         if (bus, inst.getId()) not in visited:
             visited.add((bus, inst.getId()))
             stations[bus][unit_of(inst)] += 1
+            places[unit_of(inst)].append(inst.getLocation())
             walk_forward(bus, output, unit_of(inst), crossing)
 
 
@@ -225,6 +228,7 @@ for inst in block.getInsts():
             continue
         visited.add((bus, inst.getId()))
         stations[bus][unit_of(inst)] += 1
+        places[unit_of(inst)].append(inst.getLocation())
         join(inst.findITerm("D").getNet(), output_net(inst))
         walk_back(bus, inst.findITerm("D").getNet(), unit_of(inst), True)
         walk_forward(bus, output_net(inst), unit_of(inst), True)
@@ -318,6 +322,9 @@ for bus in buses:
     out.append("%s: %d bits, %d partition pins (%s)" % (bus, bits, sum(pins[bus].values()), counted(pins[bus])))
     out.append("  from: %s" % (counted({name: len(ends) for name, ends in sources[bus].items()}) or "-"))
     out.append("  stations: %s" % (counted(stations[bus]) or "none"))
+    for unit in sorted(stations[bus]):
+        xs, ys = [x / units for x, _ in places[unit]], [y / units for _, y in places[unit]]
+        out.append("    %s placed at x %.1f to %.1f, y %.1f to %.1f um" % (unit, min(xs), max(xs), min(ys), max(ys)))
     if bus == "clock":
         out.append("  only the nets at the partitions' clock pins, the tree itself is in the clock reports")
     lines = []
