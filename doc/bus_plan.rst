@@ -243,9 +243,8 @@ partitions take 3500 ps on ``scan_in`` and ``scan_en`` and give 3500 ps on ``sca
 Measured after routing
 ----------------------
 
-This section sets the routed buses beside the plan above. The figures are from the routed top
-of run t20, the flat timing run k7 on it and the partitions that k7 read, and
-each table names its runs. They were taken as follows:
+This section sets the routed buses beside the plan above. Each table names the runs its
+figures come from. The figures were taken as follows:
 
 - Width, stations and wire come from ``flow/report_buses.py`` on the top's ``6_final.odb``.
   It follows every net at a partition pin back to its driver, or forward to its loads, through
@@ -267,10 +266,30 @@ each table names its runs. They were taken as follows:
 - Latency comes from the bus latency check, which simulates the top and partition netlists.
   It covers the broadcast and cost buses only.
 
+Every figure below is from t20 and its flat run k7. The pin timing was taken on the views that
+k7 read, and the latency from the bus latency check run on the same netlists. k7 failed as a
+whole, with a worst setup slack of -3.7 ps at SS and a worst hold slack of -1.1 ps at FF at the
+top's own endpoints, a clock spread of 116.5 ps and register-pair skews over the 100 ps limit,
+but every bus hop below met setup and hold in all four sessions.
+
+As a check on the wire figures, the report's sum over every net of t20 is 265,520 um with
+231,042 vias, which are the detail router's own totals for that run. The nets of this section
+take 66,145 um of it, a quarter.
+
 Broadcast
 ~~~~~~~~~
 
-.. list-table:: Broadcast (``col_data``), plan against t20 and k7
+Both stations were placed together beside the launch register, at the west end of the spine (x
+126 to 156 um, y 86 to 93 um), and not one at each slice column as planned. The launch hop is
+therefore short (about 16 um a bit), and the east station drives about 104 um a bit to slices 2
+and 3 through one buffer a bit. The wire stays on M2 to M5, with 329 um on M6 and none on M7,
+where the plan had M6 along the spine.
+
+The east hop reaches slices 2 and 3 up to 300 ps after their mean clock, which is 100 ps more
+than the slices' 200 ps budget. The east hop still has 385.8 ps of setup slack in k7, because
+the slices' input registers sit only a few buffers behind the pins.
+
+.. list-table:: Broadcast (``col_data``), plan against t20
    :header-rows: 1
 
    * - Item
@@ -278,28 +297,28 @@ Broadcast
      - Measured
    * - Width (bits)
      - 72
-     - pending
+     - 72
    * - Stations
      - ``u_broadcast_station_west``, ``u_broadcast_station_east``
-     - pending
+     - ``u_broadcast_station_east`` (72), ``u_broadcast_station_west`` (72)
    * - Launch register to stations
      - M6 in the spine, one BUFx8 near the west station, 292 ps to the east station
-     - pending
+     - M2 421, M3 204, M4 470, M5 1, M6 34 (1130 um, 72 buffers)
    * - West station to slices 0 and 1
      - M5 to the slice pins, 151 ps
-     - pending
+     - M2 77, M3 327, M4 71, M5 586 (1060 um, 72 buffers)
    * - East station to slices 2 and 3
      - M5 to the slice pins, 151 ps
-     - pending
-   * - Latency, launch register to slice input registers (cycles)
+     - M2 3494, M3 196, M4 2718, M5 773, M6 296 (7476 um, 144 buffers)
+   * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles)
      - 2
-     - pending/pending/pending/pending
+     - 2/2/2/2
    * - ``col_data`` at slices 0 and 1 (ps after the slice's mean clock)
      - 200 max, 0 min
-     - pending
+     - 160.7 latest, 50.4 earliest
    * - ``col_data`` at slices 2 and 3
      - 200 max, 0 min
-     - pending
+     - 299.6 latest, 127.4 earliest
 
 .. list-table:: Broadcast slack (ps, setup / hold), k7
    :header-rows: 1
@@ -310,40 +329,46 @@ Broadcast
      - shift, SS
      - shift, FF
    * - Launch register to west station
-     - pending
-     - pending
-     - pending
-     - pending
+     - 627.6 / 48.6
+     - 752.8 / 14.4
+     - 9738.6 / 48.6
+     - 9863.8 / 14.4
    * - Launch register to east station
-     - pending
-     - pending
-     - pending
-     - pending
+     - 627.2 / 45.0
+     - 752.3 / 19.8
+     - 9738.2 / 45.0
+     - 9863.3 / 19.8
    * - West station to slice 0
-     - pending
-     - pending
-     - pending
-     - pending
+     - 540.9 / 121.6
+     - 709.3 / 50.4
+     - 9651.9 / 121.6
+     - 9820.3 / 50.4
    * - West station to slice 1
-     - pending
-     - pending
-     - pending
-     - pending
+     - 541.4 / 121.0
+     - 709.7 / 49.9
+     - 9652.4 / 121.0
+     - 9820.7 / 49.9
    * - East station to slice 2
-     - pending
-     - pending
-     - pending
-     - pending
+     - 385.8 / 209.6
+     - 607.7 / 89.7
+     - 9496.8 / 209.6
+     - 9718.7 / 89.7
    * - East station to slice 3
-     - pending
-     - pending
-     - pending
-     - pending
+     - 386.5 / 208.8
+     - 608.2 / 89.0
+     - 9497.5 / 208.8
+     - 9719.2 / 89.0
 
 Partition reset
 ~~~~~~~~~~~~~~~
 
-.. list-table:: Partition reset, plan against t20 and k7
+The reset launch register and the west station were placed at x 158 um in the spine and the east
+station at x 250 um. The selector station stayed in the spine too (x 271 um, y 89 um) instead of
+the channel under the selector, so its last hop is 119 um, on M6 and M7, and the selector sees
+its reset 228 ps after its mean clock, 28 ps over the 200 ps budget. The slices see theirs
+within 161 ps.
+
+.. list-table:: Partition reset, plan against t20
    :header-rows: 1
 
    * - Item
@@ -351,31 +376,31 @@ Partition reset
      - Measured
    * - Width (bits)
      - 1
-     - pending
+     - 1
    * - Stations
      - ``u_reset_launch``, then ``u_reset_station_west``, ``_east`` and ``_selector``
-     - pending
+     - ``u_reset_launch`` (1), ``u_reset_station_east`` (1), ``u_reset_station_selector`` (1), ``u_reset_station_west`` (1)
    * - Synchronizer to ``u_reset_launch``
      - not planned
-     - pending
+     - M2 126, M3 52, M4 68, M5 67 (313 um, 3 buffers)
    * - ``u_reset_launch`` to the three stations
      - M6, M7 over slice 2, 400 ps to the selector station
-     - pending
+     - M2 113, M3 4 (116 um, 2 buffers)
    * - West station to slices 0 and 1
      - as the broadcast
-     - pending
+     - M2 6, M3 1, M4 2, M5 11 (20 um, 1 buffer)
    * - East station to slices 2 and 3
      - as the broadcast
-     - pending
+     - M2 1, M3 4, M5 11 (16 um, 1 buffer)
    * - Selector station to the selector
      - 20 um, 101 ps
-     - pending
+     - M2 1, M3 4, M4 2, M5 2, M6 34, M7 77 (119 um, 2 buffers)
    * - ``core_rst_n`` at the slices (ps after the mean clock)
      - 200 max, 0 min
-     - pending
+     - 160.3 latest, 60.6 earliest
    * - ``core_rst_n`` at the selector
      - 200 max, 0 min
-     - pending
+     - 228.1 latest, 137.5 earliest
 
 .. list-table:: Partition reset slack (ps, setup / hold), k7
    :header-rows: 1
@@ -386,40 +411,49 @@ Partition reset
      - shift, SS
      - shift, FF
    * - Launch to stations
-     - pending
-     - pending
-     - pending
-     - pending
+     - 555.6 / 82.5
+     - 695.6 / 35.6
+     - 9666.6 / 82.5
+     - 9806.6 / 35.6
    * - West station to slice 0
-     - pending
-     - pending
-     - pending
-     - pending
+     - 547.9 / 155.1
+     - 721.3 / 57.7
+     - 9658.9 / 155.1
+     - 9832.3 / 57.7
    * - West station to slice 1
-     - pending
-     - pending
-     - pending
-     - pending
+     - 548.5 / 154.5
+     - 721.8 / 57.2
+     - 9659.5 / 154.5
+     - 9832.8 / 57.2
    * - East station to slice 2
-     - pending
-     - pending
-     - pending
-     - pending
+     - 561.6 / 142.9
+     - 728.1 / 52.1
+     - 9672.6 / 142.9
+     - 9839.1 / 52.1
    * - East station to slice 3
-     - pending
-     - pending
-     - pending
-     - pending
+     - 562.3 / 142.2
+     - 728.6 / 51.5
+     - 9673.3 / 142.2
+     - 9839.6 / 51.5
    * - Selector station to selector
-     - pending
-     - pending
-     - pending
-     - pending
+     - 250.8 / 216.2
+     - 547.9 / 76.5
+     - 9361.8 / 216.2
+     - 9658.9 / 76.5
 
 Cost buses
 ~~~~~~~~~~
 
-.. list-table:: Cost buses, plan against t20 and k7
+Station 2 was placed in the spine beside the selector as planned, and station 1 along the spine
+(x 153 to 288 um). The registers of stations 0 and 3 were spread from the spine to the
+selector's north end (cost 0) or down to y 46 um beside it (cost 3), and into the channel east
+of the selector (x up to 355 um), so their hops to the selector are 117 to 131 um a bit and
+carry most of the M7 in this section. Every cost bus reaches the selector later than its 200 ps
+budget, cost 0 by 238 ps, and slice 0 gets an output delay of 426 ps against 250. The cost hops
+keep at least 198.8 ps of setup slack in k7, because the partitions' own paths behind those pins
+are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and 21 buffers.
+
+.. list-table:: Cost buses, plan against t20
    :header-rows: 1
 
    * - Item
@@ -430,46 +464,46 @@ Cost buses
      - Cost 3
    * - Width (bits)
      - 64 + 1
-     - pending
-     - pending
-     - pending
-     - pending
+     - 65
+     - 65
+     - 65
+     - 65
    * - Stations
      - ``g_cost[N].u_cost_station``
-     - pending
-     - pending
-     - pending
-     - pending
+     - ``g_cost[0].u_cost_station`` (65)
+     - ``g_cost[1].u_cost_station`` (65)
+     - ``g_cost[2].u_cost_station`` (65)
+     - ``g_cost[3].u_cost_station`` (65)
    * - Slice to station
      - M6 in the spine and over the slices, M5 at the ends, one BUFx8 for slices 0 and 1, 215 ps from slices 0 and 1, 192 ps from slices 2 and 3
-     - pending
-     - pending
-     - pending
-     - pending
+     - M2 3360, M3 495, M4 2544, M5 203, M6 2165, M7 932 (9700 um, 89 buffers)
+     - M2 870, M3 108, M4 3242, M5 141, M6 1421 (5783 um, 21 buffers)
+     - M2 119, M3 105, M4 400, M5 78, M6 77 (778 um, 0 buffers)
+     - M2 199, M3 207, M4 200, M5 241, M6 36, M7 242 (1125 um, 6 buffers)
    * - Station to selector
      - 122 ps
-     - pending
-     - pending
-     - pending
-     - pending
+     - M2 749, M3 866, M4 694, M5 456, M6 1273, M7 4446 (8485 um, 139 buffers)
+     - M2 1127, M3 467, M4 1141, M5 294, M6 1212, M7 1463 (5705 um, 102 buffers)
+     - M2 602, M3 281, M4 792, M5 90, M6 357, M7 498 (2620 um, 97 buffers)
+     - M2 666, M3 1332, M4 1332, M5 581, M6 926, M7 2749 (7585 um, 109 buffers)
    * - Latency, slice output register to selector input register (cycles)
      - 2
-     - pending
-     - pending
-     - pending
-     - pending
+     - 2
+     - 2
+     - 2
+     - 2
    * - ``cost_valid``, ``cost_data`` out of the slice (output delay, ps)
      - 250 max, 0 min
-     - pending
-     - pending
-     - pending
-     - pending
+     - 426.1
+     - 204.8
+     - 93.6
+     - 239.9
    * - ``costN_valid``, ``costN_data`` into the selector (ps after the mean clock)
      - 200 max, 0 min
-     - pending
-     - pending
-     - pending
-     - pending
+     - 438.4 latest, 78.9 earliest
+     - 366.9 latest, 86.2 earliest
+     - 247.1 latest, 84.9 earliest
+     - 397.2 latest, 81.0 earliest
 
 .. list-table:: Cost bus slack (ps, setup / hold), k7
    :header-rows: 1
@@ -480,50 +514,55 @@ Cost buses
      - shift, SS
      - shift, FF
    * - Cost 0, slice to station
-     - pending
-     - pending
-     - pending
-     - pending
+     - 209.1 / 162.0
+     - 492.1 / 85.5
+     - 9614.0 / 167.0
+     - 9778.1 / 96.9
    * - Cost 1, slice to station
-     - pending
-     - pending
-     - pending
-     - pending
+     - 423.1 / 72.8
+     - 625.2 / 39.3
+     - 9749.6 / 72.8
+     - 9856.1 / 39.3
    * - Cost 2, slice to station
-     - pending
-     - pending
-     - pending
-     - pending
+     - 519.4 / 79.9
+     - 691.3 / 38.7
+     - 9691.7 / 106.1
+     - 9826.1 / 56.3
    * - Cost 3, slice to station
-     - pending
-     - pending
-     - pending
-     - pending
+     - 420.7 / 73.0
+     - 625.2 / 35.6
+     - 9735.3 / 73.0
+     - 9849.9 / 35.6
    * - Cost 0, station to selector
-     - pending
-     - pending
-     - pending
-     - pending
+     - 198.8 / 159.9
+     - 505.0 / 40.5
+     - 9309.8 / 159.9
+     - 9616.0 / 40.5
    * - Cost 1, station to selector
-     - pending
-     - pending
-     - pending
-     - pending
+     - 323.6 / 164.5
+     - 596.1 / 40.9
+     - 9434.6 / 164.5
+     - 9707.1 / 40.9
    * - Cost 2, station to selector
-     - pending
-     - pending
-     - pending
-     - pending
+     - 401.0 / 152.6
+     - 653.0 / 37.6
+     - 9512.0 / 152.6
+     - 9764.0 / 37.6
    * - Cost 3, station to selector
-     - pending
-     - pending
-     - pending
-     - pending
+     - 295.8 / 160.4
+     - 545.3 / 38.1
+     - 9406.9 / 160.4
+     - 9656.3 / 38.1
 
 Result
 ~~~~~~
 
-.. list-table:: Result, plan against t20 and k7
+Both result stations were placed in the east I/O channel beside the selector's east edge (x 355
+to 359 um), so the result stays on M2 to M4, with 58 um on the planned M5 and M6. Station 1 fans
+every bit out to the 32 depth words, which makes its hop the longest of the three. The
+selector's result pins get 87 ps of output delay against the 150 ps budget.
+
+.. list-table:: Result, plan against t20
    :header-rows: 1
 
    * - Item
@@ -531,22 +570,22 @@ Result
      - Measured
    * - Width (bits)
      - 32 + 2
-     - pending
+     - 34
    * - Stations
      - ``u_result_station0`` at the selector, ``u_result_station1`` beside the depth buffer
-     - pending
+     - ``u_result_station0`` (34), ``u_result_station1`` (34)
    * - Selector to station 0
      - M5, M6, 131 ps a hop
-     - pending
+     - M2 32, M3 165, M4 35 (231 um, 1 buffer)
    * - Station 0 to station 1
      - M5, M6, 131 ps
-     - pending
+     - M2 43, M3 145 (189 um, 34 buffers)
    * - Station 1 to the depth output
      - M5, M6, 131 ps
-     - pending
+     - M2 391, M3 732, M4 188, M5 50, M6 9 (1370 um, 64 buffers)
    * - ``res_valid``, ``res_data``, ``res_last`` out of the selector (output delay, ps)
      - 150 max, 0 min
-     - pending
+     - 86.6
 
 .. list-table:: Result slack (ps, setup / hold), k7
    :header-rows: 1
@@ -557,27 +596,32 @@ Result
      - shift, SS
      - shift, FF
    * - Selector to station 0
-     - pending
-     - pending
-     - pending
-     - pending
+     - 415.8 / 72.6
+     - 639.1 / 20.3
+     - 9526.8 / 72.6
+     - 9750.1 / 20.3
    * - Station 0 to station 1
-     - pending
-     - pending
-     - pending
-     - pending
+     - 663.8 / 63.2
+     - 767.1 / 22.3
+     - 9774.8 / 63.2
+     - 9878.1 / 22.3
    * - Station 1 to the depth output
-     - pending
-     - pending
-     - pending
-     - pending
+     - 398.0 / 67.1
+     - 639.5 / 22.6
+     - 9509.0 / 67.1
+     - 9750.5 / 22.6
 
 Other nets into the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These nets have no hop in the flat timing check, so they have no slack rows.
 
-.. list-table:: Other nets into the partitions, plan against t20 and k7
+The configuration buses reach the selector 434 ps (``cfg_weight``) and 462 ps
+(``cfg_conf_threshold``) after its mean clock, against the 450 ps budget, so the threshold is 12
+ps over. The tag error gets 418 ps of its 500 ps. The slice numbers come from two tie cells,
+each shared by several slices.
+
+.. list-table:: Other nets into the partitions, plan against t20
    :header-rows: 1
 
    * - Nets
@@ -588,49 +632,49 @@ These nets have no hop in the flat timing check, so they have no slack rows.
      - Pin timing (ps)
    * - Selector configuration
      - 8 + 12, M6, no station, 450 max in
-     - pending
-     - pending
-     - pending
-     - pending (``cfg_weight``), pending (``cfg_conf_threshold``)
+     - 20
+     - none
+     - M2 1572, M3 492, M4 1294, M5 168, M6 1334, M7 1770 (6630 um, 89 buffers)
+     - 434.1 latest, 262.6 earliest (``cfg_weight``), 462.3 latest, 232.3 earliest (``cfg_conf_threshold``)
    * - Tag error
      - 1, M6 and M7, four repeaters, 500 max out
-     - pending
-     - pending
-     - pending
-     - pending output delay
+     - 1
+     - none
+     - M2 10, M3 79, M4 102, M5 13, M6 139, M7 84 (426 um, 5 buffers)
+     - 418.0 output delay
    * - Slice number (``slice_id``)
      - 2, tied, 200 max in
-     - pending
-     - pending
-     - pending
+     - 2
+     - none
+     - M3 14, M4 2, M5 23, M6 197 (237 um, 0 buffers)
      - constant
    * - Scan in
      - 2 a partition, 3500 in shift
-     - pending
-     - pending
-     - pending
+     - 2
+     - none
+     - M2 134, M3 56, M4 435, M5 36, M6 328, M7 664 (1654 um, 32 buffers)
      - not measured
    * - Scan out
      - 2 a partition, 3500 in shift
-     - pending
-     - pending
-     - pending
+     - 2
+     - none
+     - M2 550, M3 107, M4 328, M5 53, M6 83, M7 622 (1743 um, 30 buffers)
      - not measured
    * - Scan enable
      - 1, 3500 in shift
-     - pending
-     - pending
-     - pending
+     - 1
+     - none
+     - M2 304, M3 102, M4 134, M5 45, M6 9, M7 45 (640 um, 8 buffers)
      - not measured
    * - Clock, last net into each partition
      - branch of the top's tree
-     - pending
-     - pending
-     - pending
+     - 1
+     - none
+     - M3 19, M4 1, M5 7 (27 um, 0 buffers)
      - in the flat clock report
    * - Credit return (top only)
      - 2, M6 in channels, M7 over slice 2
-     - pending
-     - pending
-     - pending
+     - 2
+     - ``u_credit_station0`` (2), ``u_credit_station1`` (2)
+     - M2 443, M3 193, M4 145, M5 6, M6 14, M7 168 (968 um, 24 buffers)
      - no partition pin
