@@ -140,7 +140,7 @@ $(LEVELS:%=handoff-%): handoff-%:
 	  { $(call handoff_env,$*) CORNER=$$corner sta -no_init -exit checks/handoff_ports.tcl && \
 	    $(call handoff_env,$*) CORNER=$$corner $(OPENROAD) -no_init -exit checks/handoff_views.tcl; } \
 	    > $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log 2>&1 || status=1; \
-	  grep -E "^MISS" $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log | head -n 20; \
+	  grep -E "^(UNCOMPARED|MISS)" $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log | head -n 20; \
 	  tail -n 1 $(HANDOFF_ROOT)/$*/checks/check_views.$$corner.log; \
 	done; \
 	exit $$status

@@ -114,31 +114,127 @@ set sta_gated_clock_checks_enabled 1
 # Inputs' setup and hold and outputs' setup must agree within 1 ps, because both sides are the same paths and the
 # view's tables are read at the SDC's load, close to an index. An output's hold is only reported: the view has one
 # arc for each output, from the latest path, so the level above sees a hold slack at least as good as the netlist's.
-# The clock pin is left out, because its slack in the netlist is that of the registers inside.
 set tolerance 1.0
+set sdc $handoff_dir/checks/$level.views.$corner.sdc
 set expected [read_port_slacks $handoff_dir/checks/$level.views.$corner.netlist.slack]
 set found [port_slacks]
-set worst {input_setup {0.0 -} input_hold {0.0 -} output_setup {0.0 -} output_hold {0.0 -}}
+
+# Exceptions and constants on each port, from the SDC both sides are timed with
+set file [open $sdc]
+set commands [split [string map [list \\\n " "] [read $file]] \n]
+close $file
+set port_rules {}
+foreach command $commands {
+  if {![regexp {^(set_case_analysis|set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_disable_timing)\s+(.*)$} \
+    $command -> verb arguments]} continue
+  set qualifiers [lsearch -all -inline -regexp [regexp -all -inline -- {-\w+} $arguments] {^-(setup|hold|ignore_clock_latency)$}]
+  if {$verb eq "set_case_analysis"} {
+    regexp {^(\S+)} $arguments -> qualifiers
+  }
+  set position ""
+  foreach token [regexp -all -inline -- {-(?:from|to|through)\M|get_ports\s+(?:\{[^\}]*\}|[^\]\s]+)} $arguments] {
+    if {[string index $token 0] eq "-"} {
+      set position $token
+      continue
+    }
+    set rule [string trim [join [list $verb {*}$qualifiers $position]]]
+    foreach name [string trim [regsub {^get_ports\s+} $token ""] "{}"] {
+      dict lappend port_rules $name $rule
+    }
+  }
+}
+
+# The rules that bear on one side of a port: setup for -setup and max delays, hold for -hold and min delays
+proc side_rules {name side} {
+  if {![dict exists $::port_rules $name]} {
+    return {}
+  }
+  set other [dict get {setup hold hold setup} $side]
+  lmap rule [lsort -unique [dict get $::port_rules $name]] {
+    if {[regexp "(^|\\s)-$other\\M" $rule] || ($side eq "setup" && [string match set_min_delay* $rule]) ||
+      ($side eq "hold" && [string match set_max_delay* $rule])} continue
+    set rule
+  }
+}
+
+# A slack as the tables give it: a number, none where nothing is timed (OpenSTA's infinity counts as none), or
+# bad for anything else, such as an empty field
+proc slack_value {slack} {
+  if {$slack eq "none"} {
+    return none
+  }
+  if {![string is double -strict $slack] || [string match -nocase *nan* $slack] || $slack <= -1e29} {
+    return bad
+  }
+  expr {$slack >= 1e29 ? "none" : $slack}
+}
+
 set clock_pins {}
 foreach clock [all_clocks] {
-  lappend clock_pins {*}[lmap pin [get_property $clock sources] { get_full_name $pin }]
+  foreach pin [get_property $clock sources] {
+    dict set clock_pins [get_full_name $pin] [get_property $clock name]
+  }
 }
+
+# Ports the view and the netlist cannot be compared on are listed with the reason, under the sides it holds for
+set worst {input_setup {0.0 -} input_hold {0.0 -} output_setup {0.0 -} output_hold {0.0 -}}
+set uncompared {}
 set compared 0
+set view_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
-  if {$name in $clock_pins} continue
+  if {$name in $view_ports} continue
+  lappend view_ports $name
+  set direction [dict get {input input output output tristate output bidirect inout} [get_property $port direction]]
+  if {[dict exists $clock_pins $name]} {
+    dict lappend uncompared "setup and hold, source of clock [dict get $clock_pins $name], whose netlist slack is\
+      that of the registers inside" $name
+    continue
+  }
+  if {$direction eq "inout"} {
+    dict lappend uncompared "setup and hold, inout, whose netlist table has its output side only" $name
+    continue
+  }
   if {![dict exists $expected $name]} {
     lappend misses "port $name is not in the netlist"
     continue
   }
-  incr compared
-  set direction [get_property $port direction]
-  foreach side {setup hold} view [dict get $found $name] netlist [dict get $expected $name] {
+  set netlist_slacks [dict get $expected $name]
+  if {[llength $netlist_slacks] != 2} {
+    lappend misses "port $name has [llength $netlist_slacks] slacks in the netlist table, not 2"
+    continue
+  }
+  set reasons {}
+  set timed 0
+  foreach side {setup hold} view [dict get $found $name] netlist $netlist_slacks {
     set key ${direction}_$side
-    set difference [slack_difference $view $netlist]
-    if {$key eq "output_hold" && $difference ne "Inf"} {
-      set difference [expr {$view - $netlist}]
+    set rules [side_rules $name $side]
+    set view_value [slack_value $view]
+    set netlist_value [slack_value $netlist]
+    if {"bad" in [list $view_value $netlist_value]} {
+      lappend misses "$name $side slack is not a number: view '$view', netlist '$netlist'"
+      continue
     }
+    if {$view_value eq "none" && $netlist_value eq "none"} {
+      dict lappend reasons [expr {[llength $rules] ? [join $rules ", "] : "no timed path in the view or the netlist"}] $side
+      continue
+    }
+    if {"none" in [list $view_value $netlist_value]} {
+      lappend misses [format "%s %s timed on one side only: view %s, netlist %s%s" $name $side $view $netlist \
+        [expr {[llength $rules] ? " ([join $rules {, }])" : ""}]]
+      continue
+    }
+
+    # The view's arcs hold the block's clock latency, which such a bound leaves out in the netlist
+    set unmodelled [lsearch -all -inline $rules *-ignore_clock_latency*]
+    if {[llength $unmodelled]} {
+      dict lappend reasons [format "%s, which the view's arcs cannot carry (view %s ps, netlist %s ps)" \
+        [join $unmodelled ", "] $view $netlist] $side
+      continue
+    }
+
+    set timed 1
+    set difference [expr {$key eq "output_hold" ? $view - $netlist : abs($view - $netlist)}]
     if {$difference > [lindex [dict get $worst $key] 0]} {
       dict set worst $key [list $difference $name]
     }
@@ -146,13 +242,30 @@ foreach port [concat [all_inputs] [all_outputs]] {
       lappend misses [format "%s %s slack: view %s ps, netlist %s ps" $name $side $view $netlist]
     }
   }
+  incr compared $timed
+  dict for {reason sides} $reasons {
+    dict lappend uncompared "[join $sides { and }], $reason" $name
+  }
+}
+foreach name [dict keys $expected] {
+  if {$name ni $view_ports} {
+    lappend misses "port $name of the netlist is not in the view"
+  }
+}
+if {!$compared} {
+  lappend misses "no port was timed on both sides"
 }
 
+dict for {reason names} $uncompared {
+  puts "UNCOMPARED $reason: [join $names { }]"
+}
 foreach miss $misses {
   puts "MISS $miss"
 }
-puts [format "handoff views %s %s: %d pins, %d ports timed, worst difference inputs setup %.3f ps (%s), hold %.3f ps (%s),\
-  outputs setup %.3f ps (%s); outputs' hold up to %.3f ps better in the view (%s); %d misses: %s" \
-  $level $corner [llength $lef_pins] $compared {*}[dict get $worst input_setup] {*}[dict get $worst input_hold] \
-  {*}[dict get $worst output_setup] {*}[dict get $worst output_hold] [llength $misses] [expr {[llength $misses] ? "FAIL" : "PASS"}]]
+set uncompared_count [llength [lsort -unique [concat {*}[dict values $uncompared]]]]
+puts [format "handoff views %s %s: %d pins, %d ports compared, %d listed as not comparable, worst difference inputs setup %.3f ps (%s),\
+  hold %.3f ps (%s), outputs setup %.3f ps (%s); outputs' hold up to %.3f ps better in the view (%s); %d misses: %s" \
+  $level $corner [llength $lef_pins] $compared $uncompared_count {*}[dict get $worst input_setup] \
+  {*}[dict get $worst input_hold] {*}[dict get $worst output_setup] {*}[dict get $worst output_hold] [llength $misses] \
+  [expr {[llength $misses] ? "FAIL" : "PASS"}]]
 exit [expr {[llength $misses] ? 1 : 0}]

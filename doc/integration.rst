@@ -72,6 +72,12 @@ any time, for at least 16 ``core_clk`` cycles. ``ahb_hresetn`` is released on a 
 ``fab_clk`` edge, as AHB-Lite requires, and is held for at least 4 ``fab_clk`` cycles.
 What each reset does alone is in the interface specification.
 
+The Liberty views carry no path exceptions. Inside the block, ``core_rst_n`` is bounded to
+one ``core_clk`` period from the pin to the first stage of its synchronizer, without clock
+latency. The view gives the pin an ordinary setup arc to ``core_clk`` instead, which reads
+about 420 ps better at SS (run h2), so the SoC constraints must bound the pin as the
+block's own do.
+
 Power
 -----
 
@@ -152,4 +158,11 @@ Each check starts a session of its own and fails ``make handoff`` on a miss.
   (``checks/handoff_ports.tcl``). Inputs' setup and hold and outputs' setup must agree
   within 1 ps. An output's table is read at the 10 fF load between two of its indices, which
   parts the two by up to 0.6 ps. An output's hold is reported and not held to a limit,
-  for the reason above.
+  for the reason above. A port that can't be compared is listed on an ``UNCOMPARED`` line
+  with the reason. These are the clock sources, whose netlist slack is that of the
+  registers inside, any inout, a side that neither the view nor the netlist times (with the
+  SDC command that removes it, such as the case analysis on ``scan_en`` or the false path
+  to ``scan_out``), and a side under a ``-ignore_clock_latency`` bound, which the view can't
+  carry because its arcs include the block's clock latency. A side that only one of the two
+  times, a slack that is not a number and a port missing from either side are misses, and
+  so is a view on which no port could be compared.

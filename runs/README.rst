@@ -750,3 +750,13 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Partition hand-off <h1-partition-handoff.rst>`_
+   * - h2
+     - dfd_top
+     - hand-off view check on a copy of t20-eco1, which now lists the ports it can't compare. The views as written miss by up to 30.6 ps on inputs and 37.9 ps on outputs at SS, because their arcs hold the driving cell. Written without it, they miss by 2.3 ps on tile_tready only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Top view check <h2-top-view-check.rst>`_
