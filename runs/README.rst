@@ -760,3 +760,33 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Top view check <h2-top-view-check.rst>`_
+   * - t20
+     - dfd_top
+     - rebuild from synthesis with the held-request RTL on r8 and r9: clock gates moved to their registers and every added clock buffer legalised before measuring (spread 41.5 ps, 1,475 hold buffers at the tree); global route with no overflow (305,155 um); routed to 0 violations in 1 h 22 min on 12 threads; ECO with 14 swaps to SLVT, 37 delay buffers and 8 hold buffers, detailed route again to 0 violations in 56 min; 18,760 routed cells against t19's 24,272 (flow's extracted report)
+     - +0.77
+     - 0
+     - -1.08
+     - 0
+     - 0
+     - 54,121
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - s18
+     - dfd_top
+     - sign-off run on t20 with s16 and s17: SIGNOFF FAIL on slack (hold -1.08 ps at FF on five tile-input paths), clocks (61.7 ps of clock slope at TT at seven registers of one leaf, against 60) and record (figures changed from t19's); the other 27 checks pass, DRC and LVS included, and the die-area goal is met (70,628 um2)
+     - +0.77
+     - 0
+     - -1.08
+     - 0
+     - 0
+     - 54,121
+     - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - k7
+     - all
+     - flat checks on the final netlists of r8, r9 and t20: flat timing FAIL (setup -3.7 ps at SS on depth_tready, hold -1.1 ps at FF, clock spread 116.5 ps and pair skews 148.2 and -139.7 ps, all set by the memories clocking 60 to 85 ps ahead); insertion 468.5 ps passes
+     - -3.7 (flat)
+     - -5.4 (flat)
+     - -1.1 (flat)
+     - -
+     - -
+     - -
+     - `Closure rebuild <t20-closure-rebuild.rst>`_

@@ -9,40 +9,40 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed and repaired by ECO (run t19): tile banks at the west, four slices and the selector as abstracts (red), top cells and fill in the channels and the spine (blue)](runs/t19-top-route.png)
+![dfd_top routed (run t20): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t20-top-route.png)
 
-**Status: every level gives SIGNOFF PASS, and the project's own checks pass.** Every
-level is built at full size from a clean checkout and routed: the slice (sign-off run s8),
-the selector (s9) and the top (s15, on t19, whose ECO stage balances the tile-bank field's
-clock against the partitions). Flat timing across the levels (k6) meets setup (+8.6 ps)
-and hold (+1.6 ps) in both modes at both corners, with a clock insertion of 447.4 ps, a
-spread of 48.0 ps and single register pairs within 92.9 ps of skew. The bus latencies, the
-scan shift, the four-state check, the targets and the IR budget pass on the final
-netlists, and `signoff/pending` is empty. The top's last database comes from the ECO stage
-run on the routed t16, which the committed flow rebuilds; `make signoff` has not been run
-in one piece since the ECO stage changed. The RTL is frozen (design plan, section RTL
-freeze), and the outline is fixed at 375.84 x 187.92 um.
+**Status: the partitions give SIGNOFF PASS; the top is not signed off.** Every level was
+rebuilt in this round. The slice (sign-off run s16) and the selector (s17) pass. The top
+(t20, sign-off run s18) passes 27 checks and fails three: hold by 1.08 ps at FF on five
+tile-input paths, clock slope at TT (61.7 ps against 60) at seven registers of one leaf,
+and the record of figures, which t20 was expected to change. Flat timing across the levels
+(k7) fails on the tile banks' memories, which clock 60 to 85 ps ahead of the registers
+(spread 116.5 ps, pair skews 148.2 and -139.7 ps, setup -3.7 ps and hold -1.1 ps). Each miss
+stands in `signoff/pending` with its figure. The routed top has 18,760 cells against
+24,272 before this round, with 1,653 hold buffers against 7,312. `make signoff` has not
+been run in one piece from an empty build folder since the flow changed. The outline is
+fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +5.61 ps, selector +18.45 ps, top +20.00 ps | s8, s9, s15 |
-| Hold | met at every corner | slice +1.92 ps, selector +1.61 ps, top +3.64 ps | s8, s9, s15 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew) | met at every level | s8, s9, s15 |
-| Flat timing, SS and FF, both modes | met | setup +8.6 ps, hold +1.6 ps; cost station 0 to the selector +151.1 ps | k6 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`) | s8, s9, s15 |
-| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,372; top 24,272 routed (most of the difference is hold buffers); 112,804 in the whole design | s8, s9, s15, t19, k6 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.06%, top 2.4% routed, whole design 1.7% | k6 |
-| Utilisation | slice 53%, selector 55% | 53.1%, 54.9% routed (floorplans sized at 50.5% and 52%) | k6 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +0.77 ps | s16, s17, s18 |
+| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps; top -1.08 ps at FF on five paths (open) | s16, s17, s18 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at the partitions; the top's clock slope is 61.7 ps at seven registers (open) | s16, s17, s18 |
+| Flat timing, SS and FF, both modes | met | setup -3.7 ps (func SS, depth_tready), hold -1.1 ps (func FF); every bus hop meets setup and hold (open) | k7 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s16, s17, s18 |
+| Cells (plan: slice 23,000, selector 19,000, top 12,000) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 18,760 routed (t19: 24,272) | s16, s17, s18, t20 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.6% routed | r8, r9, t20 |
+| Utilisation | slice 53%, selector 55% | 53%, 55% routed (floorplans sized at 50.5% and 52%) | r8, r9 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | t4 floorplan |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 447.4 ps, spread 48.0 ps (each partition 31.3 ps or less); the worst register pairs' own skews with 5% OCV and CRPR are 92.9 ps (setup) and -87.3 ps (hold) | k6 on t19 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | slice 0.18% (VSS), selector 0.46% (VDD); top VDD 0.77%, VSS 0.75%; top plus worst partition VDD 1.23%, VSS 1.12% | s8, s9, s15, k6 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of all three levels | k6 |
-| Scan | full scan, chains by location, 100 MHz shift | 13 chains, every chain shifts in simulation of the final netlists | k6 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k6 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints and met at sign-off at every level | s8, s9, s15 |
-| Die | 2:1, long side east-west | 375.84 x 187.92 um (0.0706 mm2), fixed at RTL freeze | t4 floorplan |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 468.5 ps; registers spread 50.2 ps (top 38.5 ps, each partition 31.9 ps or less), but with the tile banks' memories 116.5 ps, and pair skews 148.2 and -139.7 ps (open) | k7 on t20 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | sign-off ir passes at every level; the shared budget of t19 (top plus worst partition VDD 1.23%, VSS 1.12%) was not run again on t20 | s16, s17, s18, k6 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists of r8, r9 and t20 | bus report |
+| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains; shift simulation of the final netlists last run on t19 | k6 |
+| Four-state reset | no control output unknown | XCHECK PASS on t19's final netlists; not run again on t20 | k6 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at the partitions and in the top's own timing | s16, s17, s18 |
+| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check | s18 |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
 estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
