@@ -229,3 +229,9 @@ design, later than among the top's alone; the top's own sign-off met the same pa
 The next ECO round (t21) therefore brings each memory to 30 ps ahead of the partitions'
 registers by delay buffers in front of its clock buffer, sizes up a clock leaf whose
 registers see more than 50 ps at SS, and repairs hold with a 10 ps margin.
+
+t21 (the next ECO round) was built: the ECO stage on t20's route with the changes above
+added 29 delay buffers in front of the memories' clock buffers (each memory now 399.6 to
+411.7 ps against a target of 406.3 ps), sized up two leaves of bank 8's window gate and
+added 84 hold buffers, and the finish stage wrote its database and GDS. No sign-off or flat
+check has been run on t21.
