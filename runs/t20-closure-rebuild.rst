@@ -234,4 +234,4 @@ t21 (the next ECO round) was built: the ECO stage on t20's route with the change
 added 29 delay buffers in front of the memories' clock buffers (each memory now 399.6 to
 411.7 ps against a target of 406.3 ps), sized up two leaves of bank 8's window gate and
 added 84 hold buffers, and the finish stage wrote its database and GDS. No sign-off or flat
-check has been run on t21.
+check has been run on t21. Its own final report reads setup +4.80 ps and hold -6.69 ps (extracted, the flow's report), so the hold misses are not closed there.
