@@ -13,6 +13,12 @@ set_case_analysis 0 [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_route.spef
+
+# Placement estimates first, so that every net that an edit changes is estimated again, while the others keep
+# their extraction. Without them an edited net loses its wire: a delay buffer put in front of bank 2's memory
+# clock buffer read +0.2 ps instead of +33.6 ps (t21's route database), and t21's memories came out up to 27 ps
+# later than the ECO had measured, which left hold at their inputs 6.7 ps short at FF.
+estimate_parasitics -placement
 read_spef -corner ss $build_dir/6_route.spef
 read_spef -corner ff $build_dir/6_route.spef
 
