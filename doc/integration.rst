@@ -86,10 +86,71 @@ rail, of which 0.5% is used inside the partitions and 2.5% in the top, so the So
 deliver the supply at the block's top straps with no further drop. The feed points are
 given in the floorplan document.
 
+Timing exceptions
+-----------------
+
+The hand-off SDC carries the exceptions below and no others. Every one of them is also in
+the sign-off constraints, where its reason is given next to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``scan_en``, ``test_mode`` and ``scan_in`` held at 0
+     - functional mode has no scan
+   * - func
+     - no timing to ``scan_out``
+     - the chains carry no data while ``scan_en`` is 0
+   * - func
+     - ``core_rst_n`` bounded to 889 ps without clock latency, no hold check
+     - the pin has no defined phase and only feeds the first stage of the core's reset
+       synchronizer
+   * - func
+     - ``core_clk`` to ``fab_clk`` and back bounded to 889 ps without clock latency, no
+       hold check
+     - every crossing is a toggle handshake or a synchronizer whose payload is held while
+       the toggle travels
+   * - shift
+     - ``scan_en`` and ``test_mode`` held at 1
+     - shift opens the clock gates and bypasses the reset synchronizers
+   * - shift
+     - register to register between the two clocks bounded to 889 ps without clock
+       latency, no hold check
+     - no chain mixes the clocks, and the functional crossings keep their bound
+
+Inside the partitions the only exception is the case analysis on ``scan_en`` (0 in
+functional mode, 1 in shift mode).
+
+Estimates and checks not run
+----------------------------
+
+Some figures rest on models that are not silicon-calibrated, and should be read as
+estimates:
+
+* The SRAMs (fakeram_256x64, fakeram7_64x256, fakeram7_128x64) have one Liberty view,
+  which serves every corner, with their cell delay derated by 10% each way at sign-off.
+  Every path to or from an SRAM, and the SRAMs' clock latency, are estimates.
+* The SRAMs' power is what their Liberty and the sign-off configuration state (6 mW per
+  64x256, 3 mW per 256x64, 2 mW per 128x64), so total power and IR drop are estimates.
+* Power activity comes from a simulation without cell delays, so glitch power is left out.
+
+The following were not run: timing with crosstalk, dynamic IR drop, electromigration, an
+LVS with device extraction (the kit has no LVS deck, so sign-off traces metal and vias to
+the cells' pins), and antenna checks (the kit has no antenna rules). Sign-off's DRC runs
+the kit's deck on a sample of the die's windows, not on all of them. The TT corner is used
+for the clock slope check and for power, and is not timed for setup and hold.
+
 Hand-off files
 --------------
 
 ``make handoff`` collects each level's files in ``build/handoff/LEVEL`` and checks them.
+It needs the finished databases (``make signoff`` or ``make dfd_top-finish``) and rebuilds
+only the views. Each Liberty view is written in an OpenROAD session of its own for its
+corner, because with several corners loaded the fast view would get the slow corner's
+clock to output delay.
 For the top these are the files delivered to the SoC team. The partitions' are what the
 top was built and timed with.
 

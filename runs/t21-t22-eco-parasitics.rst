@@ -1,0 +1,101 @@
+t21 and t22: the ECO's reading of edited nets, and the clean run
+=================================================================
+
+t21 was the second ECO round on t20's routed top. It brought each tile-bank memory to
+30 ps before the partitions' registers with delay buffers in front of its clock buffer,
+sized up the two leaf buffers of bank 8's window gate whose registers saw more than 50 ps
+of clock slope at SS, and repaired hold with a 10 ps margin. The stage ended clean, but the
+flow's final report read hold at -6.69 ps at FF, on bank 2's memory inputs::
+
+    Startpoint: u_column_source.u_bank_array.g_bank[2].u_bank.pending_address[1]_reg
+    Endpoint: u_column_source.u_bank_array.g_bank[2].u_bank.u_sram.u_ram
+     266.64  266.64   clock network delay (propagated)
+     -24.86  249.79   clock reconvergence pessimism
+      50.00  299.79   library hold time
+              -6.69   slack (VIOLATED)
+
+The ECO's own hold repair had ended at +10.0 ps on every endpoint, so the ECO and the
+extraction of its result disagreed by 17 ps on these paths. t21 was not signed off.
+
+Cause
+-----
+
+We timed t21's final database on its own extraction, one memory at a time, against what
+the ECO had measured when it placed the delay buffers (SS, arrival at the memory's clock
+pin, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Before the ECO
+     - ECO's reading after its buffers
+     - Extracted after the ECO
+     - Difference
+     - Hold at FF (ps)
+   * - 0
+     - 352.0
+     - 411.7 (3 buffers)
+     - 417.3
+     - 5.6
+     - +5.00
+   * - 1
+     - 356.1
+     - 410.1 (3)
+     - 421.7
+     - 11.6
+     - -1.81
+   * - 2
+     - 365.9
+     - 409.2 (3)
+     - 431.0
+     - 21.8
+     - -6.69
+   * - 3
+     - 365.1
+     - 408.1 (3)
+     - 435.3
+     - 27.2
+     - -3.80
+   * - 6
+     - 381.1
+     - 403.6 (2)
+     - 429.1
+     - 25.5
+     - +5.64
+   * - 7
+     - 383.1
+     - 402.8 (2)
+     - 434.7
+     - 31.9
+     - +8.12
+   * - 11
+     - 394.2
+     - 408.6 (2)
+     - 435.6
+     - 27.0
+     - +8.96
+
+Every memory came out later than the ECO had read, by 4 to 32 ps. The ECO reads the
+route's extraction and makes its edits on top of it. When ``insert_buffer`` puts a buffer
+in front of a cell, the net that fed the cell keeps its extracted network, but the new
+buffer's input is not a node of that network, so the timer sees no wire between the driver
+and the buffer. The wire is still there after routing. On t21's route database, one delay
+buffer in front of bank 2's memory clock buffer read +0.2 ps this way, and +33.6 ps once the
+edited nets were estimated from placement. The lost delay is that of the wire from the tap
+to the memory's clock buffer, so it differs from bank to bank, as the table shows. The
+same loss applies to every delay buffer that the ECO puts in front of a tap or a clock gate.
+
+Fix
+---
+
+The ECO now estimates parasitics from placement before it reads the extraction. The
+extraction replaces the estimate on every net, and the timer estimates again only the nets
+that an edit changes, so edited nets keep their wires. Both readings of t21's route
+database were taken in scratch sessions, and before the edit they agree (370.06 ps at bank
+2's memory), so the extraction still rules every net that is not edited.
+
+The top's constraints also drop the driving cell while its hand-off views are written, as
+the partitions' already did (run h2 found the views up to 30.6 ps slow at the inputs
+because of it). Both changes are inputs of the top's stages, so the top was built again
+from synthesis in the clean run t22.
