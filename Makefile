@@ -45,6 +45,10 @@ views: $(PARTITIONS:%=%-views)
 cases:
 	$(PYTHON) model/make_cases.py
 
+.PHONY: pin-map
+pin-map:
+	$(PYTHON) flow/report_pins.py $(call flow_out,dfd_top)/views/dfd_top.lef
+
 include flow/flow.mk
 
 # Full sign-off, outside CI (hours): every level to GDS from this checkout with the partitions' views taken
