@@ -58,8 +58,9 @@ Sizing parameter
 ``COLUMNS_PER_CLOCK`` in ``dfd_pkg`` is the number of kernel columns a slice evaluates each
 clock. At 5 a slice takes one column a clock. At 3 or 4 it needs two clocks a column, the
 sequencer sends a column every second clock, and the engine gives 41 frames/s. The setting
-is 5, chosen at the first synthesis as the value that comes nearest the planned cell counts
-(see the README for the counts).
+is 5, the planned value and the largest that the package accepts. It is the one that gives
+the 82.8 frames/s worked out under Data flow, and the planned cell counts below are taken at
+this setting.
 
 Levels, units and memories
 --------------------------
@@ -69,7 +70,8 @@ Levels, units and memories
 
    * - Level
      - Units
-     - Cells (planned)
+     - Cells, first estimate
+     - Cells, planned
      - Macros
      - Routing up to
    * - dfd_top
@@ -77,19 +79,82 @@ Levels, units and memories
        stations, depth output, AHB register block, clock-domain crossings, reset
        synchronizers
      - 12,000
+     - 14,400
      - 12 x fakeram_256x64
      - M7
    * - dfd_slice (4 instances)
      - kernel store and kernel register, convolution array, difference and window
        accumulators, cost output
      - 23,000 each
+     - 16,050 each
      - fakeram7_64x256
      - M5
    * - dfd_selector
      - cost store, penalty, minimum and runner-up, neighbour context, result output
      - 19,000
+     - 13,600
      - 3 x fakeram_256x64, fakeram7_128x64
      - M6
+
+The first estimates are those of the statement of work. The planned sizes are the flat
+synthesis counts of the frozen RTL at ``COLUMNS_PER_CLOCK`` = 5 (top 14,416, slice 16,051
+and selector 13,586 cells, with every memory and partition instance counted as one cell),
+rounded to 50.
+Nothing was added to or removed from any level to reach a size. Where the cells go was
+measured by synthesis without flattening (``flow/unit_cells.tcl``), in the table below. In
+the slice, the convolution array takes most of the cells, while the 64 kernels sit in the
+SRAM, so the kernel store is small. In the selector, the five cases take most of the cells.
+Each case adds one penalty to each radius group rather than to each candidate, and the
+stored costs sit in SRAM. The top comes in above its estimate mainly through its
+registers, 5,443 flops of its 14,416 cells. The twelve bank queues, with their two-entry
+write queues and read word windows, hold 2,697 of them and the 32-word depth buffer 1,056.
+The AHB register block, the crossings and the bus stations add most of the rest.
+
+.. table:: Cells by unit, synthesis without flattening
+
+   ========================================================  ======
+   Unit                                                      Cells
+   ========================================================  ======
+   dfd_slice, flat count 16,051
+   ----------------------------------------------------------------
+   convolution array                                         12,911
+   window accumulators and cost output                        1,911
+   kernel store and kernel register                             732
+   input register and column position                           203
+   sum of units                                              15,757
+   dfd_selector, flat count 13,586
+   ----------------------------------------------------------------
+   cases, 5 x 2,322 to 2,394                                 11,760
+   radius groups, 4 x 564                                     2,256
+   input and tag check                                          812
+   neighbour context                                            632
+   settings, weight multiples and tag pipelines                 550
+   decision and result output                                   360
+   cost store                                                   139
+   sum of units                                              16,509
+   dfd_top, flat count 14,416
+   ----------------------------------------------------------------
+   bank array, 12 x 526 with the SRAMs                        6,312
+   column reader                                              2,368
+   depth output                                               2,158
+   AHB register block                                         1,370
+   bus stations                                                 960
+   zone                                                         816
+   tile input                                                   705
+   clock-domain crossings                                       570
+   sequencer                                                    429
+   launch register                                              362
+   control, reset synchronizers and partition instances         121
+   sum of units                                              16,171
+   ========================================================  ======
+
+The script keeps every unit as a module of its own and flattens only the building blocks
+(clock gates, synchronizers, SRAM wrappers, gated registers, carry-save trees and the
+selector's order and pick) into the unit that uses them. Its sums differ from the flat
+counts because constants, registers held in common and the inverters behind QN flop
+outputs no longer cross between units. The five cases, for example, keep 2,475 flops on
+their own against 1,915 in the flat netlist, which merges the registers they hold in
+common. The units give the split, and the flat counts give the size.
 
 Every SRAM sits behind a wrapper, and we use our own simulation models, because the kit
 ships empty stubs for fakeram7_64x256 and fakeram7_128x64 and its fakeram_256x64 model ORs
