@@ -45,6 +45,12 @@ views: $(PARTITIONS:%=%-views)
 cases:
 	$(PYTHON) model/make_cases.py
 
+.PHONY: unit-cells
+# Cells by unit of each level, without flattening, as the plan's table gives them
+unit-cells:
+	$(foreach level,$(LEVELS),mkdir -p $(FLOW_BUILD)/units/$(level) && env LEVEL=$(level) \
+	  BUILD_DIR=$(abspath $(FLOW_BUILD))/units/$(level) RTL_FILES="$($(level)_RTL)" $(YOSYS) -q -c flow/unit_cells.tcl &&) true
+
 .PHONY: pin-map
 pin-map:
 	$(PYTHON) flow/report_pins.py $(call flow_out,dfd_top)/views/dfd_top.lef
