@@ -790,3 +790,13 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `Closure rebuild <t20-closure-rebuild.rst>`_
+   * - t21
+     - dfd_top
+     - second ECO round on t20's routed database: memories brought to 30 ps before the partitions' registers, two clock leaves sized up, hold margin 10 ps; routed to 0 violations in 53 min. The flow's final report read hold -6.69 ps at FF on bank 2's memory inputs, because the ECO had read every edited net without its wire (memories 4 to 32 ps later than it measured). Not signed off
+     - +4.80
+     - 0
+     - -6.69
+     - 0
+     - 0
+     - 54,130
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
