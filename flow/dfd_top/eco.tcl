@@ -187,7 +187,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -repair_tns 100
+# No buffer is removed, for the reason above: the first setup repair on placement estimates of the edited nets
+# removed one and stopped at GRT-0703 (t22)
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Hold at both corners, with scan_en free as in the route stage, so that the scan paths that shift mode times are
 # repaired too
