@@ -188,8 +188,9 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # No buffer is removed, for the reason above: the first setup repair on placement estimates of the edited nets
-# removed one and stopped at GRT-0703 (t22)
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# removed one and stopped at GRT-0703 (t22). The 10 ps margin covers the detailed route that follows, which
+# took setup from +6.7 to +4.8 ps in t21; without it the repair stopped at +0.1 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 
 # Hold at both corners, with scan_en free as in the route stage, so that the scan paths that shift mode times are
 # repaired too
