@@ -800,3 +800,43 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 54,130
      - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - r10
+     - dfd_slice
+     - clean build: `make signoff` from a fresh clone with an empty build folder, same figures as r8 (its ECO reads edited nets from placement estimates now, and made the same edits)
+     - +8.95
+     - 0
+     - +6.76
+     - 0
+     - 0
+     - 4,086
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - r11
+     - dfd_selector
+     - clean build as r10; netlist identical to r9's
+     - +16.67
+     - 0
+     - +2.79
+     - 0
+     - 0
+     - 4,974
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s19
+     - dfd_slice
+     - sign-off run of the clean build on r10: SIGNOFF PASS, 27 checks passed, record within its bounds
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s20
+     - dfd_selector
+     - sign-off run of the clean build on r11: SIGNOFF PASS, 27 checks passed, record within its bounds
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_

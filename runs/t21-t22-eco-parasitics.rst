@@ -99,3 +99,61 @@ The top's constraints also drop the driving cell while its hand-off views are wr
 the partitions' already did (run h2 found the views up to 30.6 ps slow at the inputs
 because of it). Both changes are inputs of the top's stages, so the top was built again
 from synthesis in the clean run t22.
+
+t22: the clean build
+--------------------
+
+``make signoff`` was started in a fresh clone with an empty build folder. The partitions
+came out as r8 and r9 did (same netlists, same slack), and both signed off (s19, s20). The
+top's ECO then stopped in its setup repair::
+
+    [INFO RSZ-0094] Found 5 endpoints with setup violations.
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+With the edited nets estimated, the repair tried a buffer removal for the first time, and
+removing a buffer from a routed net stops the incremental global route. The repair now
+skips buffer removal. Its first pass ended at +0.1 ps, which the detailed route after it
+would not keep (t21 lost 1.9 ps there), so it also got a 10 ps setup margin. Both changes
+touch only the top's ECO hook, so ``make signoff`` was started again in the same clone and
+rebuilt the top from its ECO stage; every earlier stage was up to date by content.
+
+The ECO read the partitions' registers at 436.3 ps (SS), added 45 delay buffers at taps,
+clock gates and memories, swapped 14 delay buffers to SLVT, sized up the two leaf buffers of
+bank 8's window gate, resized 70 cells and added 2 buffers for setup, and 201 hold buffers.
+Its detailed route ended with 0 violations after 63 minutes on 12 threads (265,757 um).
+
+The memories now land where the ECO put them, within 12 ps, and on the safe side for hold at
+their inputs (SS arrival at the memory's clock pin in ps, hold at FF from the same session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Before the ECO
+     - ECO's reading after its buffers
+     - Extracted after the ECO
+     - Hold at FF (ps)
+   * - 0
+     - 352.0
+     - 404.5 (2 buffers)
+     - 397.8
+     - +17.09
+   * - 2
+     - 377.6
+     - 401.3 (1)
+     - 388.9
+     - +18.12
+   * - 5
+     - 375.6
+     - 397.5 (1)
+     - 396.1
+     - +10.35
+   * - 10
+     - 390.2
+     - 424.8 (1)
+     - 415.9
+     - +14.43
+
+Banks 6, 7 and 11 needed no buffer (391.9 to 401.4 ps extracted). Extraction now reads 1 to
+12 ps earlier than the ECO, because the placement estimate of an edited clock net is a
+little slow, and the memories' worst hold at FF is +10.3 ps (t21: -6.7 ps).
