@@ -266,15 +266,18 @@ figures come from. The figures were taken as follows:
 - Latency comes from the bus latency check, which simulates the top and partition netlists.
   It covers the broadcast and cost buses only.
 
-Every figure below is from t20 and its flat run k7. The pin timing was taken on the views that
-k7 read, and the latency from the bus latency check run on the same netlists. k7 failed as a
-whole, with a worst setup slack of -3.7 ps at SS and a worst hold slack of -1.1 ps at FF at the
-top's own endpoints, a clock spread of 116.5 ps and register-pair skews over the 100 ps limit,
-but every bus hop below met setup and hold in all four sessions.
+Width, stations, wire and pin timing are from t22, the clean build, and the pin timing was taken
+on t22's final netlists and parasitics. The flat run of t22 (k8) had not reported when these
+tables were filled in, so the slack tables are still from k7, the flat run of t20, and the
+latency rows from the bus latency check on t20's netlists, each marked with its run. t22 placed
+every station where t20 did. k7 failed as a whole, with a worst setup slack of -3.7 ps at SS and
+a worst hold slack of -1.1 ps at FF at the top's own endpoints, a clock spread of 116.5 ps and
+register-pair skews over the 100 ps limit, but every bus hop below met setup and hold in all
+four sessions.
 
-As a check on the wire figures, the report's sum over every net of t20 is 265,520 um with
-231,042 vias, which are the detail router's own totals for that run. The nets of this section
-take 66,145 um of it, a quarter.
+As a check on the wire figures, the report's sum over every net of t22 is 265,758 um with
+232,956 vias, and the detail router's own totals for that run are 265,757 um and 232,956 vias.
+The nets of this section take 66,150 um of it, a quarter.
 
 Broadcast
 ~~~~~~~~~
@@ -285,11 +288,11 @@ therefore short (about 16 um a bit), and the east station drives about 104 um a 
 and 3 through one buffer a bit. The wire stays on M2 to M5, with 329 um on M6 and none on M7,
 where the plan had M6 along the spine.
 
-The east hop reaches slices 2 and 3 up to 300 ps after their mean clock, which is 100 ps more
-than the slices' 200 ps budget. The east hop still has 385.8 ps of setup slack in k7, because
-the slices' input registers sit only a few buffers behind the pins.
+The east hop reaches slices 2 and 3 up to 297 ps after their mean clock, which is 97 ps more
+than the slices' 200 ps budget. The east hop still has 385.8 ps of setup slack in k7 (t20),
+because the slices' input registers sit only a few buffers behind the pins.
 
-.. list-table:: Broadcast (``col_data``), plan against t20
+.. list-table:: Broadcast (``col_data``), plan against t22
    :header-rows: 1
 
    * - Item
@@ -303,24 +306,24 @@ the slices' input registers sit only a few buffers behind the pins.
      - ``u_broadcast_station_east`` (72), ``u_broadcast_station_west`` (72)
    * - Launch register to stations
      - M6 in the spine, one BUFx8 near the west station, 292 ps to the east station
-     - M2 421, M3 204, M4 470, M5 1, M6 34 (1130 um, 72 buffers)
+     - M2 424, M3 206, M4 467, M5 1, M6 34 (1133 um, 72 buffers)
    * - West station to slices 0 and 1
      - M5 to the slice pins, 151 ps
-     - M2 77, M3 327, M4 71, M5 586 (1060 um, 72 buffers)
+     - M2 76, M3 325, M4 71, M5 587 (1059 um, 72 buffers)
    * - East station to slices 2 and 3
      - M5 to the slice pins, 151 ps
-     - M2 3494, M3 196, M4 2718, M5 773, M6 296 (7476 um, 144 buffers)
+     - M2 3493, M3 198, M4 2720, M5 773, M6 295 (7478 um, 144 buffers)
    * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles)
      - 2
-     - 2/2/2/2
+     - 2/2/2/2 (t20)
    * - ``col_data`` at slices 0 and 1 (ps after the slice's mean clock)
      - 200 max, 0 min
-     - 160.7 latest, 50.4 earliest
+     - 160.0 latest, 50.1 earliest
    * - ``col_data`` at slices 2 and 3
      - 200 max, 0 min
-     - 299.6 latest, 127.4 earliest
+     - 297.2 latest, 128.6 earliest
 
-.. list-table:: Broadcast slack (ps, setup / hold), k7
+.. list-table:: Broadcast slack (ps, setup / hold), k7 (t20)
    :header-rows: 1
 
    * - Hop
@@ -365,10 +368,10 @@ Partition reset
 The reset launch register and the west station were placed at x 158 um in the spine and the east
 station at x 250 um. The selector station stayed in the spine too (x 271 um, y 89 um) instead of
 the channel under the selector, so its last hop is 119 um, on M6 and M7, and the selector sees
-its reset 228 ps after its mean clock, 28 ps over the 200 ps budget. The slices see theirs
-within 161 ps.
+its reset 230 ps after its mean clock, 30 ps over the 200 ps budget. The slices see theirs
+within 160 ps.
 
-.. list-table:: Partition reset, plan against t20
+.. list-table:: Partition reset, plan against t22
    :header-rows: 1
 
    * - Item
@@ -382,13 +385,13 @@ within 161 ps.
      - ``u_reset_launch`` (1), ``u_reset_station_east`` (1), ``u_reset_station_selector`` (1), ``u_reset_station_west`` (1)
    * - Synchronizer to ``u_reset_launch``
      - not planned
-     - M2 126, M3 52, M4 68, M5 67 (313 um, 3 buffers)
+     - M2 126, M3 53, M4 66, M5 67 (313 um, 3 buffers)
    * - ``u_reset_launch`` to the three stations
      - M6, M7 over slice 2, 400 ps to the selector station
-     - M2 113, M3 4 (116 um, 2 buffers)
+     - M2 113, M3 4 (117 um, 2 buffers)
    * - West station to slices 0 and 1
      - as the broadcast
-     - M2 6, M3 1, M4 2, M5 11 (20 um, 1 buffer)
+     - M2 7, M3 1, M4 2, M5 11 (20 um, 1 buffer)
    * - East station to slices 2 and 3
      - as the broadcast
      - M2 1, M3 4, M5 11 (16 um, 1 buffer)
@@ -397,12 +400,12 @@ within 161 ps.
      - M2 1, M3 4, M4 2, M5 2, M6 34, M7 77 (119 um, 2 buffers)
    * - ``core_rst_n`` at the slices (ps after the mean clock)
      - 200 max, 0 min
-     - 160.3 latest, 60.6 earliest
+     - 159.4 latest, 60.5 earliest
    * - ``core_rst_n`` at the selector
      - 200 max, 0 min
-     - 228.1 latest, 137.5 earliest
+     - 229.8 latest, 138.8 earliest
 
-.. list-table:: Partition reset slack (ps, setup / hold), k7
+.. list-table:: Partition reset slack (ps, setup / hold), k7 (t20)
    :header-rows: 1
 
    * - Hop
@@ -449,11 +452,12 @@ Station 2 was placed in the spine beside the selector as planned, and station 1 
 selector's north end (cost 0) or down to y 46 um beside it (cost 3), and into the channel east
 of the selector (x up to 355 um), so their hops to the selector are 117 to 131 um a bit and
 carry most of the M7 in this section. Every cost bus reaches the selector later than its 200 ps
-budget, cost 0 by 238 ps, and slice 0 gets an output delay of 426 ps against 250. The cost hops
-keep at least 198.8 ps of setup slack in k7, because the partitions' own paths behind those pins
-are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and 21 buffers.
+budget, cost 0 by 239 ps, and slice 0 gets an output delay of 426 ps against 250. The cost hops
+keep at least 198.8 ps of setup slack in k7 (t20), because the partitions' own paths behind
+those pins are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and 21
+buffers.
 
-.. list-table:: Cost buses, plan against t20
+.. list-table:: Cost buses, plan against t22
    :header-rows: 1
 
    * - Item
@@ -476,36 +480,36 @@ are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and
      - ``g_cost[3].u_cost_station`` (65)
    * - Slice to station
      - M6 in the spine and over the slices, M5 at the ends, one BUFx8 for slices 0 and 1, 215 ps from slices 0 and 1, 192 ps from slices 2 and 3
-     - M2 3360, M3 495, M4 2544, M5 203, M6 2165, M7 932 (9700 um, 89 buffers)
-     - M2 870, M3 108, M4 3242, M5 141, M6 1421 (5783 um, 21 buffers)
-     - M2 119, M3 105, M4 400, M5 78, M6 77 (778 um, 0 buffers)
-     - M2 199, M3 207, M4 200, M5 241, M6 36, M7 242 (1125 um, 6 buffers)
+     - M2 3358, M3 493, M4 2547, M5 203, M6 2164, M7 932 (9698 um, 89 buffers)
+     - M2 870, M3 108, M4 3243, M5 141, M6 1421 (5783 um, 21 buffers)
+     - M2 121, M3 105, M4 398, M5 78, M6 77 (779 um, 0 buffers)
+     - M2 200, M3 209, M4 199, M5 239, M6 36, M7 242 (1125 um, 6 buffers)
    * - Station to selector
      - 122 ps
-     - M2 749, M3 866, M4 694, M5 456, M6 1273, M7 4446 (8485 um, 139 buffers)
-     - M2 1127, M3 467, M4 1141, M5 294, M6 1212, M7 1463 (5705 um, 102 buffers)
-     - M2 602, M3 281, M4 792, M5 90, M6 357, M7 498 (2620 um, 97 buffers)
-     - M2 666, M3 1332, M4 1332, M5 581, M6 926, M7 2749 (7585 um, 109 buffers)
+     - M2 747, M3 866, M4 697, M5 457, M6 1273, M7 4446 (8486 um, 139 buffers)
+     - M2 1125, M3 466, M4 1143, M5 295, M6 1213, M7 1464 (5706 um, 102 buffers)
+     - M2 606, M3 281, M4 789, M5 88, M6 357, M7 498 (2619 um, 97 buffers)
+     - M2 666, M3 1334, M4 1332, M5 580, M6 926, M7 2749 (7587 um, 109 buffers)
    * - Latency, slice output register to selector input register (cycles)
      - 2
-     - 2
-     - 2
-     - 2
-     - 2
+     - 2 (t20)
+     - 2 (t20)
+     - 2 (t20)
+     - 2 (t20)
    * - ``cost_valid``, ``cost_data`` out of the slice (output delay, ps)
      - 250 max, 0 min
-     - 426.1
-     - 204.8
-     - 93.6
-     - 239.9
+     - 425.8
+     - 199.6
+     - 93.5
+     - 240.9
    * - ``costN_valid``, ``costN_data`` into the selector (ps after the mean clock)
      - 200 max, 0 min
-     - 438.4 latest, 78.9 earliest
-     - 366.9 latest, 86.2 earliest
-     - 247.1 latest, 84.9 earliest
-     - 397.2 latest, 81.0 earliest
+     - 439.0 latest, 79.8 earliest
+     - 368.2 latest, 86.7 earliest
+     - 249.1 latest, 86.4 earliest
+     - 396.7 latest, 81.4 earliest
 
-.. list-table:: Cost bus slack (ps, setup / hold), k7
+.. list-table:: Cost bus slack (ps, setup / hold), k7 (t20)
    :header-rows: 1
 
    * - Hop
@@ -558,11 +562,11 @@ Result
 ~~~~~~
 
 Both result stations were placed in the east I/O channel beside the selector's east edge (x 355
-to 359 um), so the result stays on M2 to M4, with 58 um on the planned M5 and M6. Station 1 fans
-every bit out to the 32 depth words, which makes its hop the longest of the three. The
-selector's result pins get 87 ps of output delay against the 150 ps budget.
+to 359 um), so the result stays on M2 to M4, with about 50 um on the planned M5 and M6. Station
+1 fans every bit out to the 32 depth words, which makes its hop the longest of the three. The
+selector's result pins get 86 ps of output delay against the 150 ps budget.
 
-.. list-table:: Result, plan against t20
+.. list-table:: Result, plan against t22
    :header-rows: 1
 
    * - Item
@@ -576,18 +580,18 @@ selector's result pins get 87 ps of output delay against the 150 ps budget.
      - ``u_result_station0`` (34), ``u_result_station1`` (34)
    * - Selector to station 0
      - M5, M6, 131 ps a hop
-     - M2 32, M3 165, M4 35 (231 um, 1 buffer)
+     - M2 32, M3 165, M4 35 (232 um, 1 buffer)
    * - Station 0 to station 1
      - M5, M6, 131 ps
-     - M2 43, M3 145 (189 um, 34 buffers)
+     - M2 42, M3 145 (188 um, 34 buffers)
    * - Station 1 to the depth output
      - M5, M6, 131 ps
-     - M2 391, M3 732, M4 188, M5 50, M6 9 (1370 um, 64 buffers)
+     - M2 387, M3 742, M4 188, M5 45, M6 6 (1368 um, 64 buffers)
    * - ``res_valid``, ``res_data``, ``res_last`` out of the selector (output delay, ps)
      - 150 max, 0 min
-     - 86.6
+     - 86.4
 
-.. list-table:: Result slack (ps, setup / hold), k7
+.. list-table:: Result slack (ps, setup / hold), k7 (t20)
    :header-rows: 1
 
    * - Hop
@@ -616,12 +620,12 @@ Other nets into the partitions
 
 These nets have no hop in the flat timing check, so they have no slack rows.
 
-The configuration buses reach the selector 434 ps (``cfg_weight``) and 462 ps
-(``cfg_conf_threshold``) after its mean clock, against the 450 ps budget, so the threshold is 12
+The configuration buses reach the selector 437 ps (``cfg_weight``) and 463 ps
+(``cfg_conf_threshold``) after its mean clock, against the 450 ps budget, so the threshold is 13
 ps over. The tag error gets 418 ps of its 500 ps. The slice numbers come from two tie cells,
 each shared by several slices.
 
-.. list-table:: Other nets into the partitions, plan against t20
+.. list-table:: Other nets into the partitions, plan against t22
    :header-rows: 1
 
    * - Nets
@@ -634,14 +638,14 @@ each shared by several slices.
      - 8 + 12, M6, no station, 450 max in
      - 20
      - none
-     - M2 1572, M3 492, M4 1294, M5 168, M6 1334, M7 1770 (6630 um, 89 buffers)
-     - 434.1 latest, 262.6 earliest (``cfg_weight``), 462.3 latest, 232.3 earliest (``cfg_conf_threshold``)
+     - M2 1569, M3 489, M4 1296, M5 170, M6 1335, M7 1770 (6629 um, 89 buffers)
+     - 436.6 latest, 260.7 earliest (``cfg_weight``), 462.6 latest, 234.4 earliest (``cfg_conf_threshold``)
    * - Tag error
      - 1, M6 and M7, four repeaters, 500 max out
      - 1
      - none
      - M2 10, M3 79, M4 102, M5 13, M6 139, M7 84 (426 um, 5 buffers)
-     - 418.0 output delay
+     - 417.6 output delay
    * - Slice number (``slice_id``)
      - 2, tied, 200 max in
      - 2
@@ -652,19 +656,19 @@ each shared by several slices.
      - 2 a partition, 3500 in shift
      - 2
      - none
-     - M2 134, M3 56, M4 435, M5 36, M6 328, M7 664 (1654 um, 32 buffers)
+     - M2 134, M3 57, M4 435, M5 36, M6 328, M7 664 (1654 um, 32 buffers)
      - not measured
    * - Scan out
      - 2 a partition, 3500 in shift
      - 2
      - none
-     - M2 550, M3 107, M4 328, M5 53, M6 83, M7 622 (1743 um, 30 buffers)
+     - M2 549, M3 107, M4 328, M5 53, M6 83, M7 622 (1743 um, 30 buffers)
      - not measured
    * - Scan enable
      - 1, 3500 in shift
      - 1
      - none
-     - M2 304, M3 102, M4 134, M5 45, M6 9, M7 45 (640 um, 8 buffers)
+     - M2 303, M3 103, M4 135, M5 45, M6 9, M7 45 (640 um, 8 buffers)
      - not measured
    * - Clock, last net into each partition
      - branch of the top's tree
@@ -676,5 +680,5 @@ each shared by several slices.
      - 2, M6 in channels, M7 over slice 2
      - 2
      - ``u_credit_station0`` (2), ``u_credit_station1`` (2)
-     - M2 443, M3 193, M4 145, M5 6, M6 14, M7 168 (968 um, 24 buffers)
+     - M2 442, M3 192, M4 145, M5 6, M6 14, M7 168 (967 um, 24 buffers)
      - no partition pin
