@@ -266,14 +266,12 @@ figures come from. The figures were taken as follows:
 - Latency comes from the bus latency check, which simulates the top and partition netlists.
   It covers the broadcast and cost buses only.
 
-Width, stations, wire and pin timing are from t22, the clean build, and the pin timing was taken
-on t22's final netlists and parasitics. The flat run of t22 (k8) had not reported when these
-tables were filled in, so the slack tables are still from k7, the flat run of t20, and the
-latency rows from the bus latency check on t20's netlists, each marked with its run. t22 placed
-every station where t20 did. k7 failed as a whole, with a worst setup slack of -3.7 ps at SS and
-a worst hold slack of -1.1 ps at FF at the top's own endpoints, a clock spread of 116.5 ps and
-register-pair skews over the 100 ps limit, but every bus hop below met setup and hold in all
-four sessions.
+Every figure below is from t22, the clean build, and its flat run k8. The pin timing was taken
+on the views that k8 read, and the latency from the bus latency check run on the same netlists.
+k8 failed as a whole only on register-pair skew, 120.7 ps for setup and 115.1 ps for hold
+against the 100 ps limit, both at the memories of the column source's tile banks. Its worst
+slack was 0.6 ps for setup at SS and 2.8 ps for hold at FF, with a clock spread of 81.8 ps, and
+every bus hop below met setup and hold in all four sessions.
 
 As a check on the wire figures, the report's sum over every net of t22 is 265,758 um with
 232,956 vias, and the detail router's own totals for that run are 265,757 um and 232,956 vias.
@@ -289,8 +287,8 @@ and 3 through one buffer a bit. The wire stays on M2 to M5, with 329 um on M6 an
 where the plan had M6 along the spine.
 
 The east hop reaches slices 2 and 3 up to 297 ps after their mean clock, which is 97 ps more
-than the slices' 200 ps budget. The east hop still has 385.8 ps of setup slack in k7 (t20),
-because the slices' input registers sit only a few buffers behind the pins.
+than the slices' 200 ps budget. The east hop still has 388.1 ps of setup slack in k8, because
+the slices' input registers sit only a few buffers behind the pins.
 
 .. list-table:: Broadcast (``col_data``), plan against t22
    :header-rows: 1
@@ -315,7 +313,7 @@ because the slices' input registers sit only a few buffers behind the pins.
      - M2 3493, M3 198, M4 2720, M5 773, M6 295 (7478 um, 144 buffers)
    * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles)
      - 2
-     - 2/2/2/2 (t20)
+     - 2/2/2/2
    * - ``col_data`` at slices 0 and 1 (ps after the slice's mean clock)
      - 200 max, 0 min
      - 160.0 latest, 50.1 earliest
@@ -323,7 +321,7 @@ because the slices' input registers sit only a few buffers behind the pins.
      - 200 max, 0 min
      - 297.2 latest, 128.6 earliest
 
-.. list-table:: Broadcast slack (ps, setup / hold), k7 (t20)
+.. list-table:: Broadcast slack (ps, setup / hold), k8
    :header-rows: 1
 
    * - Hop
@@ -332,35 +330,35 @@ because the slices' input registers sit only a few buffers behind the pins.
      - shift, SS
      - shift, FF
    * - Launch register to west station
-     - 627.6 / 48.6
-     - 752.8 / 14.4
-     - 9738.6 / 48.6
-     - 9863.8 / 14.4
+     - 628.1 / 47.7
+     - 753.0 / 13.6
+     - 9739.1 / 47.7
+     - 9864.0 / 13.6
    * - Launch register to east station
-     - 627.2 / 45.0
-     - 752.3 / 19.8
-     - 9738.2 / 45.0
-     - 9863.3 / 19.8
+     - 627.6 / 43.8
+     - 752.5 / 19.5
+     - 9738.6 / 43.8
+     - 9863.5 / 19.5
    * - West station to slice 0
-     - 540.9 / 121.6
-     - 709.3 / 50.4
-     - 9651.9 / 121.6
-     - 9820.3 / 50.4
+     - 541.4 / 121.4
+     - 709.2 / 50.4
+     - 9652.4 / 121.4
+     - 9820.2 / 50.4
    * - West station to slice 1
-     - 541.4 / 121.0
+     - 541.9 / 120.8
      - 709.7 / 49.9
-     - 9652.4 / 121.0
+     - 9652.9 / 120.8
      - 9820.7 / 49.9
    * - East station to slice 2
-     - 385.8 / 209.6
-     - 607.7 / 89.7
-     - 9496.8 / 209.6
-     - 9718.7 / 89.7
+     - 388.1 / 210.2
+     - 608.9 / 90.7
+     - 9499.1 / 210.2
+     - 9719.9 / 90.7
    * - East station to slice 3
-     - 386.5 / 208.8
-     - 608.2 / 89.0
-     - 9497.5 / 208.8
-     - 9719.2 / 89.0
+     - 388.8 / 209.4
+     - 609.4 / 90.0
+     - 9499.8 / 209.4
+     - 9720.4 / 90.0
 
 Partition reset
 ~~~~~~~~~~~~~~~
@@ -405,7 +403,7 @@ within 160 ps.
      - 200 max, 0 min
      - 229.8 latest, 138.8 earliest
 
-.. list-table:: Partition reset slack (ps, setup / hold), k7 (t20)
+.. list-table:: Partition reset slack (ps, setup / hold), k8
    :header-rows: 1
 
    * - Hop
@@ -414,35 +412,35 @@ within 160 ps.
      - shift, SS
      - shift, FF
    * - Launch to stations
-     - 555.6 / 82.5
-     - 695.6 / 35.6
-     - 9666.6 / 82.5
-     - 9806.6 / 35.6
+     - 556.0 / 82.5
+     - 696.1 / 35.6
+     - 9667.0 / 82.5
+     - 9807.1 / 35.6
    * - West station to slice 0
-     - 547.9 / 155.1
-     - 721.3 / 57.7
-     - 9658.9 / 155.1
-     - 9832.3 / 57.7
+     - 548.9 / 154.1
+     - 721.7 / 57.3
+     - 9659.9 / 154.1
+     - 9832.7 / 57.3
    * - West station to slice 1
-     - 548.5 / 154.5
-     - 721.8 / 57.2
-     - 9659.5 / 154.5
-     - 9832.8 / 57.2
+     - 549.6 / 153.4
+     - 722.2 / 56.8
+     - 9660.6 / 153.4
+     - 9833.2 / 56.8
    * - East station to slice 2
      - 561.6 / 142.9
-     - 728.1 / 52.1
+     - 728.1 / 52.0
      - 9672.6 / 142.9
-     - 9839.1 / 52.1
+     - 9839.1 / 52.0
    * - East station to slice 3
      - 562.3 / 142.2
      - 728.6 / 51.5
      - 9673.3 / 142.2
      - 9839.6 / 51.5
    * - Selector station to selector
-     - 250.8 / 216.2
-     - 547.9 / 76.5
-     - 9361.8 / 216.2
-     - 9658.9 / 76.5
+     - 249.1 / 217.4
+     - 546.2 / 77.5
+     - 9360.1 / 217.4
+     - 9657.2 / 77.5
 
 Cost buses
 ~~~~~~~~~~
@@ -453,9 +451,8 @@ selector's north end (cost 0) or down to y 46 um beside it (cost 3), and into th
 of the selector (x up to 355 um), so their hops to the selector are 117 to 131 um a bit and
 carry most of the M7 in this section. Every cost bus reaches the selector later than its 200 ps
 budget, cost 0 by 239 ps, and slice 0 gets an output delay of 426 ps against 250. The cost hops
-keep at least 198.8 ps of setup slack in k7 (t20), because the partitions' own paths behind
-those pins are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and 21
-buffers.
+keep at least 198.3 ps of setup slack in k8, because the partitions' own paths behind those pins
+are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and 21 buffers.
 
 .. list-table:: Cost buses, plan against t22
    :header-rows: 1
@@ -492,10 +489,10 @@ buffers.
      - M2 666, M3 1334, M4 1332, M5 580, M6 926, M7 2749 (7587 um, 109 buffers)
    * - Latency, slice output register to selector input register (cycles)
      - 2
-     - 2 (t20)
-     - 2 (t20)
-     - 2 (t20)
-     - 2 (t20)
+     - 2
+     - 2
+     - 2
+     - 2
    * - ``cost_valid``, ``cost_data`` out of the slice (output delay, ps)
      - 250 max, 0 min
      - 425.8
@@ -509,7 +506,7 @@ buffers.
      - 249.1 latest, 86.4 earliest
      - 396.7 latest, 81.4 earliest
 
-.. list-table:: Cost bus slack (ps, setup / hold), k7 (t20)
+.. list-table:: Cost bus slack (ps, setup / hold), k8
    :header-rows: 1
 
    * - Hop
@@ -518,45 +515,45 @@ buffers.
      - shift, SS
      - shift, FF
    * - Cost 0, slice to station
-     - 209.1 / 162.0
-     - 492.1 / 85.5
-     - 9614.0 / 167.0
-     - 9778.1 / 96.9
+     - 209.4 / 161.6
+     - 492.1 / 84.9
+     - 9612.8 / 167.5
+     - 9777.3 / 97.3
    * - Cost 1, slice to station
-     - 423.1 / 72.8
-     - 625.2 / 39.3
-     - 9749.6 / 72.8
-     - 9856.1 / 39.3
+     - 421.6 / 72.4
+     - 625.7 / 38.7
+     - 9749.9 / 72.4
+     - 9856.5 / 38.7
    * - Cost 2, slice to station
-     - 519.4 / 79.9
-     - 691.3 / 38.7
-     - 9691.7 / 106.1
-     - 9826.1 / 56.3
+     - 519.7 / 79.5
+     - 691.5 / 38.3
+     - 9691.6 / 106.1
+     - 9826.0 / 56.3
    * - Cost 3, slice to station
-     - 420.7 / 73.0
-     - 625.2 / 35.6
-     - 9735.3 / 73.0
-     - 9849.9 / 35.6
+     - 419.7 / 72.8
+     - 624.6 / 35.5
+     - 9735.4 / 72.8
+     - 9849.9 / 35.5
    * - Cost 0, station to selector
-     - 198.8 / 159.9
-     - 505.0 / 40.5
-     - 9309.8 / 159.9
-     - 9616.0 / 40.5
+     - 198.3 / 160.8
+     - 504.7 / 40.9
+     - 9309.3 / 160.8
+     - 9615.7 / 40.9
    * - Cost 1, station to selector
-     - 323.6 / 164.5
-     - 596.1 / 40.9
-     - 9434.6 / 164.5
-     - 9707.1 / 40.9
+     - 322.4 / 167.0
+     - 594.6 / 42.2
+     - 9433.4 / 167.0
+     - 9705.6 / 42.2
    * - Cost 2, station to selector
-     - 401.0 / 152.6
-     - 653.0 / 37.6
-     - 9512.0 / 152.6
-     - 9764.0 / 37.6
+     - 399.5 / 154.7
+     - 651.0 / 38.6
+     - 9510.5 / 154.7
+     - 9762.0 / 38.6
    * - Cost 3, station to selector
-     - 295.8 / 160.4
-     - 545.3 / 38.1
-     - 9406.9 / 160.4
-     - 9656.3 / 38.1
+     - 288.0 / 160.6
+     - 546.2 / 38.3
+     - 9399.0 / 160.6
+     - 9657.2 / 38.3
 
 Result
 ~~~~~~
@@ -591,7 +588,7 @@ selector's result pins get 86 ps of output delay against the 150 ps budget.
      - 150 max, 0 min
      - 86.4
 
-.. list-table:: Result slack (ps, setup / hold), k7 (t20)
+.. list-table:: Result slack (ps, setup / hold), k8
    :header-rows: 1
 
    * - Hop
@@ -600,20 +597,20 @@ selector's result pins get 86 ps of output delay against the 150 ps budget.
      - shift, SS
      - shift, FF
    * - Selector to station 0
-     - 415.8 / 72.6
-     - 639.1 / 20.3
-     - 9526.8 / 72.6
-     - 9750.1 / 20.3
+     - 415.9 / 72.5
+     - 638.7 / 20.2
+     - 9526.9 / 72.5
+     - 9749.7 / 20.2
    * - Station 0 to station 1
-     - 663.8 / 63.2
-     - 767.1 / 22.3
-     - 9774.8 / 63.2
-     - 9878.1 / 22.3
+     - 667.8 / 63.6
+     - 769.5 / 22.4
+     - 9778.8 / 63.6
+     - 9880.5 / 22.4
    * - Station 1 to the depth output
-     - 398.0 / 67.1
-     - 639.5 / 22.6
-     - 9509.0 / 67.1
-     - 9750.5 / 22.6
+     - 395.6 / 63.6
+     - 638.5 / 20.6
+     - 9506.6 / 63.6
+     - 9749.5 / 20.6
 
 Other nets into the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
