@@ -139,31 +139,34 @@ they cannot run.
 Results
 -------
 
-The flat timing and the clock report need the top's clock tree and extracted parasitics at
-every level, and have not been run on final databases yet. Runs on placed databases with
-placement estimates only show that the scripts work: with no tree in the top, ``core_clk``
-reaches the sinks after 2 to 10 ns. The bus latency depends only on the netlists and was
-measured on the latest netlist of each level.
+Both checks ran on the final netlists and SPEF of the clean build (t22 with the partitions
+of r10 and r11) as run k8, within ``make signoff``. The flat timing fails, on register-pair
+skew alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Netlists
-     - Result
+     - Result (k8)
    * - Bus latency, broadcast
-     - top placed, slice finished, selector after its clock tree
-     - 2 cycles to every slice's input register (1 to its pins), equal at all four
+     - 2 cycles to every slice's input register (1 to its pins), equal at all four: pass
    * - Bus latency, cost beats
-     - as above
-     - 2 cycles to the selector's input registers (1 to its pins), equal, and the four
-       valid pins agree in every cycle
-   * - Flat timing
-     - not run on final databases
-     -
-   * - Clock across the hierarchy
-     - not run on final databases
-     -
+     - 2 cycles to the selector's input registers (1 to its pins), equal and aligned: pass
+   * - Flat slack, SS and FF, both modes
+     - worst setup +0.6 ps (func SS) and hold +2.8 ps (FF), no negative slack: pass
+   * - Clock insertion
+     - 470.7 ps against 595 ps: pass
+   * - Clock spread over every sink
+     - 81.8 ps against 100 ps (registers 421.8 to 470.7 ps, tile-bank memories from
+       388.9 ps): pass
+   * - Register-pair skew
+     - setup 120.7 ps (``u_tile_input.write_address[7]_reg`` to bank 6's memory) and hold
+       -115.1 ps (bank 8's memory to ``g_bank[8].word[0]_reg``) against 100 ps: miss
+
+The pair misses come from the tile banks' memories, which the top's ECO holds 30 ps ahead of
+the partitions' registers (397.2 ps mean against 438.5 ps for the top's registers and up to
+470.7 ps in the slices) so that their inputs keep hold margin. The pairs' own paths meet
+setup and hold. The miss is listed in the pending list.
 
 The simulation traced 7,924 clocks and saw 180 selector beats. Its Verilator build takes
 10 to 12 minutes and 1.9 GB, and the run 2 seconds. A flat timing session takes 1.5 to 4

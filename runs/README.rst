@@ -840,3 +840,73 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 4,974
      - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - t22
+     - dfd_top
+     - clean build from synthesis on r10 and r11 (tree as t20: spread 41.5 ps, 1,475 hold buffers; routed to 0 violations in 1 h 10 min on 12 threads). The first ECO stopped at GRT-0703 in its setup repair; with buffer removal skipped and a 10 ps setup margin it added 45 delay buffers, 14 SLVT swaps, 2 leaf buffers sized up, 70 cells resized and 201 hold buffers, and routed to 0 violations in 63 min; 18,966 cells; memories within 12 ps of the ECO's reading
+     - +0.58
+     - 0
+     - +5.75
+     - 0
+     - 0
+     - 54,136
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s21
+     - dfd_top
+     - sign-off with --record and --only on the timing, size, placement, routing, power and exception checks of t22: every check met, and slack, clocks and record failed only on pending rows under which nothing failed any more; the record in runs/signoff.csv renewed
+     - +0.58
+     - 0
+     - +5.75
+     - 0
+     - 0
+     - 54,136
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s22
+     - dfd_top
+     - sign-off inside the clean `make signoff`, stopped after 18 minutes: it read the pending list from before s21, so slack and clocks failed on those stale rows; s25 replaces it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - k8
+     - all
+     - own checks of the clean build: scan shift through 13 chains, four-state check, bus latency (2 and 2 cycles) and targets pass; flat timing fails on register-pair skew at the tile banks' memories (120.7 and -115.1 ps against 100) with slack met (setup +0.6, hold +2.8 ps), insertion 470.7 ps and spread 81.8 ps; the IR budget could not read s22 and was run on s25's report
+     - +0.6 (flat)
+     - 0 (flat)
+     - +2.8 (flat)
+     - -
+     - -
+     - -
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - h3
+     - all
+     - `make handoff` on the clean build: SDC read back within 0.001 ps at every level, mode and corner; partitions' views pass; the top's view misses on tile_tready's setup by 2.0 to 2.4 ps at each corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s23
+     - dfd_slice
+     - sign-off with --release on r10: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s24
+     - dfd_selector
+     - sign-off with --release on r11: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_

@@ -157,3 +157,54 @@ their inputs (SS arrival at the memory's clock pin in ps, hold at FF from the sa
 Banks 6, 7 and 11 needed no buffer (391.9 to 401.4 ps extracted). Extraction now reads 1 to
 12 ps earlier than the ECO, because the placement estimate of an edited clock net is a
 little slow, and the memories' worst hold at FF is +10.3 ps (t21: -6.7 ps).
+
+Sign-off and own checks
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t20 (s18, k7)
+     - t22 (s25, k8)
+   * - Setup, sign-off (ps)
+     - +0.77
+     - +0.58
+   * - Hold, sign-off, FF (ps)
+     - -1.08
+     - +5.75
+   * - Worst clock slope at TT (ps, limit 60)
+     - 61.7
+     - 59.2
+   * - Routed cells of the top
+     - 18,760
+     - 18,966
+   * - Flat setup / hold (ps)
+     - -3.7 / -1.1
+     - +0.6 / +2.8
+   * - Flat clock spread (ps, limit 100)
+     - 116.5
+     - 81.8
+   * - Register-pair skew, setup / hold (ps, limit 100)
+     - 148.2 / -139.7
+     - 120.7 / -115.1
+
+The sign-off inside ``make signoff`` (s22) read the pending list as it was before the record
+run s21, and failed its slack and clocks groups on rows under which nothing failed::
+
+    fail pending/hold/func/FF: nothing fails under the pending row dfd_top:slack:hold/func/FF: remove the row
+
+The rows were removed, the record renewed (s21), and the top was signed off with the release
+bars in s25. The partitions were signed off the same way (s23, s24). These runs took place in
+the clean clone, which has no locked limits beside it, so their lock check reads N/A; the
+lock is compared in CI.
+
+Flat timing (k8) still fails on two register-pair skews, both between a tile-bank memory and
+a register of its own bank or of the tile input. The memories clock 30 ps ahead of the
+partitions' registers by design, and the tile input's registers clock late in the top's
+spread: bank 6's memory at 392 ps and ``write_address[7]_reg`` at 457 ps (SS, midway between
+early and late). The pair's skew takes the late arrival of one against the early arrival of the
+other (494.3 against 362.5 ps), and less the common path that gives 120.7 ps. Bringing the
+memories later costs hold margin at their inputs (t21 went to -6.7 ps there), so a fix would rather bring the
+late registers earlier. It was not tried. The hand-off view
+check (h3) misses on tile_tready's setup by 2.0 to 2.4 ps; its cause was not traced.
