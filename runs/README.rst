@@ -910,3 +910,13 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 4,974
      - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - s25
+     - dfd_top
+     - sign-off with --release on t22 after the record was renewed and the stale rows removed: SIGNOFF PASS, 29 checks passed, DRC and LVS included, die-area goal met; the IR budget check on the three release reports passes (top plus worst partition 1.12% VDD, 1.09% VSS)
+     - +0.58
+     - 0
+     - +5.75
+     - 0
+     - 0
+     - 54,136
+     - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
