@@ -104,21 +104,24 @@ proc swap_to_target {label pins buffers} {
     [expr {$start * 1e12}] [expr {$mean * 1e12}] [expr {$::target * 1e12}] $count [llength $buffers]]
 }
 
-# Delay buffers beside a cell whose registers clock earlier than the target by more than half a buffer (23 ps).
-# In t18 a clock gate 17 ps early set the worst setup and hold pair skews (k5).
-set delay_buffer 23e-12
+# SLVT delay buffers beside a cell whose registers clock more than 7 ps earlier than the target, about half of
+# what one adds (12.5 to 13 ps on t22's route database). In t22 one RVT buffer (23 ps) took the tile input's gate
+# from 12 ps early to 13 ps late, and its write registers then set the worst flat pair skew against the memories
+# (k8). A new buffer is never resized here: replace_cell leaves the nets at its pins without their wire, and after
+# one swap in front of the east I/O channel's tap the channel's registers read 40 to 50 ps early.
+set delay_tolerance 7e-12
 set units [$block getDbUnitsPerMicron]
-proc delay_early {inst input pins {target ""}} {
+proc delay_early {inst loads pins {target ""}} {
   if {$target eq ""} {
     set target $::target
   }
   set start [mean_arrival $pins]
   set mean $start
-  lassign [$inst getLocation] x y
+  lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
   set name [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
-  for {set count 0} {$count < 4 && $target - $mean > $::delay_buffer / 2} {incr count} {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins -of_objects [get_cells [$inst getName]] \
-      -filter "lib_pin_name == $input"] -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
+  for {set count 0} {$count < 8 && $target - $mean > $::delay_tolerance} {incr count} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $loads \
+      -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
       -buffer_name clkbuf_delay_eco_${count}_$name -net_name clknet_delay_eco_${count}_$name
     set mean [mean_arrival $pins]
   }
@@ -142,26 +145,117 @@ dict for {pin corners} $register_arrivals {
 }
 dict for {tap pins} $tap_pins {
   swap_to_target "tap [$tap getName]" $pins [delays_before $tap A clkbuf_delay_branch_*]
-  delay_early $tap A $pins
+  delay_early $tap [get_pins -of_objects [get_cells [$tap getName]] -filter "lib_pin_name == A"] $pins
 }
 dict for {gate pins} $gate_pins {
   swap_to_target "gate [$gate getName]" $pins [delays_before $gate CLK clkbuf_delay_gates*]
-  delay_early $gate CLK $pins
+  delay_early $gate [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name == CLK"] $pins
+}
+
+# Slice outputs' registers outside the centre's branch
+# The slices' clock passes the trunk's centre buffer. A register that takes data from a slice's output pin but hangs
+# on a tap elsewhere (cost station bits in the east channel, on the east tap) parts from the slices' clock at the
+# root, and so gets back less of the derate than the rest of its station: 4.3 against 21.5 ps in k8, where such a
+# pair's skew came out at 105.7 ps. These registers are delayed, per leaf, until they clock later than their
+# station's registers below the centre by that difference, measured here at SS.
+proc clock_path {pin} {
+  set path {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $path
+    }
+    lappend path $driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  error "eco: [sta::get_full_name $pin] is more than 100 cells below the clock port"
+}
+
+proc pessimism {inst} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0]
+  set late [dict get [::clock_arrival::edges $vertex rise max] [list core_clk ss rise]]
+  set early [dict get [::clock_arrival::edges $vertex rise min] [list core_clk ss rise]]
+  expr {$late - $early}
+}
+
+set centre [$block findInst clkbuf_trunk_centre]
+set slices [get_cells -filter "ref_name == dfd_slice"]
+set slice_clock [clock_path [lindex [get_pins -of_objects $slices -filter "lib_pin_name == core_clk"] 0]]
+set below {}
+set apart [dict create]
+set commons [dict create]
+foreach cell [sta::find_fanout_insts [get_pins -of_objects $slices -filter "direction == output"] 1 1 0 0 0 0] {
+  if {[get_full_name $cell] eq ""} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] {
+    set path [clock_path $pin]
+    if {$centre in $path} {
+      lappend below $pin
+      continue
+    }
+    dict lappend apart [lindex $path 0] $pin
+    dict set commons [lindex $path 0] ""
+    foreach inst $path {
+      if {$inst in $slice_clock} {
+        dict set commons [lindex $path 0] $inst
+        break
+      }
+    }
+  }
+}
+if {![llength $below]} {
+  error "eco: no register that takes data from a slice hangs below [$centre getName]"
+}
+dict for {leaf pins} $apart {
+  set common [dict get $commons $leaf]
+  set lost [expr {[pessimism $centre] - ($common eq "" ? 0.0 : [pessimism $common])}]
+  set reference [mean_arrival $below]
+  puts [format "eco: %d registers on %s part from the slices' clock at %s, %.1f ps less pessimism removed" \
+    [llength $pins] [$leaf getName] [expr {$common eq "" ? "the port" : [$common getName]}] [expr {$lost * 1e12}]]
+  delay_early $leaf $pins $pins [expr {$reference + $lost}]
 }
 
 # Memories
-# On their taps the memories clocked 60 ps before the registers on average and up to 85 ps (t20), which took the
-# flat clock spread to 116.5 ps and the worst register-to-memory pair skews to 148.2 and -139.7 ps (k7). Each
-# memory is brought to 30 ps before the partitions' registers by delay buffers in front of its own clock buffer.
-# That still clocks it ahead of the registers that write it, and hold repair below pads the rest.
-set memory_lead 30e-12
+# Flat timing takes a pair's skew with the 5% derate on both clock paths below the root, about 55 ps at these
+# arrivals, so a memory and a register that it exchanges data with must clock within about 45 ps of each other.
+# In t22 the memories stood 30 ps before the partitions' mean, up to 65 ps before their latest registers, which
+# gave pair skews up to 120.7 ps (k8). Each memory is now brought to 20 ps before the latest register on its
+# inputs or outputs. That still clocks it ahead of the registers that write it, and hold repair below pads the rest.
+set memory_lead 20e-12
+proc latest_arrival {pins} {
+  sta::worst_slack_cmd max
+  tcl::mathfunc::max {*}[lmap pin $pins { dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss }]
+}
 set sized [dict create]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"] {
-  set buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+foreach memory [get_cells -filter "ref_name =~ fakeram*"] {
+  set clock_pin [get_pins -of_objects $memory -filter "lib_pin_name == clk"]
+  set buffer [driver_of [[sta::sta_to_db_pin $clock_pin] getNet]]
   if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
-    error "eco: [sta::get_full_name $pin] has no clock buffer of its own"
+    error "eco: [get_full_name $clock_pin] has no clock buffer of its own"
   }
-  delay_early $buffer A [list $pin] [expr {$target - $memory_lead}]
+  set inputs [get_pins -of_objects $memory -filter "direction == input && lib_pin_name != clk"]
+  set outputs [get_pins -of_objects $memory -filter "direction == output"]
+  set registers [concat [sta::find_fanin_insts $inputs 1 1 0 0 0 0] [sta::find_fanout_insts $outputs 1 1 0 0 0 0]]
+  set register_clocks {}
+  foreach register [lsort -unique $registers] {
+    if {[get_full_name $register] eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"] {
+      lappend register_clocks $pin
+    }
+  }
+  if {![llength $register_clocks]} {
+    error "eco: [get_full_name $memory] exchanges data with no register"
+  }
+  set latest [latest_arrival $register_clocks]
+  puts [format "eco: %s, latest of %d registers at %.1f ps" [get_full_name $memory] [llength $register_clocks] \
+    [expr {$latest * 1e12}]]
+  delay_early $buffer [get_pins -of_objects [get_cells [$buffer getName]] -filter "lib_pin_name == A"] \
+    [list $clock_pin] [expr {$latest - $memory_lead}]
 }
 
 # Clock leaves
