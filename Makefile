@@ -117,8 +117,10 @@ check-ir-budget:
 
 # Hand-off views of every level: GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own),
 # netlist, SPEF and, for each mode and corner, an SDC with the port budgets resolved to plain numbers, collected
-# in build/handoff/LEVEL. Each level's SDC and views are then checked, and the target fails if a check fails;
-# the checks' logs and tables are kept in build/handoff/LEVEL/checks.
+# in build/handoff/LEVEL. The copied Liberty's output tables are timed again through the port wire, here and not
+# in the views stage, so that the views the top is built from stay as they are. Each level's SDC and views are
+# then checked, and the target fails if a check fails; the checks' logs and tables are kept in
+# build/handoff/LEVEL/checks.
 HANDOFF_ROOT ?= $(FLOW_BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF TT
@@ -135,6 +137,11 @@ $(LEVELS:%=handoff-%): handoff-%:
 	@mkdir -p $(HANDOFF_ROOT)/$*/checks
 	cp $(addprefix $(call flow_out,$*)/,6_final.gds 6_final.v 6_final.spef views/$*.lef \
 	  $(HANDOFF_CORNERS:%=views/$*_%.lib)) doc/integration.rst $(HANDOFF_ROOT)/$*/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff $*: output tables $$corner"; \
+	  $(call handoff_env,$*) CORNER=$$corner $(OPENROAD) -no_init -exit flow/view_outputs.tcl \
+	    > $(HANDOFF_ROOT)/$*/checks/view_outputs.$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_ROOT)/$*/checks/view_outputs.$$corner.log; exit 1; }; \
+	done
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff $*: SDC $$mode $$corner"; \
 	  $(call handoff_env,$*) MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl \
