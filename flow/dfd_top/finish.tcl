@@ -1,6 +1,48 @@
-# Top finish: the other test inputs back under case analysis for the final reports
+# Top finish: the other test inputs back under case analysis for the final reports, and a last setup repair
+
+# Test inputs
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Last setup repair
+# The ECO's detailed route left one path 0.24 ps past the setup limit in t23 (func, SS). Cells on failing paths
+# go to a faster Vt of the same footprint, timed on the ECO database's extraction, and only the nets at their
+# pins are routed again. The global router is opened first, because a swap without it crashed in the router's
+# callback for changed nets, and closing it drops those nets' wires.
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_spef -corner ss $build_dir/6_eco.spef
+read_spef -corner ff $build_dir/6_eco.spef
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint
+global_route -end_incremental
+
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts "finish: [$inst getName] from [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+    incr swapped
+  }
+}
+if {$swapped} {
+  detailed_route -output_drc [report_file finish.drc.rpt] -drc_report_iter_step 5 -verbose 1
+  set violations 0
+  if {[file exists [report_file finish.drc.rpt]]} {
+    set file [open [report_file finish.drc.rpt]]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  if {$violations} {
+    error "the last setup repair left $violations routing violations, see [report_file finish.drc.rpt]"
+  }
+}
 
 # The partitions' layouts for the GDS
 set block_gds [lmap partition {dfd_slice dfd_selector} { string cat $repo_dir/build/$partition/6_final.gds }]
