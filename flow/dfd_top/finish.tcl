@@ -5,30 +5,47 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Last setup repair
-# The ECO's detailed route left one path 0.24 ps past the setup limit in t23 (func, SS). Cells on failing paths
-# go to a faster Vt of the same footprint, timed on the ECO database's extraction. The kit's Vt variants differ
-# only in their implant layer, so the wires stay as they are. The global router is opened first, because a swap
-# without it crashed in the router's callback for changed nets, and it is never closed, because closing it drops
-# the wires of those nets; routing them again with the other wires in place drew 503,016 violations in the
-# detailed router's first pass.
-set block [ord::get_db_block]
+# The ECO's detailed route left one path 0.24 ps past the setup limit in t23 (func, SS). While the worst setup
+# path is within 5 ps of its limit, its slowest RVT or LVT cell goes to SLVT, timed on the ECO database's
+# extraction. The kit's Vt variants differ only in their implant layer, so the wires stay as they are.
+# repair_timing can't do this here: without the global router open it crashed in the router's callback for
+# changed nets, and with it open it dropped those nets' wires, and routing them again among the other wires drew
+# 503,016 violations in the detailed router's first pass. replace_cell with the router open keeps them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_eco.spef
 read_spef -corner ss $build_dir/6_eco.spef
 read_spef -corner ff $build_dir/6_eco.spef
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint
-foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    puts "finish: [$inst getName] from [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+
+proc worst_setup_path {} {
+  set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "finish: no setup path is timed"
   }
+  set slack [sta::time_sta_ui [$path_end slack]]
+  sta::redirect_string_begin
+  sta::report_path_end $path_end
+  set text [sta::redirect_string_end]
+  set cells {}
+  set data [string range $text 0 [string first "data arrival time" $text]]
+  foreach line [split $data \n] {
+    if {[regexp {^\s+([-0-9.]+)\s+[-0-9.]+ [v^] (\S+)/\S+ \((\S+)_ASAP7_75t_(R|L)\)} $line -> delay inst cell vt]
+        && ![regexp {^(SDF|DFF|ICG)} $cell]} {
+      lappend cells [list $delay $inst ${cell}_ASAP7_75t_SL]
+    }
+  }
+  return [list $slack [lsort -real -decreasing -index 0 $cells]]
 }
+
+for {set count 0} {$count < 20} {incr count} {
+  lassign [worst_setup_path] slack cells
+  if {$slack >= 5 || ![llength $cells]} break
+  lassign [lindex $cells 0] delay inst master
+  puts "finish: setup $slack ps, $inst to $master"
+  replace_cell [get_cells $inst] $master
+}
+puts "finish: worst setup [lindex [worst_setup_path] 0] ps after $count Vt swaps"
 
 # The partitions' layouts for the GDS
 set block_gds [lmap partition {dfd_slice dfd_selector} { string cat $repo_dir/build/$partition/6_final.gds }]
