@@ -11,9 +11,23 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # repair_timing can't do this here: without the global router open it crashed in the router's callback for
 # changed nets, and with it open it dropped those nets' wires, and routing them again among the other wires drew
 # 503,016 violations in the detailed router's first pass. replace_cell with the router open keeps them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
+# The extraction runs in a session of its own, because extracting here drops the router's patches from the layout
+# that this stage writes (t24's first GDS lacked 8 of them, and LVS failed on it).
+set extract_script $build_dir/logs/finish_extract.tcl
+set file [open $extract_script w]
+puts $file "source $flow_dir/common.tcl"
+puts $file "read_views SS"
+puts $file "read_db $build_dir/6_eco.odb"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $file "write_spef $build_dir/6_eco.spef"
+close $file
+file delete -force $build_dir/6_eco.spef
+exec env LEVEL=$level BUILD_DIR=$build_dir THREADS=$threads openroad -no_init -exit $extract_script \
+  > $build_dir/logs/finish_extract.log 2>@1
+if {![file exists $build_dir/6_eco.spef]} {
+  error "finish: the ECO database was not extracted, see $build_dir/logs/finish_extract.log"
+}
 read_spef -corner ss $build_dir/6_eco.spef
 read_spef -corner ff $build_dir/6_eco.spef
 global_route -start_incremental
