@@ -85,7 +85,10 @@ signoff:
 # A level's sign-off once it is built, within make signoff
 signoff-built-dfd_slice: dfd_slice-views
 signoff-built-dfd_selector: dfd_selector-views
-signoff-built-dfd_top: dfd_top-finish
+# The top's sign-off reads the partitions' reports for its levels and power checks, so it waits for their
+# sign-off. Run alongside them under make -j3 (t24, s31), it found their folders emptied, and failed levels and
+# counted the partitions' power as nothing.
+signoff-built-dfd_top: dfd_top-finish signoff-built-dfd_slice signoff-built-dfd_selector
 $(LEVELS:%=signoff-built-%): signoff-built-%:
 	@$(MAKE) --no-print-directory signoff-$* || echo "$*: SIGNOFF FAIL" >> build/checks/summary.txt
 
