@@ -139,35 +139,34 @@ they cannot run.
 Results
 -------
 
-Both checks ran on the final netlists and SPEF of the clean build (t22 with the partitions
-of r10 and r11) as run k8, within ``make signoff``. The flat timing fails, on register-pair
-skew alone.
+Both checks ran on the final netlists and SPEF of t24 (the top rebuilt by a new ECO on t22's
+route database, with the partitions of r10 and r11) as run k9. The flat timing passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result (k8)
+     - Result (k9)
    * - Bus latency, broadcast
      - 2 cycles to every slice's input register (1 to its pins), equal at all four: pass
    * - Bus latency, cost beats
      - 2 cycles to the selector's input registers (1 to its pins), equal and aligned: pass
    * - Flat slack, SS and FF, both modes
-     - worst setup +0.6 ps (func SS) and hold +2.8 ps (FF), no negative slack: pass
+     - worst setup +7.0 ps (func SS) and hold +2.8 ps (FF, in the selector), no negative
+       slack: pass
    * - Clock insertion
-     - 470.7 ps against 595 ps: pass
+     - 471.5 ps against 595 ps: pass
    * - Clock spread over every sink
-     - 81.8 ps against 100 ps (registers 421.8 to 470.7 ps, tile-bank memories from
-       388.9 ps): pass
+     - 55.7 ps against 100 ps (top registers 416.7 to 456.2 ps, top memories 415.8 to
+       431.5 ps, slices' registers up to 471.5 ps): pass
    * - Register-pair skew
-     - setup 120.7 ps (``u_tile_input.write_address[7]_reg`` to bank 6's memory) and hold
-       -115.1 ps (bank 8's memory to ``g_bank[8].word[0]_reg``) against 100 ps: miss
+     - setup 82.5 ps (``g_cost[1]`` station to the selector's input register) and hold
+       -93.2 ps (bank 3's memory to its ``word[24]`` register) against 100 ps: pass
 
-The pair misses come from the tile banks' memories, which the top's ECO holds 30 ps ahead of
-the partitions' registers (397.2 ps mean against 438.5 ps for the top's registers and up to
-470.7 ps in the slices) so that their inputs keep hold margin. The pairs' own paths meet
-setup and hold. The miss is listed in the pending list.
+The hold pair at bank 3's memory leaves 6.8 ps to the limit. On t22 (k8) the same check
+failed with pairs of 120.7 and -115.1 ps, because the tile banks' memories clocked up to
+65 ps before the registers that they exchange data with. The run record of t23 and t24 gives
+the cause and the change.
 
-The simulation traced 7,924 clocks and saw 180 selector beats. Its Verilator build takes
-10 to 12 minutes and 1.9 GB, and the run 2 seconds. A flat timing session takes 1.5 to 4
-minutes and 1.3 to 1.7 GB, and all four sessions about 6 minutes.
+A flat timing session takes 1.2 to 4 minutes and 1.4 to 1.8 GB, and all four sessions about
+5 minutes. The simulation's Verilator build takes 10 to 12 minutes and 1.9 GB.

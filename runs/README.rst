@@ -920,3 +920,133 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 54,136
      - `t21 and t22 <t21-t22-eco-parasitics.rst>`_
+   * - t23
+     - dfd_top
+     - new ECO on t22's route database: each tile-bank memory 20 ps before its latest register, five east-channel cost station bits delayed by the pessimism they lose, SLVT delay buffers; 1,687 hold buffers, 20,490 cells; detailed route clean; flat pair skew at most 93.2 ps in a trial session
+     - -0.24
+     - -0.24
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s26
+     - dfd_slice
+     - sign-off inside the first `make -j3 signoff` of t23: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s27
+     - dfd_selector
+     - sign-off inside the first `make -j3 signoff` of t23: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s28
+     - dfd_top
+     - sign-off of t23: slack failed on one setup path (-0.24 ps, column reader to launch register), LVS and every other check that ran passed; stopped after coverage
+     - -0.24
+     - -0.24
+     - +7.61
+     - 0
+     - -
+     - 54,249
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - t24
+     - dfd_top
+     - t23's ECO database finished with a last setup repair: two buffers to SLVT on the worst path, no wire changed (fourth try)
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s29
+     - dfd_slice
+     - sign-off inside the `make -j3 signoff` of t24: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s30
+     - dfd_selector
+     - sign-off inside the `make -j3 signoff` of t24: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s31
+     - dfd_top
+     - sign-off of t24 inside that make: every design check passed, DRC and LVS included; failed levels and counted the partitions' power as nothing, because it ran alongside their sign-off (make now orders them); record open on its pending row
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - k9
+     - all
+     - own checks on t24: flat timing PASS (setup +7.0 ps, hold +2.8 ps, pair skew 82.5 and -93.2 ps, spread 55.7 ps, insertion 471.5 ps); bus latency, scan shift, four-state, targets and IR budget in the same make (see the record)
+     - +7.0
+     - 0
+     - +2.8
+     - -
+     - -
+     - -
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s32
+     - dfd_top
+     - --record --only on the timing, size, placement, routing, power and exception checks of t24: record renewed; failed only on the record's pending row, which then went
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - -
+     - 54,249
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - h4
+     - all
+     - `make handoff` on t24 with the hand-off views' output tables timed through the port wire: every SDC and view check passes at every level and corner (tile_tready within 0.07 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s33
+     - dfd_slice
+     - sign-off with --release: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s34
+     - dfd_selector
+     - sign-off with --release: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_

@@ -9,35 +9,30 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed (run t22): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t22-top-route.png)
+![dfd_top routed (run t24): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
 
-**Status: every level gives SIGNOFF PASS with the release bars; the flat checks across the levels miss on register-pair clock skew, so the assembly is not signed off as a whole.** Every level was built by `make signoff` from a fresh clone with an
-empty build folder (runs r10, r11 and t22). The top's ECO stopped once in that run (GRT-0703
-in its setup repair); the fix touched only the top's ECO hook, and the same `make signoff`
-was started again in the same clone, which rebuilt the top from its ECO stage. The
-slice (sign-off run s19) and the selector (s20) give SIGNOFF PASS, and again with the release bars (s23, s24). The top (t22) gives SIGNOFF PASS in sign-off run s25, with the release bars and the die-area goal, after s21 renewed the record of figures. The sign-off inside that `make signoff` (s22) had read the pending list from before the record was renewed and failed on rows under which nothing failed any more, so it was stopped.
-Of the project's own checks (k8), the scan shift through all 13 chains, the four-state check, bus latency, the targets and the IR budget pass. Flat timing meets setup (+0.6 ps) and hold (+2.8 ps) across the levels, but two register-pair skews at the tile banks' memories (120.7 and -115.1 ps) exceed the 100 ps limit, and the hand-off check of the top's Liberty view misses by 2.0 to 2.4 ps on one port (tile_tready), so the flat assembly is not signed off. Both misses stand in `signoff/pending` with their figures. Release 1.0 is therefore not cut: the design files of this commit are those of the clean build and its release runs, and the two misses are what stands between them and a release. The outline is fixed at 375.84 x 187.92 um.
+**Status: every level passes its sign-off design checks on t24, the slice and the selector give SIGNOFF PASS with the release bars, and the flat timing check across the levels passes. Release 1.0 is not cut.** The top was rebuilt from t22's routed database by a new ECO (t23), which clocks each tile-bank memory 20 ps before the latest register that it exchanges data with and delays five cost station bits that part from the slices' clock at the root. Its register-pair skew went from 120.7 to 82.5 ps (setup) and from -115.1 to -93.2 ps (hold), against 100 ps. The finish stage then swapped two buffers to SLVT to clear a 0.24 ps setup miss (t24). `make -j3 signoff` in the clean clone, whose other stages were up to date by content, gave SIGNOFF PASS for the slice (s29) and the selector (s30). The top's sign-off in it (s31) passed every design check, DRC and LVS included, but failed the levels check, because make ran it alongside the partitions' sign-off. `make signoff` now starts the top's sign-off after the partitions', and that order has not yet been through a whole `make signoff`, which is what stands before a release. The record was renewed from t24 (s32), and the slice (s33) and the selector (s34) give SIGNOFF PASS with the release bars. The project's own checks on t24 (k9) all pass, and the hand-off (h4) passes every view and SDC check. The outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +0.58 ps | s23, s24, s25 |
-| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +5.75 ps (FF) | s23, s24, s25 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level; the top's worst clock slope is 59.2 ps at TT | s23, s24, s25 |
-| Flat timing, SS and FF, both modes | met | setup +0.6 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k8 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s23, s24, s25 |
-| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 18,966 routed | s23, s24, s25 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.9%, whole design 1.9% | k8 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +6.96 ps | s33, s34, s31 |
+| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +7.61 ps (FF) | s33, s34, s31 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s33, s34, s31 |
+| Flat timing, SS and FF, both modes | met | setup +7.0 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k9 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s33, s34, s31 |
+| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 20,490 routed (t24) | s33, s34, s31 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 4.0% (t24) | k8, t24 |
 | Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k8 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k8 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 470.7 ps; spread 81.8 ps over every sink (registers 48.9 ps); register-pair skews 120.7 and -115.1 ps at the tile banks' memories (open) | k8 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.67% VDD, 0.72% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.12% VDD, 1.09% VSS (IR budget check on the release runs' reports) | s23, s24, s25 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k8 |
-| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k8 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k8 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s23, s24, s25 |
-| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s25 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 471.5 ps; spread 55.7 ps over every sink; register-pair skew 82.5 ps (setup) and -93.2 ps (hold, bank 3's memory to its word register) | k9 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.76% VDD, 0.77% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.22% VDD, 1.14% VSS | s33, s34, s31 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k9 |
+| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k9 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k9 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s33, s34, s31 |
+| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s31 |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
 estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
