@@ -266,16 +266,23 @@ figures come from. The figures were taken as follows:
 - Latency comes from the bus latency check, which simulates the top and partition netlists.
   It covers the broadcast and cost buses only.
 
-Every figure below is from t22, the clean build, and its flat run k8. The pin timing was taken
-on the views that k8 read, and the latency from the bus latency check run on the same netlists.
-k8 failed as a whole only on register-pair skew, 120.7 ps for setup and 115.1 ps for hold
-against the 100 ps limit, both at the memories of the column source's tile banks. Its worst
-slack was 0.6 ps for setup at SS and 2.8 ps for hold at FF, with a clock spread of 81.8 ps, and
-every bus hop below met setup and hold in all four sessions.
+Every figure below is from t24, the top of the clean build, and its flat run k9, except the
+latency. t24 is t22's routed database after a second ECO (t23) and two Vt swaps in the finish
+stage. t23 changed the clocks at the tile banks' memories and at some of the top's registers,
+so the cost stations, the result stations and the selector's reset station now clock 10 to 21
+ps later than in t22. It also added about 1,500 hold buffers at the memories' inputs and routed
+the design again. The partitions are t22's, and no station moved. The pin timing was taken on
+the views that k9 read.
 
-As a check on the wire figures, the report's sum over every net of t22 is 265,758 um with
-232,956 vias, and the detail router's own totals for that run are 265,757 um and 232,956 vias.
-The nets of this section take 66,150 um of it, a quarter.
+k9 passes. Its worst slack is 7.0 ps for setup at SS and 2.8 ps for hold at FF, with a clock
+spread of 55.7 ps and register-pair skews of 82.5 ps for setup and 93.2 ps for hold against the
+100 ps limit. Every bus hop below meets setup and hold in all four sessions. The latency is from
+the bus latency check on t22's netlists, run with k8, and was not checked again on t24, which
+changed no bus register.
+
+As a check on the wire figures, the report's sum over every net of t24 is 266,311 um with
+240,175 vias, and the detail router's own totals for t23's route, which t24 kept, are 266,310 um
+and 240,175 vias. The nets of this section take 66,142 um of it, a quarter.
 
 Broadcast
 ~~~~~~~~~
@@ -286,11 +293,11 @@ therefore short (about 16 um a bit), and the east station drives about 104 um a 
 and 3 through one buffer a bit. The wire stays on M2 to M5, with 329 um on M6 and none on M7,
 where the plan had M6 along the spine.
 
-The east hop reaches slices 2 and 3 up to 297 ps after their mean clock, which is 97 ps more
-than the slices' 200 ps budget. The east hop still has 388.1 ps of setup slack in k8, because
+The east hop reaches slices 2 and 3 up to 299 ps after their mean clock, which is 99 ps more
+than the slices' 200 ps budget. The east hop still has 386.9 ps of setup slack in k9, because
 the slices' input registers sit only a few buffers behind the pins.
 
-.. list-table:: Broadcast (``col_data``), plan against t22
+.. list-table:: Broadcast (``col_data``), plan against t24
    :header-rows: 1
 
    * - Item
@@ -304,24 +311,24 @@ the slices' input registers sit only a few buffers behind the pins.
      - ``u_broadcast_station_east`` (72), ``u_broadcast_station_west`` (72)
    * - Launch register to stations
      - M6 in the spine, one BUFx8 near the west station, 292 ps to the east station
-     - M2 424, M3 206, M4 467, M5 1, M6 34 (1133 um, 72 buffers)
+     - M2 426, M3 208, M4 465, M5 2, M6 34 (1134 um, 72 buffers)
    * - West station to slices 0 and 1
      - M5 to the slice pins, 151 ps
-     - M2 76, M3 325, M4 71, M5 587 (1059 um, 72 buffers)
+     - M2 74, M3 324, M4 72, M5 587 (1057 um, 72 buffers)
    * - East station to slices 2 and 3
      - M5 to the slice pins, 151 ps
-     - M2 3493, M3 198, M4 2720, M5 773, M6 295 (7478 um, 144 buffers)
-   * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles)
+     - M2 3495, M3 196, M4 2718, M5 773, M6 296 (7477 um, 144 buffers)
+   * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles, t22)
      - 2
      - 2/2/2/2
    * - ``col_data`` at slices 0 and 1 (ps after the slice's mean clock)
      - 200 max, 0 min
-     - 160.0 latest, 50.1 earliest
+     - 160.5 latest, 50.3 earliest
    * - ``col_data`` at slices 2 and 3
      - 200 max, 0 min
-     - 297.2 latest, 128.6 earliest
+     - 298.5 latest, 128.0 earliest
 
-.. list-table:: Broadcast slack (ps, setup / hold), k8
+.. list-table:: Broadcast slack (ps, setup / hold), k9
    :header-rows: 1
 
    * - Hop
@@ -330,46 +337,46 @@ the slices' input registers sit only a few buffers behind the pins.
      - shift, SS
      - shift, FF
    * - Launch register to west station
-     - 628.1 / 47.7
-     - 753.0 / 13.6
-     - 9739.1 / 47.7
-     - 9864.0 / 13.6
+     - 628.7 / 48.5
+     - 753.3 / 13.9
+     - 9739.7 / 48.5
+     - 9864.3 / 13.9
    * - Launch register to east station
-     - 627.6 / 43.8
-     - 752.5 / 19.5
-     - 9738.6 / 43.8
-     - 9863.5 / 19.5
+     - 628.3 / 44.8
+     - 752.8 / 19.8
+     - 9739.3 / 44.8
+     - 9863.8 / 19.8
    * - West station to slice 0
-     - 541.4 / 121.4
-     - 709.2 / 50.4
-     - 9652.4 / 121.4
-     - 9820.2 / 50.4
+     - 541.0 / 121.6
+     - 709.4 / 50.4
+     - 9652.0 / 121.6
+     - 9820.4 / 50.4
    * - West station to slice 1
-     - 541.9 / 120.8
-     - 709.7 / 49.9
-     - 9652.9 / 120.8
-     - 9820.7 / 49.9
+     - 541.5 / 121.0
+     - 709.8 / 49.9
+     - 9652.5 / 121.0
+     - 9820.8 / 49.9
    * - East station to slice 2
-     - 388.1 / 210.2
-     - 608.9 / 90.7
-     - 9499.1 / 210.2
-     - 9719.9 / 90.7
+     - 386.9 / 210.5
+     - 608.6 / 90.0
+     - 9497.9 / 210.5
+     - 9719.6 / 90.0
    * - East station to slice 3
-     - 388.8 / 209.4
-     - 609.4 / 90.0
-     - 9499.8 / 209.4
-     - 9720.4 / 90.0
+     - 387.6 / 209.6
+     - 609.1 / 89.3
+     - 9498.6 / 209.6
+     - 9720.1 / 89.3
 
 Partition reset
 ~~~~~~~~~~~~~~~
 
 The reset launch register and the west station were placed at x 158 um in the spine and the east
 station at x 250 um. The selector station stayed in the spine too (x 271 um, y 89 um) instead of
-the channel under the selector, so its last hop is 119 um, on M6 and M7, and the selector sees
-its reset 230 ps after its mean clock, 30 ps over the 200 ps budget. The slices see theirs
-within 160 ps.
+the channel under the selector, so its last hop is 120 um, on M6 and M7, and the selector sees
+its reset 245 ps after its mean clock, 45 ps over the 200 ps budget. The slices see theirs
+within about 160 ps.
 
-.. list-table:: Partition reset, plan against t22
+.. list-table:: Partition reset, plan against t24
    :header-rows: 1
 
    * - Item
@@ -383,7 +390,7 @@ within 160 ps.
      - ``u_reset_launch`` (1), ``u_reset_station_east`` (1), ``u_reset_station_selector`` (1), ``u_reset_station_west`` (1)
    * - Synchronizer to ``u_reset_launch``
      - not planned
-     - M2 126, M3 53, M4 66, M5 67 (313 um, 3 buffers)
+     - M2 127, M3 52, M4 66, M5 67 (313 um, 3 buffers)
    * - ``u_reset_launch`` to the three stations
      - M6, M7 over slice 2, 400 ps to the selector station
      - M2 113, M3 4 (117 um, 2 buffers)
@@ -395,15 +402,15 @@ within 160 ps.
      - M2 1, M3 4, M5 11 (16 um, 1 buffer)
    * - Selector station to the selector
      - 20 um, 101 ps
-     - M2 1, M3 4, M4 2, M5 2, M6 34, M7 77 (119 um, 2 buffers)
+     - M2 1, M3 4, M4 2, M5 2, M6 34, M7 77 (120 um, 2 buffers)
    * - ``core_rst_n`` at the slices (ps after the mean clock)
      - 200 max, 0 min
-     - 159.4 latest, 60.5 earliest
+     - 160.1 latest, 60.2 earliest
    * - ``core_rst_n`` at the selector
      - 200 max, 0 min
-     - 229.8 latest, 138.8 earliest
+     - 244.5 latest, 152.1 earliest
 
-.. list-table:: Partition reset slack (ps, setup / hold), k8
+.. list-table:: Partition reset slack (ps, setup / hold), k9
    :header-rows: 1
 
    * - Hop
@@ -412,35 +419,35 @@ within 160 ps.
      - shift, SS
      - shift, FF
    * - Launch to stations
-     - 556.0 / 82.5
-     - 696.1 / 35.6
-     - 9667.0 / 82.5
-     - 9807.1 / 35.6
+     - 562.7 / 82.5
+     - 698.5 / 35.6
+     - 9673.7 / 82.5
+     - 9809.5 / 35.6
    * - West station to slice 0
-     - 548.9 / 154.1
-     - 721.7 / 57.3
-     - 9659.9 / 154.1
-     - 9832.7 / 57.3
+     - 548.2 / 154.8
+     - 721.4 / 57.6
+     - 9659.2 / 154.8
+     - 9832.4 / 57.6
    * - West station to slice 1
-     - 549.6 / 153.4
-     - 722.2 / 56.8
-     - 9660.6 / 153.4
-     - 9833.2 / 56.8
+     - 548.9 / 154.1
+     - 722.0 / 57.0
+     - 9659.9 / 154.1
+     - 9833.0 / 57.0
    * - East station to slice 2
-     - 561.6 / 142.9
-     - 728.1 / 52.0
-     - 9672.6 / 142.9
-     - 9839.1 / 52.0
+     - 562.0 / 142.6
+     - 728.3 / 51.9
+     - 9673.0 / 142.6
+     - 9839.3 / 51.9
    * - East station to slice 3
-     - 562.3 / 142.2
-     - 728.6 / 51.5
-     - 9673.3 / 142.2
-     - 9839.6 / 51.5
+     - 562.6 / 141.9
+     - 728.8 / 51.4
+     - 9673.6 / 141.9
+     - 9839.8 / 51.4
    * - Selector station to selector
-     - 249.1 / 217.4
-     - 546.2 / 77.5
-     - 9360.1 / 217.4
-     - 9657.2 / 77.5
+     - 234.4 / 230.8
+     - 536.8 / 86.0
+     - 9345.4 / 230.8
+     - 9647.8 / 86.0
 
 Cost buses
 ~~~~~~~~~~
@@ -450,11 +457,11 @@ Station 2 was placed in the spine beside the selector as planned, and station 1 
 selector's north end (cost 0) or down to y 46 um beside it (cost 3), and into the channel east
 of the selector (x up to 355 um), so their hops to the selector are 117 to 131 um a bit and
 carry most of the M7 in this section. Every cost bus reaches the selector later than its 200 ps
-budget, cost 0 by 239 ps, and slice 0 gets an output delay of 426 ps against 250. The cost hops
-keep at least 198.3 ps of setup slack in k8, because the partitions' own paths behind those pins
+budget, cost 0 by 263 ps, and slice 0 gets an output delay of 392 ps against 250. The cost hops
+keep at least 174.6 ps of setup slack in k9, because the partitions' own paths behind those pins
 are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and 21 buffers.
 
-.. list-table:: Cost buses, plan against t22
+.. list-table:: Cost buses, plan against t24
    :header-rows: 1
 
    * - Item
@@ -477,17 +484,17 @@ are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and
      - ``g_cost[3].u_cost_station`` (65)
    * - Slice to station
      - M6 in the spine and over the slices, M5 at the ends, one BUFx8 for slices 0 and 1, 215 ps from slices 0 and 1, 192 ps from slices 2 and 3
-     - M2 3358, M3 493, M4 2547, M5 203, M6 2164, M7 932 (9698 um, 89 buffers)
-     - M2 870, M3 108, M4 3243, M5 141, M6 1421 (5783 um, 21 buffers)
-     - M2 121, M3 105, M4 398, M5 78, M6 77 (779 um, 0 buffers)
-     - M2 200, M3 209, M4 199, M5 239, M6 36, M7 242 (1125 um, 6 buffers)
+     - M2 3360, M3 495, M4 2544, M5 203, M6 2164, M7 932 (9699 um, 89 buffers)
+     - M2 871, M3 107, M4 3242, M5 142, M6 1421 (5782 um, 21 buffers)
+     - M2 119, M3 105, M4 400, M5 78, M6 77 (778 um, 0 buffers)
+     - M2 200, M3 206, M4 200, M5 241, M6 36, M7 242 (1125 um, 6 buffers)
    * - Station to selector
      - 122 ps
-     - M2 747, M3 866, M4 697, M5 457, M6 1273, M7 4446 (8486 um, 139 buffers)
-     - M2 1125, M3 466, M4 1143, M5 295, M6 1213, M7 1464 (5706 um, 102 buffers)
-     - M2 606, M3 281, M4 789, M5 88, M6 357, M7 498 (2619 um, 97 buffers)
-     - M2 666, M3 1334, M4 1332, M5 580, M6 926, M7 2749 (7587 um, 109 buffers)
-   * - Latency, slice output register to selector input register (cycles)
+     - M2 742, M3 861, M4 698, M5 459, M6 1276, M7 4446 (8482 um, 139 buffers)
+     - M2 1123, M3 465, M4 1144, M5 294, M6 1213, M7 1464 (5703 um, 102 buffers)
+     - M2 607, M3 280, M4 786, M5 90, M6 358, M7 497 (2619 um, 97 buffers)
+     - M2 668, M3 1332, M4 1330, M5 581, M6 926, M7 2750 (7587 um, 109 buffers)
+   * - Latency, slice output register to selector input register (cycles, t22)
      - 2
      - 2
      - 2
@@ -495,18 +502,18 @@ are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and
      - 2
    * - ``cost_valid``, ``cost_data`` out of the slice (output delay, ps)
      - 250 max, 0 min
-     - 425.8
-     - 199.6
-     - 93.5
-     - 240.9
+     - 391.7
+     - 187.1
+     - 80.3
+     - 221.7
    * - ``costN_valid``, ``costN_data`` into the selector (ps after the mean clock)
      - 200 max, 0 min
-     - 439.0 latest, 79.8 earliest
-     - 368.2 latest, 86.7 earliest
-     - 249.1 latest, 86.4 earliest
-     - 396.7 latest, 81.4 earliest
+     - 462.7 latest, 93.8 earliest
+     - 367.6 latest, 100.2 earliest
+     - 262.9 latest, 99.4 earliest
+     - 430.0 latest, 95.1 earliest
 
-.. list-table:: Cost bus slack (ps, setup / hold), k8
+.. list-table:: Cost bus slack (ps, setup / hold), k9
    :header-rows: 1
 
    * - Hop
@@ -515,45 +522,45 @@ are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and
      - shift, SS
      - shift, FF
    * - Cost 0, slice to station
-     - 209.4 / 161.6
-     - 492.1 / 84.9
-     - 9612.8 / 167.5
-     - 9777.3 / 97.3
+     - 243.5 / 146.4
+     - 516.3 / 74.5
+     - 9627.6 / 151.8
+     - 9787.1 / 86.8
    * - Cost 1, slice to station
-     - 421.6 / 72.4
-     - 625.7 / 38.7
-     - 9749.9 / 72.4
-     - 9856.5 / 38.7
+     - 435.3 / 72.8
+     - 634.3 / 39.3
+     - 9749.6 / 72.8
+     - 9856.1 / 39.3
    * - Cost 2, slice to station
-     - 519.7 / 79.5
-     - 691.5 / 38.3
-     - 9691.6 / 106.1
-     - 9826.0 / 56.3
+     - 532.2 / 65.5
+     - 699.5 / 29.3
+     - 9706.7 / 89.9
+     - 9835.6 / 45.9
    * - Cost 3, slice to station
-     - 419.7 / 72.8
-     - 624.6 / 35.5
-     - 9735.4 / 72.8
-     - 9849.9 / 35.5
+     - 438.8 / 58.5
+     - 637.4 / 26.2
+     - 9748.1 / 58.5
+     - 9858.2 / 26.2
    * - Cost 0, station to selector
-     - 198.3 / 160.8
-     - 504.7 / 40.9
-     - 9309.3 / 160.8
-     - 9615.7 / 40.9
+     - 174.6 / 174.8
+     - 490.6 / 50.2
+     - 9285.6 / 174.8
+     - 9601.6 / 50.2
    * - Cost 1, station to selector
-     - 322.4 / 167.0
-     - 594.6 / 42.2
-     - 9433.4 / 167.0
-     - 9705.6 / 42.2
+     - 322.9 / 177.7
+     - 595.5 / 49.5
+     - 9433.9 / 177.7
+     - 9706.5 / 49.5
    * - Cost 2, station to selector
-     - 399.5 / 154.7
-     - 651.0 / 38.6
-     - 9510.5 / 154.7
-     - 9762.0 / 38.6
+     - 383.9 / 167.1
+     - 642.3 / 47.1
+     - 9494.9 / 167.1
+     - 9753.3 / 47.1
    * - Cost 3, station to selector
-     - 288.0 / 160.6
-     - 546.2 / 38.3
-     - 9399.0 / 160.6
-     - 9657.2 / 38.3
+     - 274.0 / 174.0
+     - 524.9 / 47.3
+     - 9385.0 / 174.0
+     - 9635.9 / 47.3
 
 Result
 ~~~~~~
@@ -561,9 +568,9 @@ Result
 Both result stations were placed in the east I/O channel beside the selector's east edge (x 355
 to 359 um), so the result stays on M2 to M4, with about 50 um on the planned M5 and M6. Station
 1 fans every bit out to the 32 depth words, which makes its hop the longest of the three. The
-selector's result pins get 86 ps of output delay against the 150 ps budget.
+selector's result pins get 77 ps of output delay against the 150 ps budget.
 
-.. list-table:: Result, plan against t22
+.. list-table:: Result, plan against t24
    :header-rows: 1
 
    * - Item
@@ -577,18 +584,18 @@ selector's result pins get 86 ps of output delay against the 150 ps budget.
      - ``u_result_station0`` (34), ``u_result_station1`` (34)
    * - Selector to station 0
      - M5, M6, 131 ps a hop
-     - M2 32, M3 165, M4 35 (232 um, 1 buffer)
+     - M2 31, M3 165, M4 36 (232 um, 1 buffer)
    * - Station 0 to station 1
      - M5, M6, 131 ps
-     - M2 42, M3 145 (188 um, 34 buffers)
+     - M2 43, M3 145 (188 um, 34 buffers)
    * - Station 1 to the depth output
      - M5, M6, 131 ps
-     - M2 387, M3 742, M4 188, M5 45, M6 6 (1368 um, 64 buffers)
+     - M2 392, M3 739, M4 178, M5 46, M6 5 (1361 um, 64 buffers)
    * - ``res_valid``, ``res_data``, ``res_last`` out of the selector (output delay, ps)
      - 150 max, 0 min
-     - 86.4
+     - 76.5
 
-.. list-table:: Result slack (ps, setup / hold), k8
+.. list-table:: Result slack (ps, setup / hold), k9
    :header-rows: 1
 
    * - Hop
@@ -597,32 +604,32 @@ selector's result pins get 86 ps of output delay against the 150 ps budget.
      - shift, SS
      - shift, FF
    * - Selector to station 0
-     - 415.9 / 72.5
-     - 638.7 / 20.2
-     - 9526.9 / 72.5
-     - 9749.7 / 20.2
+     - 425.9 / 62.6
+     - 644.2 / 14.8
+     - 9536.9 / 62.6
+     - 9755.2 / 14.8
    * - Station 0 to station 1
-     - 667.8 / 63.6
-     - 769.5 / 22.4
-     - 9778.8 / 63.6
-     - 9880.5 / 22.4
+     - 666.8 / 63.6
+     - 769.0 / 22.4
+     - 9777.8 / 63.6
+     - 9880.0 / 22.4
    * - Station 1 to the depth output
-     - 395.6 / 63.6
-     - 638.5 / 20.6
-     - 9506.6 / 63.6
-     - 9749.5 / 20.6
+     - 397.3 / 65.0
+     - 639.2 / 21.4
+     - 9508.3 / 65.0
+     - 9750.2 / 21.4
 
 Other nets into the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These nets have no hop in the flat timing check, so they have no slack rows.
 
-The configuration buses reach the selector 437 ps (``cfg_weight``) and 463 ps
-(``cfg_conf_threshold``) after its mean clock, against the 450 ps budget, so the threshold is 13
-ps over. The tag error gets 418 ps of its 500 ps. The slice numbers come from two tie cells,
+The configuration buses reach the selector 421 ps (``cfg_weight``) and 447 ps
+(``cfg_conf_threshold``) after its mean clock, both within the 450 ps budget, although the
+threshold has only 3 ps to spare. The tag error gets 417 ps of its 500 ps. The slice numbers come from two tie cells,
 each shared by several slices.
 
-.. list-table:: Other nets into the partitions, plan against t22
+.. list-table:: Other nets into the partitions, plan against t24
    :header-rows: 1
 
    * - Nets
@@ -635,14 +642,14 @@ each shared by several slices.
      - 8 + 12, M6, no station, 450 max in
      - 20
      - none
-     - M2 1569, M3 489, M4 1296, M5 170, M6 1335, M7 1770 (6629 um, 89 buffers)
-     - 436.6 latest, 260.7 earliest (``cfg_weight``), 462.6 latest, 234.4 earliest (``cfg_conf_threshold``)
+     - M2 1572, M3 490, M4 1295, M5 172, M6 1334, M7 1771 (6634 um, 89 buffers)
+     - 421.4 latest, 249.5 earliest (``cfg_weight``), 447.3 latest, 222.2 earliest (``cfg_conf_threshold``)
    * - Tag error
      - 1, M6 and M7, four repeaters, 500 max out
      - 1
      - none
      - M2 10, M3 79, M4 102, M5 13, M6 139, M7 84 (426 um, 5 buffers)
-     - 417.6 output delay
+     - 417.4 output delay
    * - Slice number (``slice_id``)
      - 2, tied, 200 max in
      - 2
@@ -653,19 +660,19 @@ each shared by several slices.
      - 2 a partition, 3500 in shift
      - 2
      - none
-     - M2 134, M3 57, M4 435, M5 36, M6 328, M7 664 (1654 um, 32 buffers)
+     - M2 133, M3 57, M4 436, M5 36, M6 328, M7 664 (1654 um, 32 buffers)
      - not measured
    * - Scan out
      - 2 a partition, 3500 in shift
      - 2
      - none
-     - M2 549, M3 107, M4 328, M5 53, M6 83, M7 622 (1743 um, 30 buffers)
+     - M2 550, M3 107, M4 328, M5 53, M6 83, M7 622 (1743 um, 30 buffers)
      - not measured
    * - Scan enable
      - 1, 3500 in shift
      - 1
      - none
-     - M2 303, M3 103, M4 135, M5 45, M6 9, M7 45 (640 um, 8 buffers)
+     - M2 305, M3 103, M4 133, M5 45, M6 10, M7 45 (641 um, 8 buffers)
      - not measured
    * - Clock, last net into each partition
      - branch of the top's tree
@@ -677,5 +684,5 @@ each shared by several slices.
      - 2, M6 in channels, M7 over slice 2
      - 2
      - ``u_credit_station0`` (2), ``u_credit_station1`` (2)
-     - M2 442, M3 192, M4 145, M5 6, M6 14, M7 168 (967 um, 24 buffers)
+     - M2 442, M3 193, M4 146, M5 6, M6 14, M7 168 (968 um, 24 buffers)
      - no partition pin
