@@ -266,19 +266,17 @@ figures come from. The figures were taken as follows:
 - Latency comes from the bus latency check, which simulates the top and partition netlists.
   It covers the broadcast and cost buses only.
 
-Every figure below is from t24, the top of the clean build, and its flat run k9, except the
-latency. t24 is t22's routed database after a second ECO (t23) and two Vt swaps in the finish
-stage. t23 changed the clocks at the tile banks' memories and at some of the top's registers,
-so the cost stations, the result stations and the selector's reset station now clock 10 to 21
-ps later than in t22. It also added about 1,500 hold buffers at the memories' inputs and routed
-the design again. The partitions are t22's, and no station moved. The pin timing was taken on
-the views that k9 read.
+Every figure below is from t24, the top of the clean build, and its flat run k9. t24 is t22's
+routed database after a second ECO (t23) and two Vt swaps in the finish stage. t23 changed the
+clocks at the tile banks' memories and at some of the top's registers, so the cost stations, the
+result stations and the selector's reset station now clock 10 to 21 ps later than in t22. It
+also added about 1,500 hold buffers at the memories' inputs and routed the design again. The
+partitions are t22's, and no station moved. The pin timing was taken on the views that k9 read.
 
 k9 passes. Its worst slack is 7.0 ps for setup at SS and 2.8 ps for hold at FF, with a clock
 spread of 55.7 ps and register-pair skews of 82.5 ps for setup and 93.2 ps for hold against the
-100 ps limit. Every bus hop below meets setup and hold in all four sessions. The latency is from
-the bus latency check on t22's netlists, run with k8, and was not checked again on t24, which
-changed no bus register.
+100 ps limit. Every bus hop below meets setup and hold in all four sessions. The latency is
+from the bus latency check run after k9 on the same netlists.
 
 As a check on the wire figures, the report's sum over every net of t24 is 266,311 um with
 240,175 vias, and the detail router's own totals for t23's route, which t24 kept, are 266,310 um
@@ -318,7 +316,7 @@ the slices' input registers sit only a few buffers behind the pins.
    * - East station to slices 2 and 3
      - M5 to the slice pins, 151 ps
      - M2 3495, M3 196, M4 2718, M5 773, M6 296 (7477 um, 144 buffers)
-   * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles, t22)
+   * - Latency, launch register to the input registers of slices 0/1/2/3 (cycles)
      - 2
      - 2/2/2/2
    * - ``col_data`` at slices 0 and 1 (ps after the slice's mean clock)
@@ -494,7 +492,7 @@ are short. The single BUFx8 planned on the way from slices 0 and 1 became 89 and
      - M2 1123, M3 465, M4 1144, M5 294, M6 1213, M7 1464 (5703 um, 102 buffers)
      - M2 607, M3 280, M4 786, M5 90, M6 358, M7 497 (2619 um, 97 buffers)
      - M2 668, M3 1332, M4 1330, M5 581, M6 926, M7 2750 (7587 um, 109 buffers)
-   * - Latency, slice output register to selector input register (cycles, t22)
+   * - Latency, slice output register to selector input register (cycles)
      - 2
      - 2
      - 2
