@@ -1002,7 +1002,7 @@ and DRC count are blank where the run stopped before global routing.
      - `t23 and t24 <t23-t24-memory-skew.rst>`_
    * - k9
      - all
-     - own checks on t24: flat timing PASS (setup +7.0 ps, hold +2.8 ps, pair skew 82.5 and -93.2 ps, spread 55.7 ps, insertion 471.5 ps); bus latency, scan shift, four-state, targets and IR budget in the same make (see the record)
+     - own checks of the `make -j3 signoff` of t24, every one PASS: flat timing (setup +7.0 ps, hold +2.8 ps, pair skew 82.5 and -93.2 ps, spread 55.7 ps, insertion 471.5 ps), bus latency (2 and 2 cycles), scan shift (13 chains), four-state, targets and IR budget (top plus selector 1.22% VDD, 1.15% VSS)
      - +7.0
      - 0
      - +2.8

@@ -186,7 +186,10 @@ when this record was written, with DRC, mutants and the netlist simulation still
      - FAIL (pair skew)
      - PASS
 
-The hand-off (h4) passes every SDC and view check at every level and corner.
+The project's own checks in the same ``make signoff`` (k9) all pass: scan shift through
+the 13 chains, the four-state check, flat timing, bus latency (2 and 2 cycles), the targets
+and the IR budget (top plus selector 1.22% on VDD and 1.15% on VSS). The hand-off (h4)
+passes every SDC and view check at every level and corner.
 
 What was not checked: the 5 station bits' pairs with the selector's input registers were
 read only in the flat check's worst-pair figure, and the margin left to the pair-skew limit

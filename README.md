@@ -27,7 +27,7 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 | Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k8 |
 | Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k8 |
 | Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 471.5 ps; spread 55.7 ps over every sink; register-pair skew 82.5 ps (setup) and -93.2 ps (hold, bank 3's memory to its word register) | k9 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.76% VDD, 0.77% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.22% VDD, 1.14% VSS | s33, s34, s31 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.76% VDD, 0.77% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.22% VDD, 1.15% VSS | s33, s34, s31 |
 | Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k9 |
 | Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k9 |
 | Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k9 |
