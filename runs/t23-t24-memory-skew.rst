@@ -22,8 +22,8 @@ a real difference in arrival.
 The tile banks' memories clocked 30 ps before the partitions' mean on purpose, for hold
 margin at their inputs. Their mean arrival was 397 ps, and the registers that write and
 read them reached 457 ps, so the memory pairs came out at 98 to 121 ps, all twelve banks
-near or over the limit. 419 pairs were over 100 ps. The latest of those registers were the tile input's write
-registers, whose clock gate had been 12 ps early in the ECO and got one RVT delay buffer of
+near or over the limit, and 419 pairs were over 100 ps. The latest of those registers were
+the tile input's write registers, whose clock gate had been 12 ps early in the ECO and got one RVT delay buffer of
 23 ps, which left it 13 ps late.
 
 Past the memories, the next pairs were five cost station bits placed in the east channel
@@ -37,8 +37,8 @@ Changes
 
 * Each memory now clocks 20 ps before the latest register on its inputs or outputs (found
   by the timer's fan-in and fan-out of the memory's pins), in place of 30 ps before the
-  partitions' mean. The memories move later by 10 to 60 ps, and hold repair pads their
-  inputs.
+  partitions' mean. The memories move later by about 24 ps on average (flat mean 397.2 to
+  421.5 ps), and hold repair pads their inputs.
 * A register that takes data from a slice's output pin and whose clock does not pass the
   centre buffer is delayed, per leaf, until it clocks later than its station's other
   registers by the pessimism that it loses, measured in the ECO at SS (17.0 ps).
