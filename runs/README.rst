@@ -1050,3 +1050,13 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 4,974
      - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - s35
+     - dfd_top
+     - sign-off with --release on t24 after the record was renewed: SIGNOFF PASS, 29 checks passed, levels, DRC and LVS included, die-area goal met
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t23 and t24 <t23-t24-memory-skew.rst>`_

@@ -151,9 +151,9 @@ output folders emptied at the start and so saw no run that had judged their GDS,
 counted their power as nothing (80.94 mW in place of 179.33 mW). ``make signoff`` now starts
 the top's sign-off only after the partitions'. The record was renewed from t24 with
 ``--record`` on the timing, size, placement, routing, power and exception checks (s32), and
-the slice and the selector gave SIGNOFF PASS with the release bars (s33, s34). The top's run
-with the release bars (s35) had passed every check up to IR drop, slack and LVS included,
-when this record was written, with DRC, mutants and the netlist simulation still running.
+the slice, the selector and the top gave SIGNOFF PASS with the release bars (s33, s34, s35).
+s35 passed 29 checks, levels, DRC and LVS included, so the top fails nothing once its
+sign-off follows the partitions'.
 
 .. list-table::
    :header-rows: 1

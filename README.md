@@ -11,7 +11,7 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 
 ![dfd_top routed (run t24): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
 
-**Status: every level passes its sign-off design checks on t24, the slice and the selector give SIGNOFF PASS with the release bars, and the flat timing check across the levels passes. Release 1.0 is not cut.** The top was rebuilt from t22's routed database by a new ECO (t23), which clocks each tile-bank memory 20 ps before the latest register that it exchanges data with and delays five cost station bits that part from the slices' clock at the root. Its register-pair skew went from 120.7 to 82.5 ps (setup) and from -115.1 to -93.2 ps (hold), against 100 ps. The finish stage then swapped two buffers to SLVT to clear a 0.24 ps setup miss (t24). `make -j3 signoff` in the clean clone, whose other stages were up to date by content, gave SIGNOFF PASS for the slice (s29) and the selector (s30). The top's sign-off in it (s31) passed every design check, DRC and LVS included, but failed the levels check, because make ran it alongside the partitions' sign-off. `make signoff` now starts the top's sign-off after the partitions', and that order has not yet been through a whole `make signoff`, which is what stands before a release. The record was renewed from t24 (s32), and the slice (s33) and the selector (s34) give SIGNOFF PASS with the release bars. The project's own checks on t24 (k9) all pass, and the hand-off (h4) passes every view and SDC check. The outline is fixed at 375.84 x 187.92 um.
+**Status: every level gives SIGNOFF PASS with the release bars on t24, and the flat timing check across the levels passes. Release 1.0 is not cut.** The top was rebuilt from t22's routed database by a new ECO (t23), which clocks each tile-bank memory 20 ps before the latest register that it exchanges data with and delays five cost station bits that part from the slices' clock at the root. Its register-pair skew went from 120.7 to 82.5 ps (setup) and from -115.1 to -93.2 ps (hold), against 100 ps. The finish stage then swapped two buffers to SLVT to clear a 0.24 ps setup miss (t24). `make -j3 signoff` in the clean clone, whose other stages were up to date by content, gave SIGNOFF PASS for the slice (s29) and the selector (s30). The top's sign-off in it (s31) passed every design check, DRC and LVS included, but failed the levels check, because make ran it alongside the partitions' sign-off. `make signoff` now starts the top's sign-off after the partitions', and that order has not yet been through a whole `make signoff`, which is what stands before a release. The record was renewed from t24 (s32), and the slice (s33), the selector (s34) and the top (s35) give SIGNOFF PASS with the release bars, the top with the die-area goal. The project's own checks on t24 (k9) all pass, and the hand-off (h4) passes every view and SDC check. The outline is fixed at 375.84 x 187.92 um.
 
 ## Targets and results
 
