@@ -1060,3 +1060,13 @@ and DRC count are blank where the run stopped before global routing.
      - 0
      - 54,249
      - `t23 and t24 <t23-t24-memory-skew.rst>`_
+   * - v1
+     - all
+     - trace of the partitions' clock latency, views against flat timing, on t24 at SS: the views' ideal clock port leaves the first buffer 11 to 12 ps fast; registers clock 11.5 ps (slices) and 12.6 ps (selector) later than the top assumes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `v1 view clock latency <v1-view-clock-latency.rst>`_
