@@ -1070,3 +1070,123 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `v1 view clock latency <v1-view-clock-latency.rst>`_
+   * - r12
+     - dfd_slice
+     - release run: clean build in a fresh clone with an empty build folder; every database as in the build of s29
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t25 release run <t25-release-run.rst>`_
+   * - r13
+     - dfd_selector
+     - release run: clean build as r12; every database as in the build of s30
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t25 release run <t25-release-run.rst>`_
+   * - t25
+     - dfd_top
+     - release run: clean build from synthesis on r12 and r13, routed, ECO and finish; every database to 6_final.odb as t24's, same two finish swaps; make took 4 h 4 min
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t25 release run <t25-release-run.rst>`_
+   * - s36
+     - dfd_selector
+     - sign-off inside the release run's make, lock compared: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t25 release run <t25-release-run.rst>`_
+   * - s37
+     - dfd_slice
+     - sign-off inside the release run's make, lock compared: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t25 release run <t25-release-run.rst>`_
+   * - s38
+     - dfd_top
+     - sign-off inside the release run's make, after the partitions': SIGNOFF PASS, 30 checks passed, lock, levels, goals, DRC and LVS included
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t25 release run <t25-release-run.rst>`_
+   * - k10
+     - all
+     - own checks of the release run's make, every one PASS: flat timing (setup +7.0 ps, hold +2.8 ps, pair skew 82.5 and -93.2 ps, spread 55.7 ps, insertion 471.5 ps), bus latency (2 and 2 cycles), scan shift (13 chains), four-state, targets and IR budget (top plus selector 1.22% VDD, 1.15% VSS)
+     - +7.0
+     - 0
+     - +2.8
+     - -
+     - -
+     - -
+     - `t25 release run <t25-release-run.rst>`_
+   * - s39
+     - dfd_selector
+     - sign-off with --release on the release run's build: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - 4,974
+     - `t25 release run <t25-release-run.rst>`_
+   * - s40
+     - dfd_slice
+     - sign-off with --release on the release run's build: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - 4,086
+     - `t25 release run <t25-release-run.rst>`_
+   * - s41
+     - dfd_top
+     - sign-off with --release on the release run's build: SIGNOFF PASS, 30 checks passed, die-area goal met
+     - +6.96
+     - 0
+     - +7.61
+     - 0
+     - 0
+     - 54,249
+     - `t25 release run <t25-release-run.rst>`_
+   * - h5
+     - all
+     - `make handoff` on the release run's build: all 27 SDC and view checks pass at every level, mode and corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t25 release run <t25-release-run.rst>`_
+   * - s42
+     - all
+     - --record --only on the size, placement, routing, slack, power, exception and bench checks of the release run's build at every level: record renewed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t25 release run <t25-release-run.rst>`_

@@ -1,30 +1,30 @@
 name,figure,value
 dfd_selector,bench_tile_cycles,15360
-dfd_selector,cell_area_um2,2460.87
+dfd_selector,cell_area_um2,2459.63
 dfd_selector,core_area_um2,9067.13
 dfd_selector,die_area_um2,9555.15
 dfd_selector,excepted_endpoints,0
 dfd_selector,exceptions,2
-dfd_selector,hold_slack_ns,0.001612
+dfd_selector,hold_slack_ns,0.001788
 dfd_selector,period_ns,0.889
-dfd_selector,power_mw,32.1058
-dfd_selector,setup_slack_ns,0.018446
+dfd_selector,power_mw,32.1035
+dfd_selector,setup_slack_ns,0.016674
 dfd_selector,synth_cells,13582
 dfd_selector,timed_endpoints,13372
-dfd_selector,wire_length_um,113287
+dfd_selector,wire_length_um,113519
 dfd_slice,bench_tile_cycles,15360
-dfd_slice,cell_area_um2,2523.52
+dfd_slice,cell_area_um2,2502.77
 dfd_slice,core_area_um2,7733.7
 dfd_slice,die_area_um2,8120.01
 dfd_slice,excepted_endpoints,0
 dfd_slice,exceptions,2
-dfd_slice,hold_slack_ns,0.001915
+dfd_slice,hold_slack_ns,0.004395
 dfd_slice,period_ns,0.889
-dfd_slice,power_mw,16.5694
-dfd_slice,setup_slack_ns,0.005608
+dfd_slice,power_mw,16.5725
+dfd_slice,setup_slack_ns,0.00895
 dfd_slice,synth_cells,16050
 dfd_slice,timed_endpoints,9096
-dfd_slice,wire_length_um,86840.6
+dfd_slice,wire_length_um,86584.2
 dfd_top,bench_tile_cycles,15360
 dfd_top,cell_area_um2,3659.81
 dfd_top,core_area_um2,68211.1

@@ -9,30 +9,67 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed (run t24): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
+![dfd_top routed (run t24, drawn the same by the release run t25): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
 
-**Status: every level gives SIGNOFF PASS with the release bars on t24, and the flat timing check across the levels passes. Release 1.0 is not cut.** The top was rebuilt from t22's routed database by a new ECO (t23), which clocks each tile-bank memory 20 ps before the latest register that it exchanges data with and delays five cost station bits that part from the slices' clock at the root. Its register-pair skew went from 120.7 to 82.5 ps (setup) and from -115.1 to -93.2 ps (hold), against 100 ps. The finish stage then swapped two buffers to SLVT to clear a 0.24 ps setup miss (t24). `make -j3 signoff` in the clean clone, whose other stages were up to date by content, gave SIGNOFF PASS for the slice (s29) and the selector (s30). The top's sign-off in it (s31) passed every design check, DRC and LVS included, but failed the levels check, because make ran it alongside the partitions' sign-off. `make signoff` now starts the top's sign-off after the partitions', and that order has not yet been through a whole `make signoff`, which is what stands before a release. The record was renewed from t24 (s32), and the slice (s33), the selector (s34) and the top (s35) give SIGNOFF PASS with the release bars, the top with the die-area goal. The project's own checks on t24 (k9) all pass, and the hand-off (h4) passes every view and SDC check. The outline is fixed at 375.84 x 187.92 um.
+## Release 1.0
+
+This is release 1.0. Its design and every figure below come from commit b3901f7, and the
+commits after it change only documents and run records. That commit was built by
+`make -j3 signoff` in a fresh clone with an empty build folder (partitions r12 and r13, top
+t25). The one run gives SIGNOFF PASS at every level, the slice (s37), the selector (s36)
+and the top with its die-area goal (s38), and every one of the project's own checks
+passes (k10). Each level also gives SIGNOFF PASS with the release bars on the same build
+(s39, s40, s41), `make handoff` on it passes every view and SDC check (h5), and
+`runs/signoff.csv` was renewed from it (s42). The rebuild repeats t24 exactly, since every
+database up to the top's final one has the same content as in the earlier build. The
+outline is fixed at 375.84 x 187.92 um, and `signoff/pending` is empty. The run record is
+[runs/t25-release-run.rst](runs/t25-release-run.rst).
+
+Release 1.0 contains the RTL and its reference model, the top-level testbench, the
+constraints for both modes, the flow from synthesis to the ECO and finish stages, the
+sign-off configurations, the project's own checks, the documents in `doc/` and the run
+records in `runs/`. `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, FF
+and TT, netlist, SPEF and an SDC for each mode and corner) for each level. No database,
+GDS or SPEF is committed.
+
+Known weaknesses, none of which fails a check:
+
+- The top's setup margin is +6.96 ps and its hold margin +7.61 ps at sign-off, and flat
+  timing across the levels leaves +7.0 ps and +2.8 ps (k10).
+- The register-pair skew at bank 3's memory is -93.2 ps against the 100 ps limit.
+- The partitions' timing views measure their clock latency with an ideal clock port, so the
+  partitions' registers clock about 11.5 ps (slices) and 12.6 ps (selector) later than the
+  top's tree assumes (v1). Flat timing covers the difference. The views also carry no
+  derates, and their output tables leave out the port wire (integration notes, section
+  Hand-off files).
+- The tile banks' memory inputs carry 1,687 hold buffers, because the memories clock late
+  to meet the pair-skew limit.
+- The SRAM views are typical-only, so every SRAM path, total power and IR drop are
+  estimates. Crosstalk, dynamic IR drop and electromigration were not analysed.
+- All bench runs together take about 44 s against the 40 s that the sign-off tool asks
+  for, and `COLUMNS_PER_CLOCK` 3 and 4 are simulated only outside CI (verification, section
+  Known gaps).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +6.96 ps | s33, s34, s31 |
-| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +7.61 ps (FF) | s33, s34, s31 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s33, s34, s31 |
-| Flat timing, SS and FF, both modes | met | setup +7.0 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k9 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s33, s34, s31 |
-| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 20,490 routed (t24) | s33, s34, s31 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 4.0% (t24) | k8, t24 |
-| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k8 |
-| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k8 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 471.5 ps; spread 55.7 ps over every sink; register-pair skew 82.5 ps (setup) and -93.2 ps (hold, bank 3's memory to its word register) | k9 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.76% VDD, 0.77% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.22% VDD, 1.15% VSS | s33, s34, s31 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k9 |
-| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k9 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k9 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s33, s34, s31 |
-| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s31 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +6.96 ps | s40, s39, s41 |
+| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +7.61 ps (FF) | s40, s39, s41 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s40, s39, s41 |
+| Flat timing, SS and FF, both modes | met | setup +7.0 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k10 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s40, s39, s41 |
+| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 20,490 routed (t25) | s40, s39, s41 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 4.0%, whole design 1.9% | k10 |
+| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k10 |
+| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k10 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 471.5 ps; spread 55.7 ps over every sink; register-pair skew 82.5 ps (setup) and -93.2 ps (hold, bank 3's memory to its word register) | k10 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.76% VDD, 0.77% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.22% VDD, 1.15% VSS | s40, s39, s41, k10 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k10 |
+| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k10 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k10 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s40, s39, s41 |
+| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s41 |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
 estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
