@@ -272,6 +272,8 @@ clocks at the tile banks' memories and at some of the top's registers, so the co
 result stations and the selector's reset station now clock 10 to 21 ps later than in t22. It
 also added about 1,500 hold buffers at the memories' inputs and routed the design again. The
 partitions are t22's, and no station moved. The pin timing was taken on the views that k9 read.
+The release run rebuilt every database from an empty build folder with the same content (t25),
+and its flat run k10 gives the same figures.
 
 k9 passes. Its worst slack is 7.0 ps for setup at SS and 2.8 ps for hold at FF, with a clock
 spread of 55.7 ps and register-pair skews of 82.5 ps for setup and 93.2 ps for hold against the

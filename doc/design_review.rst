@@ -108,8 +108,8 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
        sign-off constraints define them. The integration notes give that arrival at each
        corner as the latency that the front end and depth refinement must match.
      - Integration notes, section Clocks and port timing: the port registers' arrival at
-       SS and FF from the flat run k9 on t24. Sign-off's clock check holds the port
-       registers' skew against their mean (s31).
+       SS and FF from the flat run k10 on t25. Sign-off's clock check holds the port
+       registers' skew against their mean (s38, s41).
    * - C3
      - With HSEL, HTRANS and HREADY behind port registers, HREADYOUT is loaded before any
        logic has seen the transfer, so either a read ends with old data and a forbidden

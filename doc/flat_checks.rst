@@ -140,7 +140,9 @@ Results
 -------
 
 Both checks ran on the final netlists and SPEF of t24 (the top rebuilt by a new ECO on t22's
-route database, with the partitions of r10 and r11) as run k9. The flat timing passes.
+route database, with the partitions of r10 and r11) as run k9. The flat timing passes. The
+release run rebuilt the same databases from an empty build folder (t25, with r12 and r13), and
+its checks (k10) gave the same results.
 
 .. list-table::
    :header-rows: 1
