@@ -1190,3 +1190,13 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t25 release run <t25-release-run.rst>`_
+   * - b1
+     - dfd_top
+     - `make bench-columns` on the release commit: the seven runs pass at `COLUMNS_PER_CLOCK` 3 and at 4, tile interval 30,720 clocks at both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t25 release run <t25-release-run.rst>`_

@@ -103,6 +103,15 @@ had recorded them. The partitions' rows still held the figures of r6 and r7 (sli
 +5.61 ps and hold +1.92 ps, selector +18.45 ps and +1.61 ps), which had stayed within the
 record's 2% since, and now hold the release build's.
 
+``make bench-columns`` ran on the release commit (b1). Every run of the top-level
+testbench passes at ``COLUMNS_PER_CLOCK`` 3 and at 4, each with a tile interval of 30,720
+clocks:
+
+::
+
+    COLUMNS_PER_CLOCK 3: tile interval 30720 clocks
+    COLUMNS_PER_CLOCK 4: tile interval 30720 clocks
+
 Not run or not judged
 ---------------------
 

@@ -58,7 +58,7 @@ Known weaknesses, none of which fails a check:
 | Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +7.61 ps (FF) | s40, s39, s41 |
 | Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s40, s39, s41 |
 | Flat timing, SS and FF, both modes | met | setup +7.0 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k10 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s40, s39, s41 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s40, s39, s41; b1 |
 | Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 20,490 routed (t25) | s40, s39, s41 |
 | SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 4.0%, whole design 1.9% | k10 |
 | Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k10 |
