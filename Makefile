@@ -105,7 +105,10 @@ check-xcheck:
 	$(PYTHON) tb/xcheck/run_xcheck.py --top build/dfd_top/6_final.v --slice build/dfd_slice/6_final.v \
 	  --selector build/dfd_selector/6_final.v
 
+# The flat timing holds the top's registers to its own views' clock latency, so those views are written from the
+# finished database first (up to date within make signoff, which builds at VIEW_STAGE=final)
 check-flat-timing:
+	$(MAKE) --no-print-directory VIEW_STAGE=final dfd_top-views
 	sta -no_init -exit checks/flat_timing.tcl
 
 check-bus-latency:
@@ -120,10 +123,10 @@ check-ir-budget:
 
 # Hand-off views of every level: GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own),
 # netlist, SPEF and, for each mode and corner, an SDC with the port budgets resolved to plain numbers, collected
-# in build/handoff/LEVEL. The copied Liberty's output tables are timed again through the port wire, here and not
-# in the views stage, so that the views the top is built from stay as they are. Each level's SDC and views are
-# then checked, and the target fails if a check fails; the checks' logs and tables are kept in
-# build/handoff/LEVEL/checks.
+# in build/handoff/LEVEL. The Liberty views are copied as the views stage wrote them from the finished database,
+# with the clock port's slope and the output tables timed through the port wire, so the partitions' are those the
+# top was built with; the views stage's log goes with the checks. Each level's SDC and views are then checked, and
+# the target fails if a check fails; the checks' logs and tables are kept in build/handoff/LEVEL/checks.
 HANDOFF_ROOT ?= $(FLOW_BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF TT
@@ -140,11 +143,7 @@ $(LEVELS:%=handoff-%): handoff-%:
 	@mkdir -p $(HANDOFF_ROOT)/$*/checks
 	cp $(addprefix $(call flow_out,$*)/,6_final.gds 6_final.v 6_final.spef views/$*.lef \
 	  $(HANDOFF_CORNERS:%=views/$*_%.lib)) doc/integration.rst $(HANDOFF_ROOT)/$*/
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff $*: output tables $$corner"; \
-	  $(call handoff_env,$*) CORNER=$$corner $(OPENROAD) -no_init -exit flow/view_outputs.tcl \
-	    > $(HANDOFF_ROOT)/$*/checks/view_outputs.$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_ROOT)/$*/checks/view_outputs.$$corner.log; exit 1; }; \
-	done
+	cp $(call flow_out,$*)/logs/views.log $(HANDOFF_ROOT)/$*/checks/views.log
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff $*: SDC $$mode $$corner"; \
 	  $(call handoff_env,$*) MODE=$$mode CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl \

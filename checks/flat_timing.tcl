@@ -25,6 +25,8 @@ set partitions {u_slice0 dfd_slice u_slice1 dfd_slice u_slice2 dfd_slice u_slice
 # Limits across the hierarchy, in ps
 set insertion_limit 595.0
 set skew_limit 100.0
+# Each level's registers against its clock pin plus its timing view's mean latency
+set view_latency_limit 2.0
 
 # Bus hops: name, start registers, pins passed, end registers. Registers are named by the prefix of
 # their top-level instance names; an empty field leaves that end open.
@@ -344,25 +346,277 @@ proc clock_group {name memory} {
   return "$level [expr {$memory ? "memories" : "registers"}]"
 }
 
-# The arrival at the first cells behind each partition's clock pin: the top's share of the insertion
-proc partition_clock_pins {} {
-  set found {}
-  foreach {instance module} $::partitions {
-    set times {}
-    foreach pin [get_pins -quiet -of_objects [get_nets $instance/core_clk] -filter "direction == input"] {
-      if {[string first $instance/ [get_full_name $pin]] != 0} continue
-      set late [get_property $pin arrival_max_rise]
-      set early [get_property $pin arrival_min_rise]
-      if {[string is double -strict $late] && [string is double -strict $early]} {
-        lappend times [expr {($early + $late) / 2.0}]
+# Clock latency against the views
+
+# Elmore delay (ps) from a partition's port to each load of the net behind it, from the partition's own SPEF and
+# the loads' pin capacitance, as OpenSTA reduces the net
+proc port_elmore {spef instance net scene} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set units {OHM 1 KOHM 1e3 MOHM 1e6 F 1 PF 1e-12 FF 1e-15}
+  if {![regexp {\*R_UNIT\s+(\S+)\s+(\w+)} $text -> r_scale r_unit] || ![regexp {\*C_UNIT\s+(\S+)\s+(\w+)} $text -> c_scale c_unit]
+      || ![dict exists $units [string toupper $r_unit]] || ![dict exists $units [string toupper $c_unit]]} {
+    error "$spef has no resistance or capacitance unit"
+  }
+  set ohms [expr {$r_scale * [dict get $units [string toupper $r_unit]]}]
+  set farads [expr {$c_scale * [dict get $units [string toupper $c_unit]]}]
+
+  set names {}
+  set start [string first *NAME_MAP $text]
+  if {$start >= 0} {
+    set map [string range $text $start [string first *PORTS $text $start]]
+    foreach {line index name} [regexp -all -inline -line {^(\*\d+)\s+(\S+)\s*$} $map] {
+      dict set names $index [string map {\\ {}} $name]
+    }
+  }
+  set key $net
+  dict for {index name} $names {
+    if {$name eq $net} {
+      set key $index
+    }
+  }
+  set start [string first "*D_NET $key " $text]
+  if {$start < 0} {
+    error "$spef has no net $net"
+  }
+
+  set section ""
+  set port ""
+  set loads {}
+  set caps {}
+  set resistors {}
+  foreach line [split [string range $text $start [string first *END $text $start]] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] in {*CONN *CAP *RES *END}} {
+      set section [lindex $fields 0]
+      continue
+    }
+    if {$section eq "*CONN" && [lindex $fields 0] eq "*P"} {
+      set port [lindex $fields 1]
+    } elseif {$section eq "*CONN" && [lindex $fields 0] eq "*I" && [lindex $fields 2] eq "I"} {
+      set node [lindex $fields 1]
+      set colon [string last : $node]
+      set cell [string range $node 0 [expr {$colon - 1}]]
+      if {[dict exists $names $cell]} {
+        set cell [dict get $names $cell]
+      }
+      dict set loads $node $instance/[string map {\\ {}} $cell]/[string range $node [expr {$colon + 1}] end]
+    } elseif {$section eq "*CAP" && [llength $fields] >= 3} {
+      # A coupling capacitance counts as grounded, as OpenSTA takes it by default
+      set node [lindex $fields 1]
+      if {[llength $fields] == 4 && ![own_node $node $key $port $loads]} {
+        set node [lindex $fields 2]
+      }
+      dict set caps $node [expr {([dict exists $caps $node] ? [dict get $caps $node] : 0.0) + [lindex $fields end] * $farads}]
+    } elseif {$section eq "*RES" && [llength $fields] == 4 && [lindex $fields 1] ne [lindex $fields 2]} {
+      lassign $fields id from to value
+      dict lappend resistors $from [list $to [expr {$value * $ohms}]]
+      dict lappend resistors $to [list $from [expr {$value * $ohms}]]
+    }
+  }
+  if {$port eq "" || ![dict size $loads]} {
+    error "$spef: $net has no port or no loads"
+  }
+  dict for {node name} $loads {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [$pin liberty_port] eq "NULL"} {
+      error "$spef: load $name of $net is not a cell pin in the linked design"
+    }
+    dict set caps $node [expr {([dict exists $caps $node] ? [dict get $caps $node] : 0.0) + [[$pin liberty_port] capacitance $scene max]}]
+  }
+
+  # Tree from the port; a resistor that closes a loop is left out
+  set order [list $port]
+  set parent [dict create $port ""]
+  set resistance [dict create $port 0.0]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    if {![dict exists $resistors $node]} continue
+    foreach resistor [dict get $resistors $node] {
+      lassign $resistor next value
+      if {![dict exists $parent $next]} {
+        dict set parent $next $node
+        dict set resistance $next $value
+        lappend order $next
       }
     }
-    if {![llength $times]} {
-      error "no clock arrival behind $instance/core_clk"
+  }
+  set below {}
+  foreach node [lreverse $order] {
+    set cap [expr {([dict exists $below $node] ? [dict get $below $node] : 0.0) + ([dict exists $caps $node] ? [dict get $caps $node] : 0.0)}]
+    dict set below $node $cap
+    set up [dict get $parent $node]
+    if {$up ne ""} {
+      dict set below $up [expr {([dict exists $below $up] ? [dict get $below $up] : 0.0) + $cap}]
     }
-    dict set found $instance [tcl::mathfunc::max {*}$times]
+  }
+  set delay [dict create $port 0.0]
+  foreach node [lrange $order 1 end] {
+    dict set delay $node [expr {[dict get $delay [dict get $parent $node]] + [dict get $resistance $node] * [dict get $below $node]}]
+  }
+  set found {}
+  dict for {node name} $loads {
+    if {![dict exists $delay $node]} {
+      error "$spef: $net does not reach $name from its port"
+    }
+    dict set found $name [expr {[dict get $delay $node] * 1e12}]
   }
   return $found
+}
+
+proc own_node {node key port loads} {
+  expr {[string equal -length [string length $key:] $key: $node] || $node eq $port || [dict exists $loads $node]}
+}
+
+proc midway {pin} {
+  expr {([arrival $pin max] + [arrival $pin min]) / 2.0}
+}
+
+proc late_slew {pin} {
+  set value [get_property $pin slew_max_rise]
+  if {![string is double -strict $value]} {
+    error "[get_full_name $pin] has no slew"
+  }
+  return $value
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# OpenSTA times no hierarchical pin, so a partition's clock pin is timed from the first loads behind it. The wire
+# from the top's driver to each first load is split at the pin by the Elmore delay on either side, and its slope
+# is interpolated on the squares, as OpenSTA's slew grows along a wire. Each first load gives its own figure,
+# weighted by the registers behind it.
+proc partition_pin {instance spef scene registers} {
+  set first_loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $instance/core_clk] -filter "direction == input"] {
+    if {[string first $instance/ [get_full_name $pin]] == 0 && [$pin liberty_port] ne "NULL"} {
+      lappend first_loads $pin
+    }
+  }
+  if {![llength $first_loads]} {
+    error "no cell behind $instance/core_clk"
+  }
+  set driver ""
+  foreach load $first_loads {
+    set edges [[lindex [$load vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set from [[$edges next] from_pin]
+      if {$driver ne "" && $from ne $driver} {
+        error "$instance/core_clk has two drivers, [get_full_name $driver] and [get_full_name $from]"
+      }
+      set driver $from
+    }
+    $edges finish
+  }
+  if {$driver eq "" || [string first $instance/ [get_full_name $driver]] == 0} {
+    error "$instance/core_clk is not driven from the top"
+  }
+
+  set elmore [port_elmore $spef $instance core_clk $scene]
+  set counts {}
+  set sums {}
+  foreach {pin time} $registers {
+    foreach source [clock_sources $pin] {
+      if {$source in $first_loads} {
+        dict incr counts $source
+        dict set sums $source [expr {([dict exists $sums $source] ? [dict get $sums $source] : 0.0) + $time}]
+        break
+      }
+    }
+  }
+
+  set driver_time [midway $driver]
+  set driver_slew [late_slew $driver]
+  set loads {}
+  set top_shares {}
+  foreach load $first_loads {
+    set name [get_full_name $load]
+    if {![dict exists $elmore $name]} {
+      error "[get_full_name $load] is on $instance/core_clk but not on core_clk in $spef"
+    }
+    set inside [dict get $elmore $name]
+    set whole [expr {[sta::find_elmore $driver $load rise max] * 1e12}]
+    lappend top_shares [expr {$whole - $inside}]
+    set share [expr {$whole > 0 ? ($whole - $inside) / $whole : 1.0}]
+    set time [midway $load]
+    set slew [late_slew $load]
+    set pin_time [expr {$driver_time + ($time - $driver_time) * $share}]
+    set pin_slew [expr {sqrt($driver_slew ** 2 + max(0.0, $slew ** 2 - $driver_slew ** 2) * $share ** 2)}]
+    set count [expr {[dict exists $counts $load] ? [dict get $counts $load] : 0}]
+    set flat [expr {$count ? [dict get $sums $load] / $count : ""}]
+    lappend loads [list [string range $name [string length $instance/] end] $count $time $slew $pin_time $pin_slew $flat]
+  }
+  # The top's share of the wire is the same seen from every first load, unless the parasitics did not join at the pin
+  set spread [expr {[tcl::mathfunc::max {*}$top_shares] - [tcl::mathfunc::min {*}$top_shares]}]
+  if {$spread > 0.05 || [tcl::mathfunc::min {*}$top_shares] < -0.05} {
+    error "$instance/core_clk: the top's Elmore delay to the pin differs by [format %.2f $spread] ps between the first loads, so its parasitics do not join at the pin"
+  }
+
+  set total [tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]]
+  if {!$total} {
+    error "no register behind $instance/core_clk"
+  }
+  set time 0.0
+  set slew 0.0
+  foreach load $loads {
+    lassign $load name count load_time load_slew pin_time pin_slew
+    set time [expr {$time + $pin_time * $count / $total}]
+    set slew [expr {$slew + $pin_slew * $count / $total}]
+  }
+  return [dict create pin $time slope $slew driver [get_full_name $driver] driver_slope $driver_slew first_loads $loads]
+}
+
+# Mean latency from the level's clock pin that its timing view measured (flow/abstract.tcl)
+proc view_clock {level corner} {
+  set path $::build_root/$level/views/${level}_$corner.clock
+  if {![file exists $path]} {
+    return [list "" "" "no timing view $path"]
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {core_clk registers (\d+) mean (-?[0-9.]+)} $text -> count latency]} {
+    return [list "" "" "$path gives no measured clock latency"]
+  }
+  return [list $count $latency ""]
+}
+
+# Each level's registers against its clock pin plus its view's mean latency. The registers are those that the
+# view counts, through the same procedure: flops and latches without clock gates and memories.
+proc view_latencies {corner views} {
+  set scene [string tolower $corner]
+  set ::clock_sources {}
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $::memories] core_clk] {
+    set level [expr {[regexp {^([^/]+)/} [get_full_name [$pin instance]] -> instance] ? $instance : "dfd_top"}]
+    dict lappend registers $level $pin [expr {[dict get $corners $scene] * 1e12}]
+  }
+
+  set port [sta::get_port_pin_error port core_clk]
+  set rows {}
+  foreach {level module} [list dfd_top dfd_top {*}$::partitions] {
+    if {![dict exists $registers $level]} {
+      error "core_clk reaches no register of $level"
+    }
+    set times [dict values [dict get $registers $level]]
+    set row [dict create level $level module $module flat_count [llength $times] flat [mean $times]]
+    if {$level eq "dfd_top"} {
+      dict set row pin [midway $port]
+      dict set row slope [late_slew $port]
+      dict set row first_loads {}
+    } else {
+      set row [dict merge $row [partition_pin $level [dict get $views $module spef] $scene [dict get $registers $level]]]
+    }
+    lassign [view_clock $module $corner] count latency problem
+    dict set row view_count $count
+    dict set row view $latency
+    dict set row problem $problem
+    lappend rows $row
+  }
+  return $rows
 }
 
 # Each pin's arrival is taken midway between its early and late arrival, as the flow's own clock reports take it
@@ -561,11 +815,18 @@ proc run_session {session views} {
     dict set summary port_registers $ports
   }
 
+  # Clock latency against the views
+  if {$mode eq "func"} {
+    dict set summary view_latency [view_latencies $corner $views]
+  }
+
   # Clock across the hierarchy, at SS in functional mode
   if {$mode eq "func" && $corner eq "SS"} {
     set arrivals [clock_arrivals]
     set clock [clock_summary $arrivals]
-    dict set clock partition_pins [partition_clock_pins]
+    foreach row [lrange [dict get $summary view_latency] 1 end] {
+      dict set clock partition_pins [dict get $row level] [dict get $row pin]
+    }
     foreach side {setup hold} sta_side {max min} {
       dict set clock ${side}_pair [pair_skew $sta_side]
       lassign [clock_skew_report $side] total text
@@ -611,6 +872,24 @@ proc session_problems {summary} {
         lappend problems "$session: $name has no timed $key path"
       } elseif {$value < 0} {
         lappend problems "$session: $name $key slack [format_slack $value] ps"
+      }
+    }
+  }
+  if {[dict exists $summary view_latency]} {
+    foreach row [dict get $summary view_latency] {
+      set level [dict get $row level]
+      if {[dict get $row problem] ne ""} {
+        lappend problems "$session: $level: [dict get $row problem]"
+        continue
+      }
+      set expected [expr {[dict get $row pin] + [dict get $row view]}]
+      set difference [expr {[dict get $row flat] - $expected}]
+      if {abs($difference) > $::view_latency_limit} {
+        lappend problems [format "%s: %s registers clock at %.1f ps, %+.1f ps from the pin (%.1f) plus the view's mean latency (%.1f), limit %.0f" \
+          $session $level [dict get $row flat] $difference [dict get $row pin] [dict get $row view] $::view_latency_limit]
+      }
+      if {[dict get $row flat_count] != [dict get $row view_count]} {
+        lappend problems "$session: $level has [dict get $row flat_count] registers on core_clk and its view counted [dict get $row view_count]"
       }
     }
   }
@@ -678,27 +957,11 @@ proc print_results {summaries} {
       puts [format "%-24s %7d %8.1f %8.1f %8.1f %8.1f" $group $count $low $mean $high $spread]
       dict set means $group $mean
     }
-    set line "behind the partitions' clock pins:"
+    set line "partitions' clock pins:"
     dict for {instance time} [dict get $clock partition_pins] {
       append line [format " %s %.1f" $instance $time]
     }
     puts "$line ps"
-
-    # The top balances its branches against each partition's pin plus the mean latency that its SS view measured
-    puts "partitions' registers against their views (ps): pin, view's mean latency, pin plus view, flat mean, flat less view"
-    foreach {instance module} $::partitions {
-      set path $::build_root/$module/views/${module}_SS.clock
-      set file [open $path]
-      set text [read $file]
-      close $file
-      if {![regexp {core_clk registers \d+ mean ([0-9.]+)} $text -> latency]} {
-        error "$path gives no measured clock latency"
-      }
-      set pin [dict get $clock partition_pins $instance]
-      set flat [dict get $means "$instance registers"]
-      puts [format "  %-11s %7.1f %7.1f %7.1f %7.1f %+6.1f" $instance $pin $latency [expr {$pin + $latency}] $flat \
-        [expr {$flat - $pin - $latency}]]
-    }
     puts [format "insertion %.1f ps (limit %.0f), latest late arrival %.1f ps, spread %.1f ps (limit %.0f)" \
       [dict get $clock insertion] $::insertion_limit [dict get $clock latest] [dict get $clock spread] $::skew_limit]
     foreach side {setup hold} {
@@ -707,6 +970,28 @@ proc print_results {summaries} {
     }
     puts [format "report_clock_skew, with clock gates and uncertainty: setup %.1f ps, hold %.1f ps" \
       [dict get $clock setup_report] [dict get $clock hold_report]]
+  }
+
+  foreach summary $summaries {
+    if {![dict exists $summary view_latency]} continue
+    puts ""
+    puts "core_clk registers against the views, [dict get $summary session] (ps, midway between early and late; slope late)"
+    puts [format "%-12s %7s %7s %8s %7s %8s %8s %8s %8s" Level "flat" "view" "pin" "slope" "view" "pin+view" "flat" "less"]
+    foreach row [dict get $summary view_latency] {
+      if {[dict get $row problem] ne ""} {
+        puts [format "%-12s %7d %s" [dict get $row level] [dict get $row flat_count] [dict get $row problem]]
+        continue
+      }
+      set expected [expr {[dict get $row pin] + [dict get $row view]}]
+      puts [format "%-12s %7d %7d %8.1f %7.1f %8.1f %8.1f %8.1f %+8.1f" [dict get $row level] [dict get $row flat_count] \
+        [dict get $row view_count] [dict get $row pin] [dict get $row slope] [dict get $row view] $expected \
+        [dict get $row flat] [expr {[dict get $row flat] - $expected}]]
+      foreach load [dict get $row first_loads] {
+        lassign $load name count time slew pin_time pin_slew flat
+        puts [format "  %-26s %5d registers, arrival %.1f, slope %.1f, pin %.1f, slope there %.1f, registers %s" \
+          $name $count $time $slew $pin_time $pin_slew [expr {$count ? [format %.1f $flat] : "-"}]]
+      }
+    }
   }
 
   puts ""

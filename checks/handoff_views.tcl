@@ -64,6 +64,15 @@ foreach mterm [$master getMTerms] {
 set file [open $handoff_dir/${level}_$corner.lib]
 set liberty [read $file]
 close $file
+
+# The view's head: written from the finished database, with its outputs timed through the port wire
+lassign [split $liberty \n] first second
+if {![string match "*From the finished database*" $first]} {
+  lappend misses "the Liberty view was not written from the finished database"
+}
+if {![string match "*Output tables timed at each load*" $second]} {
+  lappend misses "the Liberty view's output tables are not timed through the port wire"
+}
 set lib_pins {}
 foreach chunk [lrange [split [string map [list "pin(\"" \x01] $liberty] \x01] 1 end] {
   regexp {^([^"]+)"} $chunk -> name

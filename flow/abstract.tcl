@@ -3,6 +3,7 @@
 # before a partition is routed) or the finished one (final)
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source $flow_dir/clock_slope.tcl
 set_thread_count $threads
 
 # One corner a session, because with several loaded every view gets the slow clock-to-output
@@ -32,6 +33,16 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
   set note "Estimate from the placed database: ideal clock, placement parasitics"
 }
+
+# Clock port slope
+# The views have no driving cell, but an ideal edge on core_clk leaves the first buffers behind it 11 to 12 ps
+# faster than the top's driver does (run v1). A partition's core_clk gets the slope budget that the top holds its
+# clock pins to, and the top's the slope that its SDC's driving cell gives there (clock_slope.tcl).
+# write_timing_model bakes the slope into the clock arcs, which are scalars, and the clock latency below is
+# measured with it.
+set clock_slopes [set_clock_port_slope $corner]
+set timing_note [format "%s, core_clk slope %.2f ps rising and %.2f ps falling" $note {*}[dict values $clock_slopes]]
+puts "views: $timing_note"
 
 set views_dir $build_dir/views
 file mkdir $views_dir
@@ -105,15 +116,16 @@ set file [open $path w]
 puts -nonewline $file [join $text \n]
 close $file
 puts "views: limits on $limited pins"
-mark_source $path "/* $note */"
+mark_source $path "/* $timing_note */"
 
 # Clock latency
 # Liberty's clock tree paths are the earliest and the latest register, late-derated, so neither is where the
 # registers clock on average. The level above balances its own registers against this mean, taken from the pin
-# midway between early and late as the port budgets are. The view has no driving cell, so the pin is at 0.
+# midway between early and late as the port budgets are. The view has no driving cell, so the pin is at 0, with
+# the slope set above.
 lassign [::clock_arrival::measure core_clk] clock latencies
 set file [open $views_dir/${level}_$corner.clock w]
-puts $file "# $note"
+puts $file "# $timing_note"
 if {[dict size $latencies]} {
   set times [lmap {pin corners} $latencies { expr {[lindex [dict values $corners] 0] * 1e12} }]
   puts $file [format "core_clk registers %d mean %.2f min %.2f max %.2f" [llength $times] \
@@ -126,4 +138,13 @@ close $file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   mark_source $views_dir/$level.lef "# $note"
+}
+
+# Output tables through the port wire
+# write_timing_model leaves out the wire between an output's driver and its port, so a view from the finished
+# database gets its output tables timed again at each load through the extracted wire (view_outputs.tcl), and
+# the top is built from and handed off with those. The estimates from the placed and clock tree databases keep
+# the writer's tables. This comes last, because it takes the derates off and changes the outputs' loads.
+if {$stage eq "final"} {
+  source $flow_dir/view_outputs.tcl
 }

@@ -33,7 +33,10 @@ flow_block_views = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/view
   $(foreach corner,SS FF TT,$(call flow_out,$(block))/views/$(block)_$(corner).lib $(call flow_out,$(block))/views/$(block)_$(corner).clock))
 flow_block_gds = $(foreach block,$($(1)_BLOCKS),$(call flow_out,$(block))/6_final.gds)
 flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if $(filter cts,$(VIEW_STAGE)),5_cts.odb,4_place.odb))
-flow_hook = $(wildcard flow/$(1)/$(2).tcl)
+# A level's hook for a stage, and the files that the hook sources (LEVEL_STAGE_SOURCES)
+flow_hook = $(strip $(wildcard flow/$(1)/$(2).tcl) $($(1)_$(2)_SOURCES))
+dfd_top_cts_SOURCES := flow/dfd_top/memory_clock.tcl
+dfd_top_eco_SOURCES := flow/dfd_top/memory_clock.tcl
 flow_out = $(FLOW_BUILD)/$(1)
 stage_threads = $(if $(filter route eco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(THREADS))
 # A level with an ECO hook finishes from the ECO's database, any other from the route's
@@ -104,11 +107,12 @@ $(1)-finish: $(1)-$(call flow_routed,$(1))
 	  $(call flow_common,$(1)) $(call flow_hook,$(1),finish),\
 	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
-# Views for the level above and for hand-off, one corner a session
+# Views for the level above and for hand-off, one corner a session; from the finished database their output
+# tables are timed through the port wire in the same session (flow/view_outputs.tcl)
 $(1)-views: $(if $(filter final,$(VIEW_STAGE)),$(1)-finish,$(if $(filter cts,$(VIEW_STAGE)),$(1)-cts,$(1)-place))
 	$$(call flow_stage,$(1),views,$(call flow_out,$(1))/views/$(1)_TT.lib,\
 	  $(addprefix $(call flow_out,$(1))/,$(flow_view_db)) $(call flow_block_views,$(1)) flow/abstract.tcl \
-	  constraints/$(1).func.sdc $(call flow_common,$(1)),\
+	  flow/clock_slope.tcl flow/view_outputs.tcl constraints/$(1).func.sdc $(call flow_common,$(1)),\
 	  sh -c 'for corner in SS FF TT; do VIEW_STAGE=$(VIEW_STAGE) CORNER=$$$$corner $(OPENROAD) -no_init -exit flow/abstract.tcl || exit 1; done')
 endef
 

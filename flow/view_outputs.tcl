@@ -1,11 +1,11 @@
-# Hand-off Liberty of a level at one corner (CORNER = SS, FF or TT), rewritten in place with its output tables
-# timed at each load through the port's extracted wire
+# Output tables of a level's Liberty view at one corner, rewritten in place with each output timed at each load
+# through the port's extracted wire. Sourced by flow/abstract.tcl for a finished database, in the session that
+# has just written the view, so that the design is read and the clock port has its slope as for the view.
 
-source [file join [file dirname [file normalize [info script]]] common.tcl]
-set_thread_count $threads
-
-set corner $::env(CORNER)
-set path $::env(HANDOFF_DIR)/${level}_$corner.lib
+if {![info exists views_dir] || ![info exists timing_note]} {
+  error "view_outputs: source this from flow/abstract.tcl, which writes the view first"
+}
+set path $views_dir/${level}_$corner.lib
 
 # write_timing_model times an output with no load outside the block and adds its driver cell's own table for the
 # load, as if the driver's pin were the port. The wire to the port then keeps its no-load delay and does not shield
@@ -26,13 +26,7 @@ proc table_at {indices values load} {
   expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
 }
 
-# Design as the views are written
-# It is read before anything else, because the SDC sets globals of its own (inputs, outputs) at the top level.
-read_views $corner
-set ::writing_views 1
-read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_constraints func
+# Without derates, as the writer times the view
 unset_timing_derate
 
 # Outputs in the view

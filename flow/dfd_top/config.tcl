@@ -55,17 +55,18 @@ set scan_chains {{core_clk {scan_in[10] scan_in[11]} {scan_out[10] scan_out[11]}
 # mean latency the branches are balanced against; the flat clock report holds the whole to 595 and 100 ps.
 set clock_insertion_budget 595
 
-# A partition's registers clock at its pin plus the mean latency that its views measured at a corner
-proc view_clock_latency {master corner} {
+# A partition's registers clock at its pin plus the mean latency that its views measured at a corner (or the
+# latest or earliest: which = max or min)
+proc view_clock_latency {master corner {which mean}} {
   set lib [lsearch -inline -glob $::extra_libs($corner) */${master}_$corner.lib]
   set path [regsub {\.lib$} $lib .clock]
   set file [open $path]
   set text [read $file]
   close $file
-  if {![regexp {core_clk registers \d+ mean ([0-9.]+)} $text -> latency]} {
+  if {![regexp {core_clk registers \d+ mean ([0-9.]+) min ([0-9.]+) max ([0-9.]+)} $text -> mean min max]} {
     error "$path gives no measured clock latency, so the views did not come from a database with a clock tree"
   }
-  return [expr {$latency * 1e-12}]
+  return [expr {[set $which] * 1e-12}]
 }
 set clock_skew_budget 100
 set clock_cluster_size 10
@@ -73,6 +74,24 @@ set clock_cluster_diameter 30
 # 12 ps: flat sign-off with extracted parasitics read hold 7.2 ps (FF, scan shadows to scan inputs) and 9.9 ps
 # (tile_tuser, functional mode at SS) worse than the flow's 6 ps margin in run s7
 set hold_margin 12
+# The tile banks' memories clock this long before the mean of the registers that they exchange data with, at SS
+# (floorplan document, section Field clock)
+set memory_lead 55e-12
+# and keeps the limits of the flat timing check (100 ps on register-pair skew and on the spread over every sink)
+# with the 10 ps that the design keeps. The spread is taken to the latest register, and the latest sinks are the
+# partitions' memories, up to 15 ps after their latest register (k11). The clock tree stage and the ECO each keep
+# room of their own below these for what follows them (flow/dfd_top/memory_clock.tcl).
+set memory_pair_skew 90e-12
+set memory_spread 75e-12
+# Margins that keep release 1.0's sign-off figures (top setup +6.96 ps and hold +7.61 ps, run t25) by design.
+# The ECO's hold repair works on its own extraction, and the detailed route after it cost hold up to 7.1 ps
+# at sign-off (s18: five tile-input paths 1.1 ps short at FF on a 6 ps margin; t25: +7.61 ps on 10), so the
+# margin is 7.61 + 7.1, rounded up.
+set eco_hold_margin 15
+# The finish stage times the ECO's extraction, which is what sign-off reads: in t25 its last figure, +6.963 ps,
+# was sign-off's to the femtosecond. Vt swaps there go on while the worst setup path is under this threshold,
+# release 1.0's +6.96 ps rounded up.
+set finish_setup_threshold 7.0
 # The stock tree leaves the top's registers spread over 180 ps (runs t1 to t3), and hold repair then needs more
 # than the tool's cap of 20% of the instances
 set hold_buffer_percent 60

@@ -1,7 +1,7 @@
 # Top clock trunk: core_clk from the southwest corner to the centre of the slice quad, with branches to the
 # slices, the selector, the spine stations, the tile-bank field and the east I/O channel. The tree builder then
 # builds only the register trees below the trunk's taps, and balance_clock_tree delays each branch to meet the
-# partitions' registers.
+# partitions' registers. The field hangs on one root of its own, whose delay all its sinks share.
 
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -92,7 +92,6 @@ foreach iterm [$port_net getITerms] {
 set root [trunk_buffer root BUFx16f_ASAP7_75t_SL $root_x $root_y $port_net]
 set to_centre [trunk_buffer to_centre BUFx24_ASAP7_75t_SL $field_x $south_channel_y $root]
 set to_south [trunk_buffer to_south BUFx24_ASAP7_75t_SL $field_x $south_channel_y $root]
-set to_field [trunk_buffer to_field BUFx16f_ASAP7_75t_SL $field_x $south_channel_y $root]
 set spine_entry [trunk_buffer spine_entry BUFx24_ASAP7_75t_SL $field_x $spine_y $to_centre]
 set centre [trunk_buffer centre BUFx24_ASAP7_75t_SL $centre_x $spine_y $spine_entry]
 set slices_west [trunk_buffer slices_west BUFx16f_ASAP7_75t_SL $west_x $spine_y $centre]
@@ -160,6 +159,13 @@ proc legalise_and_estimate {} {
 # builder does not balance a gated branch against a plain one. The channels north and south of the quad
 # (cost station bits beside the selector's pins) get taps of their own, because on the spine's tap those few
 # registers 90 um away set the whole tree's delay.
+# The column source's registers go to the field's taps wherever they are placed (the write bus in the west
+# channel, the launch register in the spine), so that they share the field's root with the memories. Only the
+# tile stream's port registers keep the west tap.
+proc column_source_sink {name} {
+  expr {[string match u_column_source.* $name] && ![regexp {^u_column_source\.u_tile_input\.(pin_|tile_tready)} $name]}
+}
+set last_channel [expr {[llength $field_channels] - 1}]
 set slice_north_top [tcl::mathfunc::max {*}[lmap slice $slices { [$slice getBBox] yMax }]]
 set groups [dict create]
 foreach sink $sinks {
@@ -174,7 +180,20 @@ foreach sink $sinks {
     } else {
       set net $slices_east
     }
-    [$inst findITerm $pin] connect $net
+    # Each partition's clock pin has a BUFx4f of its own beside the branch buffer as its last stage, the driver
+    # that the partitions' views take for their clock slope budget (flow/clock_slope.tcl). Delay for the branch
+    # goes in front of the pin too, and is of the same cell, so the pin's driver stays that cell.
+    set branch_buffer [$block findInst [regsub {^clknet_} [$net getName] clkbuf_]]
+    lassign [$branch_buffer getLocation] branch_x branch_y
+    set label [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clkbuf_delay_pin_$label]
+    set driven [odb::dbNet_create $block clknet_delay_pin_$label]
+    $driven setSigType CLOCK
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $driven
+    $driver setLocation $branch_x $branch_y
+    $driver setPlacementStatus PLACED
+    [$inst findITerm $pin] connect $driven
     continue
   }
   if {![$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -184,10 +203,14 @@ foreach sink $sinks {
   set side [expr {$x < $centre_x * $units ? "west" : "east"}]
   set quarter [expr {$x < $centre_x * $units ? ($x < $west_x * $units ? "west_outer" : "west_inner") \
     : ($x < $east_x * $units ? "east_inner" : "east_outer")}]
-  if {$x < $bank_west} {
+  if {[string match u_column_source.launch_* [$inst getName]]} {
+    set region launch
+  } elseif {$x < $bank_west && ![column_source_sink [$inst getName]]} {
     set region west
   } elseif {$x < $slice_west} {
     set region field_[field_channel $x]
+  } elseif {[column_source_sink [$inst getName]]} {
+    set region field_$last_channel
   } elseif {$x >= $selector_east} {
     set region east
   } elseif {$y >= $slice_north_top} {
@@ -200,12 +223,27 @@ foreach sink $sinks {
   dict lappend groups ${region}_$kind [$inst findITerm $pin]
 }
 
-# Taps, beside their registers, in the field on the middle line of their channel. The west I/O channel's
-# registers (tile input) hang on the root, next to them. The spine's outer east quarter, with the cost
-# stations in the corner between slice and selector, hangs on the centre, one stage up, because its tree
-# came out 60 ps slower than any other branch (run t8).
+# Field root
+# Every tap west of the slices hangs on one root in the field's middle channel, fed from the trunk's root,
+# and the field's delay to the partitions goes in front of that root. Each tap then carries only its own
+# trim, so a memory and the registers that write and read it share the clock down to the root. In release 1.0
+# each field tap had its own chain of up to ten delay buffers, and a memory's pairs lost about 63 ps to OCV.
+set field_sinks {}
+dict for {group iterms} $groups {
+  if {[regexp {^(west|field_\d+|launch)_} $group]} {
+    lappend field_sinks {*}$iterms
+  }
+}
+set field_root_y [expr {[tcl::mathop::+ {*}[lmap iterm $field_sinks { lindex [[$iterm getInst] getLocation] 1 }]] \
+  / double([llength $field_sinks]) / $units}]
+set field_root_x [microns [expr {[tcl::mathop::+ {*}[lindex $field_channels [expr {min(1, $last_channel)}]]] / 2}]]
+set field_root [trunk_buffer field BUFx16f_ASAP7_75t_SL $field_root_x $field_root_y $root]
+
+# Taps, beside their registers, in the field on the middle line of their channel. The spine's outer east
+# quarter, with the cost stations in the corner between slice and selector, hangs on the centre, one stage up,
+# because its tree came out 60 ps slower than any other branch (run t8).
 set tap_buffer BUFx12f_ASAP7_75t_R
-set branches [dict create west $root east $to_east south $to_east north_west $slices_west \
+set branches [dict create west $field_root east $to_east south $to_east north_west $slices_west \
   north_east $slices_east spine_west_outer $slices_west spine_west_inner $slices_west \
   spine_east_inner $slices_east spine_east_outer $centre]
 set taps [dict create]
@@ -215,7 +253,7 @@ dict for {group iterms} $groups {
     / double([llength $iterms]) / $units}]
   set tap_y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]] \
     / double([llength $iterms]) / $units}]
-  set branch [expr {[dict exists $branches $region] ? [dict get $branches $region] : $to_field}]
+  set branch [expr {[dict exists $branches $region] ? [dict get $branches $region] : $field_root}]
   if {[regexp {^field_(\d+)$} $region -> channel]} {
     set tap_x [microns [expr {[tcl::mathop::+ {*}[lindex $field_channels $channel]] / 2}]]
   }
@@ -308,12 +346,15 @@ proc partition_arrivals {} {
 
 # Delay buffers in front of each root pin that is early, up to six rounds, until every group is within 8 ps of
 # the target (the latest group). The count is rounded to the nearest, because a partition's buffer went 23 to
-# 31 ps past the target when any shortfall got one (run t12). A buffer in front of a partition's pin gives about
-# 40 ps, 54 ps at the selector, and one in front of a tap 23 ps (t12).
+# 31 ps past the target when any shortfall got one (run t12). A buffer in front of a tap gives about 23 ps (t12).
+# A partition's pin already has a BUFx4f of its own, and a new one goes between it and the pin, so that the old
+# one then drives only the new one's input beside it: about the same step as at a tap. (Without the pin's own
+# buffer the first in front of a slice gave 40 ps and of the selector 54 ps, and in tree t28 the selector went
+# from 26 ps early to 29 ps late on one.)
 proc align_groups {label groups {with_partitions 0}} {
   set tap_step 23e-12
-  set partition_step 40e-12
-  set selector_step 54e-12
+  set partition_step 23e-12
+  set selector_step 23e-12
   set tolerance 8e-12
   set measure {
     set arrivals [group_arrivals $groups]
@@ -336,6 +377,11 @@ proc align_groups {label groups {with_partitions 0}} {
       set inst [$db_pin getInst]
       set master [$inst getMaster]
       set step [expr {![$master isBlock] ? $tap_step : ([$master getName] eq "dfd_selector" ? $selector_step : $partition_step)}]
+      set cell BUFx4f_ASAP7_75t_R
+      if {[string match clkbuf_trunk_tap_launch_* [$inst getName]]} {
+        set step $::launch_step
+        set cell BUFx4f_ASAP7_75t_SL
+      }
       set count [expr {int($short / $step + 0.5)}]
       if {!$count} continue
 
@@ -352,7 +398,7 @@ proc align_groups {label groups {with_partitions 0}} {
       set location [list [microns $x] [microns $y]]
       set name [string map {. _ / _ \\ "" [ _ ] _} $root]
       for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin -location $location \
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
           -buffer_name clkbuf_delay_${label}_${round}_${index}_$name -net_name clknet_delay_${label}_${round}_${index}_$name
       }
       incr added $count
@@ -365,6 +411,14 @@ proc align_groups {label groups {with_partitions 0}} {
     puts [format "cts: %s %s at %.1f ps (target %.1f ps)" $label $root [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
   }
 }
+
+# The launch register's tap takes SLVT delay buffers (about 13 ps each at SS, as in the ECO). The field's other
+# delay is RVT cells, which at FF keep about 0.45 of their delay at SS, while the spine's trunk, which clocks the
+# broadcast stations, is mostly wire and SLVT and keeps about 0.66. Aligned at SS on RVT, the launch register
+# clocked 45 ps before the west station at FF, and hold repair padded that hop with 375 buffers (tree t28). SLVT
+# keeps about 0.69, so at FF the launch register clocks nearer the stations that it feeds, and later than the
+# word registers that feed it through the column reader's multiplexers.
+set launch_step 13e-12
 
 proc is_tap {inst} {
   regexp {^(clone_\d+_)?clkbuf_trunk_tap_} [$inst getName]
@@ -400,7 +454,8 @@ proc balance_clock_tree {} {
   # the field to the selector (200 um) slowed the whole field branch.
   set trunk {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_trunk_* [$inst getName]] && ![string match clkbuf_trunk_tap_* [$inst getName]]} {
+    if {[string match clkbuf_trunk_* [$inst getName]] && ![string match clkbuf_trunk_tap_* [$inst getName]]
+        && [$inst getName] ne "clkbuf_trunk_field"} {
       lappend trunk $inst
     }
   }
@@ -412,6 +467,10 @@ proc balance_clock_tree {} {
       list [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}] $buffer
     }]
     set nearest [lindex [lsort -integer -index 0 $ranked] 0 1]
+    # A field tap's clone stays on the field's root
+    if {[regexp {^clone_\d+_clkbuf_trunk_tap_(west|field_\d+|launch)_} [$inst getName]]} {
+      set nearest [$block findInst clkbuf_trunk_field]
+    }
     set input [$inst findITerm A]
     $input disconnect
     $input connect [[$nearest findITerm Y] getNet]
@@ -419,34 +478,14 @@ proc balance_clock_tree {} {
   }
   estimate_parasitics -placement
 
-  # The memories' model holds every input 50 ps past the clock at every corner, and on the register leaf the
-  # memories clocked after their write-data registers, which took 3,247 hold buffers at their inputs in t19 (2,933
-  # at wd_in), most of them for FF. Each memory's own buffer therefore hangs on its tap, ahead of the register
-  # tree's levels, so that the memory clocks before the registers that feed it. Its read data gains the same time.
+  # Memories on the field's root until memory_lead hangs each on its own bank's clock
+  set field_net [[[$block findInst clkbuf_trunk_field] findITerm Y] getNet]
   foreach inst [$block getInsts] {
     if {![string match clkbuf_memory_* [$inst getName]]} continue
     set input [$inst findITerm A]
-    set net [$input getNet]
-    set tap ""
-    for {set depth 0} {$depth < 100 && $tap eq ""} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || [string match clkbuf_trunk_* [$driver getName]] && ![is_tap $driver]} {
-        error "clock trunk: [$inst getName] hangs below no tap"
-      }
-      if {[is_tap $driver]} {
-        set tap $driver
-      } else {
-        set net [[$driver findITerm A] getNet]
-      }
-    }
     $input disconnect
-    $input connect [[$tap findITerm Y] getNet]
-    puts "cts: [$inst getName] moved to [$tap getName]"
+    $input connect $field_net
+    puts "cts: [$inst getName] moved to the field's root"
   }
   legalise_and_estimate
 
@@ -479,5 +518,91 @@ proc balance_clock_tree {} {
       align_groups gates[incr index] $members
     }
   }
+
+  # The field's taps among themselves, then the field as one branch against the rest
+  set field_taps [dict filter $branches script {pin branch} { regexp {clkbuf_trunk_tap_(west|field_\d+|launch)_} $branch }]
+  align_groups field $field_taps
+  set branches [dict map {pin branch} $branches {
+    expr {[dict exists $field_taps $pin] ? "clkbuf_trunk_field/A" : $branch}
+  }]
   align_groups branch $branches 1
+  memory_lead
+}
+
+# Memory lead
+# The memories' model holds every input 50 ps past the clock at every corner. Each memory's own buffer hangs on the
+# net that clocks its bank's window gate, so that it shares every stage but its last with its word registers and
+# parts from the bank's other registers only below the field's root. It then clocks before them by the gate, the
+# gate's buffer and the tree below it, and RVT delay buffers trim that to the designed lead, or further where the
+# pair skew or the spread needs it (flow/dfd_top/memory_clock.tcl; floorplan document, section Field clock). RVT
+# keeps the lead's share at FF that of the register path: a chain of 15 SLVT buffers from the field's root, tried
+# first, clocked the memories 50 ps early at SS and 36 ps late at FF, and hold repair padded 1,918 write data
+# inputs (tree t27).
+source $::flow_dir/dfd_top/memory_clock.tcl
+set ::memory_room 5e-12
+
+proc memory_lead {} {
+  set block [ord::get_db_block]
+  set step 23e-12
+  set memories {}
+  foreach memory [get_cells -filter "ref_name == fakeram_256x64"] {
+    set clock_pin [get_pins -of_objects $memory -filter "lib_pin_name == clk"]
+    set buffer ""
+    foreach iterm [[[sta::sta_to_db_pin $clock_pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
+      error "clock trunk: [get_full_name $clock_pin] has no clock buffer of its own"
+    }
+    set memory_name [[[sta::sta_to_db_pin $clock_pin] getInst] getName]
+    set gate [$block findInst [regsub {u_sram\.u_ram$} $memory_name u_window_gate.u_icg]]
+    if {$gate eq "NULL"} {
+      error "clock trunk: no window gate beside [get_full_name $memory]"
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$gate findITerm CLK] getNet]
+    dict set memories [get_full_name $memory] [list $clock_pin $buffer [memory_partner_clocks $memory] 0]
+  }
+  legalise_and_estimate
+  set latest [latest_register]
+  dict for {name entry} $memories {
+    lassign $entry clock_pin buffer partners count
+    memory_report "cts: before delay" $name [memory_timing $clock_pin $partners $latest]
+  }
+
+  # Rounds of delay buffers, each followed by one legalisation. The lead rounds to the nearest buffer; a limit
+  # takes as many as it needs.
+  for {set round 1} {$round <= 3} {incr round} {
+    set added 0
+    set latest [latest_register]
+    dict for {name entry} $memories {
+      lassign $entry clock_pin buffer partners count
+      set timing [memory_timing $clock_pin $partners $latest]
+      lassign $timing lead skew worst spread
+      set by_lead [expr {int(($lead - $::memory_lead) / $step + 0.5)}]
+      set by_limits [expr {int(ceil(([memory_short [list 0.0 $skew $worst $spread]]) / $step))}]
+      set more [expr {max($by_lead, $by_limits)}]
+      if {$more <= 0} continue
+      lassign [$buffer getLocation] x y
+      set label [string map {. _ \\ "" [ _ ] _} [$buffer getName]]
+      for {set index 0} {$index < $more} {incr index} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins [$buffer getName]/A] \
+          -location [list [microns $x] [microns $y]] \
+          -buffer_name clkbuf_delay_lead_${round}_${index}_$label -net_name clknet_delay_lead_${round}_${index}_$label
+      }
+      dict set memories $name [list $clock_pin $buffer $partners [expr {$count + $more}]]
+      incr added $more
+    }
+    if {!$added} break
+    legalise_and_estimate
+  }
+
+  set latest [latest_register]
+  dict for {name entry} $memories {
+    lassign $entry clock_pin buffer partners count
+    memory_report "cts: $count delay buffers" $name [memory_timing $clock_pin $partners $latest]
+  }
 }

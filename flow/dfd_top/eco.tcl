@@ -6,7 +6,8 @@
 # it, is brought to the partitions' mean on the extracted parasitics, measured after every edit. Late branches
 # get RVT delay buffers swapped to SLVT of the same footprint, and early ones delay buffers more. Nothing is
 # removed, because removing a buffer from a routed net stops the incremental global route (GRT-0703). The
-# memories stay ahead of their registers, where the clock tree stage put them.
+# field's root goes first, so that the field's delay stays in front of it and shared, and each memory is then
+# brought back to its designed lead.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name =~ dfd_s*"] \
   -filter "lib_pin_name == core_clk"]
 if {[llength $partition_pins] != 5} {
@@ -131,10 +132,36 @@ proc delay_early {inst loads pins {target ""}} {
   }
 }
 
-# Taps first, then the clock gates below them
+# The field's root first, then the taps, then the clock gates below them
+proc below_field_root {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver getName] eq "clkbuf_trunk_field"} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+set field_root [$block findInst clkbuf_trunk_field]
+if {$field_root eq "NULL"} {
+  error "eco: the field has no root clkbuf_trunk_field"
+}
+set field_pins {}
 set tap_pins [dict create]
 set gate_pins [dict create]
 dict for {pin corners} $register_arrivals {
+  if {[below_field_root $pin]} {
+    lappend field_pins $pin
+  }
   set tap [clock_ancestor $pin is_tap]
   if {$tap eq ""} continue
   dict lappend tap_pins $tap $pin
@@ -143,8 +170,10 @@ dict for {pin corners} $register_arrivals {
     dict lappend gate_pins $gate $pin
   }
 }
+swap_to_target "field root" $field_pins [delays_before $field_root A clkbuf_delay_branch_*]
+delay_early $field_root [get_pins clkbuf_trunk_field/A] $field_pins
 dict for {tap pins} $tap_pins {
-  swap_to_target "tap [$tap getName]" $pins [delays_before $tap A clkbuf_delay_branch_*]
+  swap_to_target "tap [$tap getName]" $pins [delays_before $tap A clkbuf_delay_*]
   delay_early $tap [get_pins -of_objects [get_cells [$tap getName]] -filter "lib_pin_name == A"] $pins
 }
 dict for {gate pins} $gate_pins {
@@ -221,16 +250,14 @@ dict for {leaf pins} $apart {
 }
 
 # Memories
-# Flat timing takes a pair's skew with the 5% derate on both clock paths below the root, about 55 ps at these
-# arrivals, so a memory and a register that it exchanges data with must clock within about 45 ps of each other.
-# In t22 the memories stood 30 ps before the partitions' mean, up to 65 ps before their latest registers, which
-# gave pair skews up to 120.7 ps (k8). Each memory is now brought to 20 ps before the latest register on its
-# inputs or outputs. That still clocks it ahead of the registers that write it, and hold repair below pads the rest.
-set memory_lead 20e-12
-proc latest_arrival {pins} {
-  sta::worst_slack_cmd max
-  tcl::mathfunc::max {*}[lmap pin $pins { dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss }]
-}
+# Each memory is brought back to its designed lead before the mean of the registers on its inputs and outputs, or
+# further where its pair skew or the spread needs it (flow/dfd_top/memory_clock.tcl), measured here on the
+# extracted parasitics, since the edits above move those registers. A memory is only ever delayed, because one
+# that clocks early has no buffer to take away. The SLVT buffers step about 12.5 ps, so a lead within 7 ps of the
+# design stands.
+source $flow_dir/dfd_top/memory_clock.tcl
+set ::memory_room 5e-12
+set latest [latest_register]
 set sized [dict create]
 foreach memory [get_cells -filter "ref_name =~ fakeram*"] {
   set clock_pin [get_pins -of_objects $memory -filter "lib_pin_name == clk"]
@@ -238,24 +265,20 @@ foreach memory [get_cells -filter "ref_name =~ fakeram*"] {
   if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
     error "eco: [get_full_name $clock_pin] has no clock buffer of its own"
   }
-  set inputs [get_pins -of_objects $memory -filter "direction == input && lib_pin_name != clk"]
-  set outputs [get_pins -of_objects $memory -filter "direction == output"]
-  set registers [concat [sta::find_fanin_insts $inputs 1 1 0 0 0 0] [sta::find_fanout_insts $outputs 1 1 0 0 0 0]]
-  set register_clocks {}
-  foreach register [lsort -unique $registers] {
-    if {[get_full_name $register] eq ""} continue
-    foreach pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"] {
-      lappend register_clocks $pin
-    }
+  set partners [memory_partner_clocks $memory]
+  set timing [memory_timing $clock_pin $partners $latest]
+  memory_report "eco: before delay" [get_full_name $memory] $timing
+  lassign [$buffer getLocation] x y
+  set name [string map {. _ / _ \\ "" [ _ ] _} [$buffer getName]]
+  for {set count 0} {$count < 8} {incr count} {
+    lassign $timing lead skew worst spread
+    if {$lead - $memory_lead <= $delay_tolerance && [memory_short [list 0.0 $skew $worst $spread]] <= 0} break
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name clkbuf_delay_eco_${count}_$name -net_name clknet_delay_eco_${count}_$name
+    set timing [memory_timing $clock_pin $partners $latest]
   }
-  if {![llength $register_clocks]} {
-    error "eco: [get_full_name $memory] exchanges data with no register"
-  }
-  set latest [latest_arrival $register_clocks]
-  puts [format "eco: %s, latest of %d registers at %.1f ps" [get_full_name $memory] [llength $register_clocks] \
-    [expr {$latest * 1e12}]]
-  delay_early $buffer [get_pins -of_objects [get_cells [$buffer getName]] -filter "lib_pin_name == A"] \
-    [list $clock_pin] [expr {$latest - $memory_lead}]
+  memory_report "eco: $count delay buffers" [get_full_name $memory] $timing
 }
 
 # Clock leaves
@@ -289,8 +312,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # Hold at both corners, with scan_en free as in the route stage, so that the scan paths that shift mode times are
 # repaired too
 unset_case_analysis [get_ports scan_en]
-# The margin is 10 ps, because 6 left five tile-input paths 1.1 ps short at FF after the detailed route (s18)
-repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent
+# The margin (eco_hold_margin, in the level's config) covers what the detailed route after this stage costs hold
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 
 report_check_types -max_slew -max_capacitance -violators > [report_file eco.electrical.rpt]

@@ -6,8 +6,8 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Last setup repair
 # The ECO's detailed route left one path 0.24 ps past the setup limit in t23 (func, SS). While the worst setup
-# path is within 5 ps of its limit, its slowest RVT or LVT cell goes to SLVT, timed on the ECO database's
-# extraction. The kit's Vt variants differ only in their implant layer, so the wires stay as they are.
+# path's slack is under finish_setup_threshold (the level's config), its slowest RVT or LVT cell goes to SLVT,
+# timed on the ECO database's extraction. The kit's Vt variants differ only in their implant layer, so the wires stay as they are.
 # repair_timing can't do this here: without the global router open it crashed in the router's callback for
 # changed nets, and with it open it dropped those nets' wires, and routing them again among the other wires drew
 # 503,016 violations in the detailed router's first pass. replace_cell with the router open keeps them.
@@ -54,7 +54,7 @@ proc worst_setup_path {} {
 
 for {set count 0} {$count < 20} {incr count} {
   lassign [worst_setup_path] slack cells
-  if {$slack >= 5 || ![llength $cells]} break
+  if {$slack >= $finish_setup_threshold || ![llength $cells]} break
   lassign [lindex $cells 0] delay inst master
   puts "finish: setup $slack ps, $inst to $master"
   replace_cell [get_cells $inst] $master

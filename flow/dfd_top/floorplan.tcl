@@ -112,7 +112,12 @@ foreach inst [memory_insts] {
 # Pins: tile stream west, depth stream east, clock entry at the southwest corner,
 # AHB under the SRAM field, test ports under the selector's channel
 spread_pins {core_clk core_rst_n} south $core_margin [expr {$field_x - 1.0}]
-spread_pins [concat fab_clk ahb_hresetn [bus_bits ahb_h*]] south $field_x $quad_x
+# The AHB group's second slot stays free, where ahb_hresetn once stood twice, so that every pin keeps the
+# place that release 1.0 gave it
+set ahb_pins [bus_bits ahb_h*]
+set ahb_step [expr {($quad_x - $field_x) / double([llength $ahb_pins] + 2)}]
+spread_pins fab_clk south $field_x [expr {$field_x + $ahb_step}]
+spread_pins $ahb_pins south [expr {$field_x + 2 * $ahb_step}] $quad_x
 spread_pins [concat scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]] south \
   $selector_x [expr {$selector_x + $selector_width}]
 spread_pins [concat [bus_bits tile_tdata*] tile_tvalid tile_tlast tile_tuser tile_tready] west \
