@@ -140,3 +140,57 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - Bench ``fab_reset_commit``: a commit or an enable at offsets from the first
        transfer after the reset to after the tile's last column, each followed by a tile
        checked against the model with the kernels software believes are loaded.
+   * - J1
+     - Found in the review of the release 1.1 job. A clock branch for each bank cannot hold
+       the tile input's write bus, which feeds every bank, or the word registers, which
+       all feed one launch register, so the worst pairs of the earlier builds (write
+       address to banks 1 and 6, 148.2 and 120.7 ps) would stay where they are.
+     - serious
+     - One field branch below one root for the memories, the write bus, the queues, the
+       address and word registers, the column reader and the launch register; each memory
+       takes only its own last stage, hung on its bank's window-gate clock.
+     - Flat timing k12 on t31, after the ECO, with the pairs from the write bus to each
+       memory, from the memories to the word registers, from the word registers to the
+       launch register and from the launch register to the stations.
+   * - J2
+     - Found in the same review. The ECO's memory rule brought each memory to 20 ps before
+       its latest register, which undoes a lead designed at the clock tree stage, and the
+       job was to be judged on estimates that missed extraction by 20 to 70 ps.
+     - serious
+     - The ECO's rule takes the designed lead and the pair-skew and spread limits, on the
+       extraction (``flow/dfd_top/memory_clock.tcl``, shared with the clock tree stage).
+       Hold buffers and pair skew are judged on the extracted flat run.
+     - ``flow/report_cells.py`` on t31 and t26; flat timing k12.
+   * - J3
+     - Found in the same review. The targets took 1,687 as the whole count though the tree
+       stage had left 1,062 more, the spread over every sink was not judged though an
+       early memory raises it, a lead at FF is 0.58 of its size at SS, and the release's
+       setup came from a 5 ps finish threshold.
+     - serious
+     - t25's build counted by kind (t26); the floor of padding derived from the hold, the
+       FF lead and both limits (floorplan document, section Field clock); the spread held
+       by the memory rule; the ECO's hold margin (15 ps) and the finish threshold (7.0 ps)
+       set from release 1.0's margins.
+     - ``flow/report_cells.py`` on t26 and t31; k12's spread; sign-off s45.
+   * - J4
+     - Found in the same review. ``write_timing_model`` drops derating factors; a clock
+       transition in the views would make the hand-off port check, which times the netlist
+       with an ideal clock port, miss by 11 to 13 ps; no slew target governs the trunk at
+       the partitions' clock pins.
+     - serious
+     - Views stay underated and the integration notes say which derates to apply; the port
+       check takes the view's clock transition; a slope budget at each partition pin, which
+       the top's tree keeps with a BUFx4f of its own at each pin; the latencies stated.
+     - ``make handoff`` (h6); the flat check's comparison of each level's registers with
+       its pin plus its view, at SS and FF (k12).
+   * - J5
+     - Found in the same review. The record check holds the main figures within 2% of
+       ``runs/signoff.csv``, and the job moves the top's cell area by about 3%; placing
+       ``ahb_hresetn`` once changes the pin spreading step.
+     - serious
+     - The record is renewed with ``--record --only`` from the build before the clean run;
+       the AHB group is spread in two calls with its second slot left free, so every pin
+       keeps release 1.0's position.
+     - Pin map of t31 against t26 (p10: 221 pins at the floorplan, none moved). The record
+       renewal and the clean run belong to the release, which is not cut yet (README,
+       section Release 1.1).

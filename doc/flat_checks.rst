@@ -93,6 +93,31 @@ purpose, so its figure is printed for the record and not judged.
    * - Setup and hold skew on the worst path into a register
      - 100
 
+Registers against the views
+---------------------------
+
+The top balances its tree against each partition's registers, which it takes at the
+partition's clock pin plus the mean latency that the partition's view measured
+(``views/LEVEL_CORNER.clock``), and the SoC takes the top's own view the same way. In each
+functional session (SS and FF) the script compares, for each level, the mean arrival of its
+registers in the flat design (flops and latches, without clock gates and memories, as the
+view counts them) with the pin's arrival plus the view's mean. The check fails on a
+difference over 2 ps, on a level whose register count differs from its view's, and on a
+view with no measured latency.
+
+OpenSTA times no hierarchical pin, so the pin's arrival is taken from the first cells behind
+it. For each first load, the wire from the top's driver to that load is split at the pin by
+the Elmore delay on either side (the partition's share from its own SPEF, the whole from the
+joined parasitics), and the arrival at the pin is the driver's plus the top's share of the
+delay to the load. Each first load gives its own figure, weighted by the registers behind
+it, so the partition's internal wire is counted once, inside the view's latency. The slope
+at the pin is interpolated the same way on the squares of the slews, and is printed with
+each level as the slope that the top's tree gives the pin, against the budget that the view
+was written with (integration notes, section Clock slope and latency of the views). Release
+1.0's column "flat less view" added the view's latency to the later first load's arrival,
+after the partition's internal wire, and so counted that wire twice and took one load for
+both (run v1).
+
 Bus latency in netlist simulation
 ---------------------------------
 

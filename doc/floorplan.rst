@@ -187,6 +187,109 @@ on to the east I/O channel. A third feeds the taps of the field's channels. The 
 of t5 to t10 the buffers as placed. ``fab_clk`` enters beside the AHB pins and only clocks
 the AHB block.
 
+Field clock
+-----------
+
+Every sink of the tile-bank field hangs below one root buffer, ``clkbuf_trunk_field``, in
+the field's middle channel and fed from the trunk's root: the memories, the tile input's
+write bus, every bank's queue, address and word registers, the column reader and the launch
+register. The delay that balances the field against the partitions stands in front of that
+root, so that all the field's sinks share it. Below the root, each field channel has a tap
+for its plain registers and one for its clock gates, and the launch register has a tap of
+its own. Each memory's own clock buffer hangs on the net that clocks its bank's window
+gate, so that it shares every stage but its last with the bank's word registers. Delay
+buffers in front of that buffer set the memory's lead (``flow/dfd_top/memory_clock.tcl``,
+used by the clock tree stage and again by the ECO on the extracted parasitics).
+
+Least padding at a memory input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory model holds every input 50 ps past its clock at every corner, and the
+constraints add 8 ps of hold uncertainty. A register *r* that launches into a memory *m*
+meets hold at FF when
+
+    *A*\ :sub:`r,early` + *t*\ :sub:`CQ` + *t*\ :sub:`logic` + *p* ≥ *A*\ :sub:`m,late` + 50 + 8 − *c*
+
+where *A* are the clock arrivals with the 5% derates, *c* the pessimism that the two clock
+paths share (late less early at their last common pin), *t*\ :sub:`logic` the gates on the
+path and *p* the padding. Writing the memory's lead as *ℓ* (the register's arrival less the
+memory's, each midway between early and late) and *o* for the derate on the paths that the
+two do not share (half of late less early on each, less *c*), the least padding is
+
+    *p* = 58 − *t*\ :sub:`CQ` − *t*\ :sub:`logic` − *ℓ*\ :sub:`FF` + *o*\ :sub:`FF`
+
+The lead is bounded at SS by the flat check's limits, of which the design keeps 10 ps:
+
+* pair skew: *ℓ*\ :sub:`SS` + *o*\ :sub:`SS` ≤ 90 ps against the latest register that the
+  memory exchanges data with, and the earliest register's own figure the other way
+  (the memory later than it) ≤ 90 ps;
+* spread: the memory's arrival no more than 90 ps before the latest sink of the design,
+  which is a partition's memory, up to 15 ps after that partition's latest register (k11).
+
+A lead at FF is about 0.58 of its size at SS (the field's clock path is mostly RVT and LVT
+cells, whose delay at FF is 0.45 to 0.6 of that at SS), and so is the derate term.
+
+The figures, from the clock tree database of t30 (placement parasitics), with bank 0's
+memory and three of its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Shared to
+     - *o* at SS (ps)
+     - *o* at FF (ps)
+     - Lead allowed at SS (ps)
+   * - word register (read data)
+     - the window gate's clock net
+     - 20.3
+     - 9.6
+     - 69.7
+   * - entry data register (write data)
+     - the gated tap's tree
+     - 31.1
+     - 15.5
+     - 58.9
+   * - tile input's write address (write bus)
+     - the field's root
+     - 45.8
+     - 24.4
+     - 44.2
+
+The clock-to-output of the launching scan flop (SDFHx1, RVT) is 37.7 to 38.9 ps at FF
+with the early derate, and the gates in front of a memory input (an OA222 and an inverter
+or an OAI21 between the bank's entries and the write bus) take 23 to 25 ps.
+
+With the field's registers clocked alike, the limits leave a lead of 44 ps at SS against
+the write bus, whose pairs share only the field's root (90 − 45.8), and more against the
+bank's own registers. At FF that is about 0.58 × 44 ≈ 25 ps, and the least padding is
+
+* the write bus into ``wd_in``, ``addr_in`` or ``we_in``: 58 − 38 − 25 − 25 + 24.4 ≈ −6 ps;
+* an entry data register into ``wd_in``: 58 − 38 − 23 − 25 + 15.5 ≈ −13 ps;
+* a read into the word registers: none at the memory (its clock-to-output is 218 ps).
+
+So the limits allow a memory input without padding: the floor is 0, and the target for the
+memories' input hold buffers is half of release 1.0's count: 2,741 in t26 (release 1.0's
+build, counted by ``flow/report_cells.py``), so 1,371.
+
+The field's registers are not clocked alike, though. In t30 the tile input's write bus
+clocked at 458 to 469 ps and the banks' pending-address registers, which also reach other
+banks' memories, at up to 499 ps, against a mean of about 480 ps for a memory's 293
+registers. The latest of them allows the memory no more than 44 ps before it, and the
+earliest no more than 44 ps after it, which leaves each memory a window of about 35 ps
+centred within a few ps of its registers' mean: a lead of 0 to 10 ps at SS, and 0 to 6 ps at
+FF. There the least padding is about 9 ps on an entry data register's path and 16 ps on the
+write bus's, one or two BUFx2 at FF (11 to 15 ps each), before the repair's margin. What
+keeps the design above the floor is this spread of the field's registers against one
+another, not the memories.
+
+The first build on this field clock, t31, ends with 1,654 hold buffers at the memories'
+inputs (1,485 at ``wd_in``, 169 at ``addr_in``), 40% fewer than t26's but above the target.
+Its memories lead their registers by 2 to 31 ps after the ECO, and the worst field pair is
+81.1 ps (the write bus to bank 0's memory, setup; run k13). Aligning the field's leaves
+brought its registers within 18 ps of one another at the clock tree stage (t34), which is
+the next step towards the floor.
+
 Power grid
 ----------
 

@@ -356,7 +356,8 @@ The budget across the hierarchy is 595 ps of insertion and 100 ps of skew, share
 330 ps and 40 ps inside a partition and 265 ps in the top to a partition's clock pin. The
 top balances its branches against the partitions' registers, which it takes at the clock
 pin plus the mean register latency that each partition's view measured on its finished
-database (about 218 ps in a slice and 222 ps in the selector at SS). Liberty's own clock
+database with the clock slope that the top gives their pins (about 231 ps in a slice and
+234 ps in the selector at SS). Liberty's own clock
 tree paths give the earliest and the latest register, and balancing to the latest one put
 the top's registers about 20 ps late against flat timing. Delay buffers at
 the root of each early branch do the balancing. The clock tree stage works on placement
@@ -369,10 +370,17 @@ measuring after each edit.
 
 A clock gate that the placer leaves more than 20 um from its registers is moved to them
 before the tree is built, because a gate on the far side of a memory from its registers
-set the whole field 100 ps late in a first tree (t20). The tile banks' memories take their
-clock from their tap, ahead of the register tree's levels, so that they clock before the
-registers that write them. Their model holds every input 50 ps past the clock at every
-corner, and on the register tree that took 3,247 hold buffers (t19). Scan chains are
+set the whole field 100 ps late in a first tree (t20). The tile-bank field (memories, the
+tile input's write bus, the banks' queue, address and word registers, the column reader and
+the launch register) hangs below one field root, in front of which the field's balancing
+delay stands, so that all its sinks share it. Each memory's own buffer hangs on the net that
+clocks its bank's window gate, and delay buffers in front of it set its lead before its
+registers: up to a designed lead, and no further than the flat check's limits on register-pair
+skew and on the spread over every sink allow, with 10 ps of each kept (floorplan document,
+section Field clock). The memories' model holds every input 50 ps past the clock at every
+corner, and on the register tree that took 3,247 hold buffers (t19). Every partition's clock
+pin has a BUFx4f of its own as its last stage, the driver that the partitions' views take
+for their clock slope (integration notes, section Clock slope and latency of the views). Scan chains are
 stitched clock gate by clock gate, since a hop between two gates' registers needs hold
 buffers in shift mode and a hop within one gate needs none.
 

@@ -1200,3 +1200,173 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t25 release run <t25-release-run.rst>`_
+   * - t26
+     - dfd_top
+     - finish: release 1.0 (0929b04) rebuilt to count its cells by kind; repeats t25 (2 Vt swaps, +6.96 ps at finish, 20,492 routed cells, 2,741 hold buffers at the memories' inputs)
+     - +6.96
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - r14, r15
+     - dfd_slice, dfd_selector
+     - finish and views: partitions rebuilt from an empty build folder (same design as r12, r13); views written with the clock slope budget
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t27
+     - dfd_top
+     - clock tree trial: memories on the field's root behind SLVT chains; 2,741 hold buffers, memories 36 ps late at FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t28
+     - dfd_top
+     - clock tree trial: memories on their window gates' clock, 55 ps lead; 840 hold buffers, 375 of them launch register to west station
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t29
+     - dfd_top
+     - clock tree trial: a BUFx4f on each partition pin, SLVT trims on the launch register's tap; 739 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - k11
+     - all
+     - flat check with placement estimates on t29: pair skew 137.5 ps and spread 135.7 ps, both over 100
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t30
+     - dfd_top
+     - clock tree trial: memories held to the pair-skew and spread limits (10 ps room); leads -13 to +4 ps, 2,640 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t31
+     - dfd_top
+     - finish: the field as one branch, memories held to their lead and limits, views at the slope budget; 19,751 routed cells, 1,654 hold buffers at the memories' inputs, 0 Vt swaps at finish
+     - +8.21
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t32 to t34
+     - dfd_top
+     - clock tree trials after t31: field leaves aligned; memories hung on their banks before alignment (t34: 1,516 hold buffers and 331 leaf buffers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - s43, s44
+     - dfd_selector, dfd_slice
+     - sign-off of r15 and r14: SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - k12
+     - all
+     - flat timing on t31: setup +8.2 ps, hold +2.8 ps, spread 57.2 ps, pair skew 93.5 / -87.4 ps; FAIL on the selector's and the top's registers against their views (+5.1 ps)
+     - +8.2
+     - -
+     - +2.8
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - k13
+     - all
+     - register-pair skew by group on t31 and t26 (field pairs within 90 ps on t31)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - k14
+     - all
+     - flat check on a planted slice view (+5 ps): fails as it should
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - h6
+     - dfd_selector, dfd_slice
+     - `make handoff` of both partitions: every SDC and view check passes with the views' clock slope; the new rules seen to fail on a planted view
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - p10
+     - dfd_top
+     - pin map of t31 against t26: 221 pins, none moved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - s45
+     - dfd_top
+     - sign-off of t31: SIGNOFF PASS, 30 checks; setup +5.49 ps (under release 1.0's +6.96), hold +9.17 ps
+     - +5.49
+     - -
+     - +9.17
+     - -
+     - 0
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - v2
+     - dfd_selector
+     - the selector's view written with four clock transitions at SS and FF: 0.2 and 0.1 ps of latency a ps of transition
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_

@@ -9,7 +9,7 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed (run t24, drawn the same by the release run t25): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
+![dfd_top routed in release 1.0 (run t24, drawn the same by the release run t25): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
 
 ## Release 1.0
 
@@ -49,6 +49,71 @@ Known weaknesses, none of which fails a check:
 - All bench runs together take about 44 s against the 40 s that the sign-off tool asks
   for, and `COLUMNS_PER_CLOCK` 3 and 4 are simulated only outside CI (verification, section
   Known gaps).
+
+## Release 1.1 (in progress, not cut)
+
+Release 1.1 is the job that clocks the tile-bank field from one branch, cuts the hold
+padding at the memories' inputs, writes the views at a stated clock slope and gives no
+margin back. Its work is on `main` after release 1.0; it is not a release. Release 1.0's
+commit (0929b04) stays the one to build with `make signoff`, and the table below under
+Targets and results gives release 1.0's figures.
+
+What changed (first attempt, build t31; run record
+[runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst)):
+
+- The field's memories, write bus, bank registers, column reader and launch register hang
+  below one field root; each memory's buffer hangs on its bank's window-gate clock, and its
+  delay is set by its designed lead, the register-pair skew and the spread
+  (`flow/dfd_top/memory_clock.tcl`, in the clock tree stage and again in the ECO). The
+  floorplan document (section Field clock) derives the least padding that the limits allow.
+- Every partition clock pin has a BUFx4f of its own; the partitions' views are written with
+  a clock slope budget at that pin, their output tables through the port wire; the flat
+  check compares each level's registers with pin plus view at SS and FF (integration notes,
+  section Clock slope and latency of the views).
+- The ECO's hold margin is 15 ps and the finish stage swaps Vt below +7.0 ps, both from
+  release 1.0's margins. `ahb_hresetn` is placed once, and every pin keeps its place (p10).
+
+Release 1.0 (t26, the same build as t25) against the first attempt (t31):
+
+| Figure | Release 1.0 (t26) | t31 | Target |
+|---|---|---|---|
+| Hold buffers at the memories' inputs | 2,741 (2,476 `wd_in`, 265 `addr_in`) | 1,654 (1,485, 169) | 1,371 (half; the limits' floor is 0): **missed** |
+| Hold buffers, all | 3,332 | 2,572 | |
+| of them launch register to stations | 0 | 197 | |
+| of them scan chains | 57 | 253 | |
+| of them tile port and tile input | 373 | 366 | |
+| Clock tree cells (taps, trunk, memory, gate, tree buffers, dummy loads) | 1,269 | 1,288 | |
+| Clock delay buffers | 213 | 242 | |
+| Setup and slew repair (rebuffering, buffers, clones) | 1,822 | 1,820 | |
+| Port and scan-enable buffers | 466 | 439 | |
+| Routed top cells | 20,492 | 19,751 (-741) | at least 1,087 fewer: **missed** |
+| Top cell area | 3,659.8 um2 | 3,613.3 um2 | |
+| Wire length | 266,310 um (t25) | 267,029 um (s45) | |
+| Top sign-off power | 179.33 mW (t25) | 179.56 mW (s45) | |
+| Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage | 80.94 mW, 1.574 mW | 81.16 mW, 1.570 mW (s45) | |
+| Top setup / hold at sign-off | +6.96 / +7.61 ps | +5.49 / +9.17 ps (s45, SIGNOFF PASS) | at least release 1.0's: **missed** on setup |
+| Flat setup / hold | +7.0 / +2.8 ps | +8.2 / +2.8 ps | at least release 1.0's: met |
+| Register-pair skew, setup / hold | 82.5 / -93.2 ps | 93.5 / -87.4 ps | 90 ps: **missed** on setup (reset synchronizer to depth output, not a field pair) |
+| Spread over every sink | 55.7 ps | 57.2 ps | 90 ps: met |
+| Vt swaps at finish | 2 | 0 | |
+| Registers against their views, SS / FF | not checked | slices within 1.2 ps; selector +5.1 / +4.6 ps, top +5.1 / +2.6 ps | 2 ps: **missed** |
+
+The memories' inputs lost 40% of their padding, not half. The floorplan document shows
+why: the limits would allow a lead of about 44 ps and no padding, but each memory
+exchanges data with registers on several taps whose clocks part only at the field's root,
+and those registers clock up to 40 ps apart, so the pair-skew limit leaves each memory a
+window of about 35 ps around their mean. The cells saved at the memories went partly to the
+launch register's hop to the broadcast stations (197) and to scan hops across taps (196).
+Top setup fell to +5.49 ps at sign-off, on the input path from ``depth_tready`` to the
+depth output's read-pointer clock gate, while the finish stage, which swaps Vt below
++7.0 ps on the ECO's extraction, read +8.21 ps as its worst and swapped nothing: for a
+port path the finish stage's figure is not sign-off's, so the threshold did not hold the
+margin. The selector's registers clock 5 ps after its pin plus its view, which the slope
+budget does not model, and the top's own view leaves out its driving cell's delay. Trials after t31 (t32 to t34) found that the
+memories' buffers left the field's root only after its branch had been aligned, and that
+aligning the field's leaves brings its registers within 18 ps (run record). The next
+attempt takes those, the selector's driver at its pin and the top's view; the record
+renewal, the clean run and the release bars follow a build without misses.
 
 ## Targets and results
 
