@@ -32,24 +32,56 @@ read_spef -corner ss $build_dir/6_eco.spef
 read_spef -corner ff $build_dir/6_eco.spef
 global_route -start_incremental
 
+# The worst setup path as sign-off reads it: a session with SS alone, the extraction read before the
+# constraints, so that the port budgets count from the register nearest the mean on the extracted arrivals at SS.
+# This session has both corners loaded and read its constraints before the extraction, and in t31 it read +8.21 ps
+# where sign-off read +5.49 ps, on an input path (depth_tready): re-reading the constraints here gave +6.15 ps,
+# and only a session with SS alone gave sign-off's figure, because with two corners loaded the port budgets'
+# reference is the register nearest the mean at both. The current database goes to that session each time.
+set timing_script $build_dir/logs/finish_timing.tcl
+set file [open $timing_script w]
+puts $file "source $flow_dir/common.tcl"
+puts $file "set ::clock_tree_built 1"
+puts $file "read_views SS"
+puts $file "read_db $build_dir/logs/finish_timing.odb"
+puts $file "read_spef $build_dir/6_eco.spef"
+puts $file "read_constraints func"
+puts $file "set_case_analysis 0 \[get_ports {scan_en test_mode scan_in\[*\]}\]"
+puts $file {
+set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+if {$path_end eq ""} {
+  error "finish: no setup path is timed"
+}
+set slack [sta::time_sta_ui [$path_end slack]]
+sta::redirect_string_begin
+sta::report_path_end $path_end
+set text [sta::redirect_string_end]
+set cells {}
+set data [string range $text 0 [string first "data arrival time" $text]]
+foreach line [split $data \n] {
+  if {[regexp {^\s+([-0-9.]+)\s+[-0-9.]+ [v^] (\S+)/\S+ \((\S+)_ASAP7_75t_(R|L)\)} $line -> delay inst cell vt]
+      && ![regexp {^(SDF|DFF|ICG)} $cell]} {
+    lappend cells [list $delay $inst ${cell}_ASAP7_75t_SL]
+  }
+}
+set out [open $::build_dir/logs/finish_timing.result w]
+puts $out [list $slack [lsort -real -decreasing -index 0 $cells]]
+close $out
+}
+close $file
+
 proc worst_setup_path {} {
-  set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  if {$path_end eq ""} {
-    error "finish: no setup path is timed"
+  write_db $::build_dir/logs/finish_timing.odb
+  file delete -force $::build_dir/logs/finish_timing.result
+  exec env LEVEL=$::level BUILD_DIR=$::build_dir THREADS=$::threads openroad -no_init -exit $::timing_script \
+    > $::build_dir/logs/finish_timing.log 2>@1
+  if {![file exists $::build_dir/logs/finish_timing.result]} {
+    error "finish: the sign-off timing session gave no result, see $::build_dir/logs/finish_timing.log"
   }
-  set slack [sta::time_sta_ui [$path_end slack]]
-  sta::redirect_string_begin
-  sta::report_path_end $path_end
-  set text [sta::redirect_string_end]
-  set cells {}
-  set data [string range $text 0 [string first "data arrival time" $text]]
-  foreach line [split $data \n] {
-    if {[regexp {^\s+([-0-9.]+)\s+[-0-9.]+ [v^] (\S+)/\S+ \((\S+)_ASAP7_75t_(R|L)\)} $line -> delay inst cell vt]
-        && ![regexp {^(SDF|DFF|ICG)} $cell]} {
-      lappend cells [list $delay $inst ${cell}_ASAP7_75t_SL]
-    }
-  }
-  return [list $slack [lsort -real -decreasing -index 0 $cells]]
+  set file [open $::build_dir/logs/finish_timing.result]
+  set result [read $file]
+  close $file
+  return [string trim $result]
 }
 
 for {set count 0} {$count < 20} {incr count} {
@@ -60,6 +92,7 @@ for {set count 0} {$count < 20} {incr count} {
   replace_cell [get_cells $inst] $master
 }
 puts "finish: worst setup [lindex [worst_setup_path] 0] ps after $count Vt swaps"
+file delete -force $build_dir/logs/finish_timing.odb
 
 # The partitions' layouts for the GDS
 set block_gds [lmap partition {dfd_slice dfd_selector} { string cat $repo_dir/build/$partition/6_final.gds }]
