@@ -569,6 +569,34 @@ proc partition_pin {instance spef scene registers} {
   return [dict create pin $time slope $slew driver [get_full_name $driver] driver_slope $driver_slew first_loads $loads]
 }
 
+# The top's own clock pin. The constraints give core_clk a driving cell, whose delay OpenSTA puts on the edge from
+# the port to its loads, so the port itself reads 0 while the edge reaches the pin after the driver. The pin's
+# arrival is therefore taken at the port's loads less the wire's Elmore delay to each (the trunk's root buffer,
+# 3 um away), and its slope there; counting from the port put the driver's delay, about 5 ps at SS, inside the
+# top's latency (k12).
+proc top_pin {port} {
+  set times {}
+  set slews {}
+  set loads {}
+  set pins {}
+  set edges [[lindex [$port vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    lappend pins [[$edges next] to_pin]
+  }
+  $edges finish
+  foreach pin [lsort -unique $pins] {
+    if {[$pin liberty_port] eq "NULL"} continue
+    set wire [expr {[sta::find_elmore $port $pin rise max] * 1e12}]
+    lappend times [expr {[midway $pin] - $wire}]
+    lappend slews [late_slew $pin]
+    lappend loads [list [get_full_name $pin] 0 [midway $pin] [late_slew $pin] [lindex $times end] [lindex $slews end] ""]
+  }
+  if {![llength $times]} {
+    error "core_clk reaches no cell at the top"
+  }
+  return [dict create pin [mean $times] slope [mean $slews] first_loads $loads]
+}
+
 # Mean latency from the level's clock pin that its timing view measured (flow/abstract.tcl)
 proc view_clock {level corner} {
   set path $::build_root/$level/views/${level}_$corner.clock
@@ -604,9 +632,7 @@ proc view_latencies {corner views} {
     set times [dict values [dict get $registers $level]]
     set row [dict create level $level module $module flat_count [llength $times] flat [mean $times]]
     if {$level eq "dfd_top"} {
-      dict set row pin [midway $port]
-      dict set row slope [late_slew $port]
-      dict set row first_loads {}
+      set row [dict merge $row [top_pin $port]]
     } else {
       set row [dict merge $row [partition_pin $level [dict get $views $module spef] $scene [dict get $registers $level]]]
     }
