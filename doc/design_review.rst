@@ -171,7 +171,7 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
        FF lead and both limits (floorplan document, section Field clock); the spread held
        by the memory rule; the ECO's hold margin (15 ps) and the finish threshold (7.0 ps)
        set from release 1.0's margins.
-     - ``flow/report_cells.py`` on t26 and t31; k12's spread; sign-off s45.
+     - ``flow/report_cells.py`` on t26 and t31; k12's spread; sign-off s45 and s46 (t36, with the finish stage timed as sign-off).
    * - J4
      - Found in the same review. ``write_timing_model`` drops derating factors; a clock
        transition in the views would make the hand-off port check, which times the netlist

@@ -1370,3 +1370,43 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t36
+     - dfd_top
+     - finish: t31's ECO database finished again with the finish stage timed as sign-off does; 1 Vt swap, +8.21 ps
+     - +8.21
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - k15
+     - all
+     - flat timing on t36 with the top's pin taken after its driving cell: setup +8.2 ps, hold +2.8 ps, top within 0.2 ps of its view; FAIL on the selector (+5.1 / +4.6 ps)
+     - +8.2
+     - -
+     - +2.8
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - s46
+     - dfd_top
+     - sign-off of t36: SIGNOFF PASS, 30 checks; setup +8.21 ps, hold +9.17 ps
+     - +8.21
+     - -
+     - +9.17
+     - -
+     - 0
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - t35
+     - dfd_top
+     - second attempt (memories hung before alignment, field leaves aligned), started; clock tree stage 1,592 hold buffers, 924 at the memories' inputs; not judged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_

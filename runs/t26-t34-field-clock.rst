@@ -270,11 +270,47 @@ The partitions, rebuilt unchanged, pass again (s43 selector, s44 slice). The mut
 survivors at the top (as listed in its log) were left alone: the testbench is locked as
 released for this job.
 
+t36: t31 finished again, and k15
+--------------------------------
+
+The finish stage's figure for t31 was not sign-off's: in a trial on a scratch copy of t31's
+ECO database, its session (SS and FF loaded, constraints read before the extraction) read
++8.21 ps; re-reading the constraints after the extraction gave +6.15 ps; a session with SS
+alone and the extraction read first gave +5.4929 ps, sign-off's figure. With two corners
+loaded, the port budgets' reference is the register nearest the mean at both corners, and
+sign-off takes it at one. The finish stage now times every step in such a session
+(``flow/dfd_top/finish.tcl``). t36 is t31's ECO database finished again with it:
+
+::
+
+    finish: setup 5.492939458584128 ps, hold6719 to BUFx2_ASAP7_75t_SL
+    finish: worst setup 8.21354099129906 ps after 1 Vt swaps
+
+One hold buffer on the ``depth_tready`` path went to SLVT, as in t25's finish. The flat
+check counted the top's driving cell's delay inside the top (its port reads 0 and the
+driver's delay lies on the edge to the root buffer); it now takes the top's pin at its
+loads less the wire. On t36 (k15, ``make check-flat-timing``, all four sessions):
+
+::
+
+    whole design, worst                   8.2      21.9     209.8    2.8      78.1     18.6     476.5    2.8
+    insertion 503.5 ps (limit 595), latest late arrival 543.4 ps, spread 57.2 ps (limit 100)
+    setup skew on the worst path into a register: 93.5 ps (limit 100), u_core_reset_sync.second_stage_reg to u_depth_output.u_read_pointer.data_out[0]_reg
+    dfd_top         5003    5003      5.3    21.2    468.9    474.2    474.0     -0.2     (func:SS)
+    dfd_top         5003    5003      2.6    11.0    284.2    286.9    286.9     +0.0     (func:FF)
+    FAIL: func:SS: u_selector registers clock at 458.2 ps, +5.1 ps from the pin (218.7) plus the view's mean latency (234.4), limit 2
+    FAIL: func:FF: u_selector registers clock at 302.0 ps, +4.6 ps from the pin (156.5) plus the view's mean latency (141.0), limit 2
+
+Sign-off of t36 (s46): SIGNOFF PASS with all 30 checks, setup +8.21 ps and hold +9.17 ps, both above release 1.0's (setup_slack_ns=0.008214, hold_slack_ns=0.009171); cell area, wire and power as s45.
+
 Not run or not judged
 ---------------------
 
-The top's hand-off (``make handoff`` at the top) was not run on t31; the partitions' was
-(h6). The record was not renewed and no clean run was made, because the build misses
+The top's hand-off (``make handoff`` at the top) was not run on t31 or t36; the partitions'
+was (h6). t35, a second attempt with the memories hung on their banks before the branches are
+aligned and the field's leaves aligned (t33, t34), was started at the end of this work; its
+clock tree stage inserted 1,592 hold buffers (924 at the memories' inputs, against t31's
+1,124 at that stage) and 252 leaf delay buffers, and it is not judged here. The record was not renewed and no clean run was made, because the build misses
 targets and one margin, so it is not the release. The flat check was run once on t31 (k12)
 and failed on the view comparison; the pair groups of k13 were taken at SS in functional
 mode only. The trials t32 to t34 were judged at the clock tree stage only.

@@ -58,7 +58,7 @@ margin back. Its work is on `main` after release 1.0; it is not a release. Relea
 commit (0929b04) stays the one to build with `make signoff`, and the table below under
 Targets and results gives release 1.0's figures.
 
-What changed (first attempt, build t31; run record
+What changed (first attempt, build t31, finished again as t36 with the finish fix below; run record
 [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst)):
 
 - The field's memories, write bus, bank registers, column reader and launch register hang
@@ -91,12 +91,12 @@ Release 1.0 (t26, the same build as t25) against the first attempt (t31):
 | Wire length | 266,310 um (t25) | 267,029 um (s45) | |
 | Top sign-off power | 179.33 mW (t25) | 179.56 mW (s45) | |
 | Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage | 80.94 mW, 1.574 mW | 81.16 mW, 1.570 mW (s45) | |
-| Top setup / hold at sign-off | +6.96 / +7.61 ps | +5.49 / +9.17 ps (s45, SIGNOFF PASS) | at least release 1.0's: **missed** on setup |
+| Top setup / hold at sign-off | +6.96 / +7.61 ps | t31: +5.49 / +9.17 ps (s45); t36: +8.21 / +9.17 ps (s46); both SIGNOFF PASS | at least release 1.0's: met on t36 |
 | Flat setup / hold | +7.0 / +2.8 ps | +8.2 / +2.8 ps | at least release 1.0's: met |
 | Register-pair skew, setup / hold | 82.5 / -93.2 ps | 93.5 / -87.4 ps | 90 ps: **missed** on setup (reset synchronizer to depth output, not a field pair) |
 | Spread over every sink | 55.7 ps | 57.2 ps | 90 ps: met |
-| Vt swaps at finish | 2 | 0 | |
-| Registers against their views, SS / FF | not checked | slices within 1.2 ps; selector +5.1 / +4.6 ps, top +5.1 / +2.6 ps | 2 ps: **missed** |
+| Vt swaps at finish | 2 | t31: 0; t36: 1 | |
+| Registers against their views, SS / FF | not checked | slices within 1.2 ps, top within 0.2 ps (k15); selector +5.1 / +4.6 ps | 2 ps: **missed** on the selector |
 
 The memories' inputs lost 40% of their padding, not half. The floorplan document shows
 why: the limits would allow a lead of about 44 ps and no padding, but each memory
@@ -104,16 +104,20 @@ exchanges data with registers on several taps whose clocks part only at the fiel
 and those registers clock up to 40 ps apart, so the pair-skew limit leaves each memory a
 window of about 35 ps around their mean. The cells saved at the memories went partly to the
 launch register's hop to the broadcast stations (197) and to scan hops across taps (196).
-Top setup fell to +5.49 ps at sign-off, on the input path from ``depth_tready`` to the
-depth output's read-pointer clock gate, while the finish stage, which swaps Vt below
-+7.0 ps on the ECO's extraction, read +8.21 ps as its worst and swapped nothing: for a
-port path the finish stage's figure is not sign-off's, so the threshold did not hold the
-margin. The selector's registers clock 5 ps after its pin plus its view, which the slope
-budget does not model, and the top's own view leaves out its driving cell's delay. Trials after t31 (t32 to t34) found that the
+Top setup fell to +5.49 ps at sign-off in t31, on the input path from `depth_tready` to
+the depth output's read-pointer clock gate, while the finish stage read +8.21 ps on its
+own two-corner session and swapped nothing. The finish stage now times each step in a
+session with SS alone and the extraction read before the constraints, which reads
+sign-off's figure to the femtosecond; t36 is t31's ECO database finished again that way
+(one Vt swap). The selector's registers clock 5 ps after its pin plus its view, which its
+slope budget does not model (v2); the top's own view was read 5 ps early only because the
+flat check counted the driving cell's delay inside the top, which it no longer does (k15). Trials after t31 (t32 to t34) found that the
 memories' buffers left the field's root only after its branch had been aligned, and that
-aligning the field's leaves brings its registers within 18 ps (run record). The next
-attempt takes those, the selector's driver at its pin and the top's view; the record
-renewal, the clean run and the release bars follow a build without misses.
+aligning the field's leaves brings its registers within 18 ps (run record). A second
+attempt with both (t35) was started at the end of this work and is not judged here. The
+record renewal, the clean run and the release bars follow a build without misses; the
+flat check's pair-skew figure (93.5 ps, a reset synchronizer to the depth output) and the
+selector's view are open with the rest.
 
 ## Targets and results
 
