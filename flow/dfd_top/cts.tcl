@@ -478,14 +478,20 @@ proc balance_clock_tree {} {
   }
   estimate_parasitics -placement
 
-  # Memories on the field's root until memory_lead hangs each on its own bank's clock
-  set field_net [[[$block findInst clkbuf_trunk_field] findITerm Y] getNet]
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_memory_* [$inst getName]]} continue
-    set input [$inst findITerm A]
+  # Each memory's buffer on its bank's window gate's clock net, before any branch is measured: on the field's
+  # root, the twelve buffers and their wires slowed the whole field by about 33 ps, which the alignments below
+  # then balanced, and moving them to their banks afterwards left the field that much early (t31's tree)
+  set block [ord::get_db_block]
+  foreach memory [get_cells -filter "ref_name == fakeram_256x64"] {
+    set clock_pin [sta::sta_to_db_pin [get_pins -of_objects $memory -filter "lib_pin_name == clk"]]
+    set buffer [memory_buffer $clock_pin]
+    set gate [$block findInst [regsub {u_sram\.u_ram$} [[$clock_pin getInst] getName] u_window_gate.u_icg]]
+    if {$gate eq "NULL"} {
+      error "clock trunk: no window gate beside [get_full_name $memory]"
+    }
+    set input [$buffer findITerm A]
     $input disconnect
-    $input connect $field_net
-    puts "cts: [$inst getName] moved to the field's root"
+    $input connect [[$gate findITerm CLK] getNet]
   }
   legalise_and_estimate
 
@@ -522,6 +528,7 @@ proc balance_clock_tree {} {
   # The field's taps among themselves, then the field as one branch against the rest
   set field_taps [dict filter $branches script {pin branch} { regexp {clkbuf_trunk_tap_(west|field_\d+|launch)_} $branch }]
   align_groups field $field_taps
+  if {$::field_leaf_align} { align_field_leaves }
   set branches [dict map {pin branch} $branches {
     expr {[dict exists $field_taps $pin] ? "clkbuf_trunk_field/A" : $branch}
   }]
@@ -541,6 +548,18 @@ proc balance_clock_tree {} {
 source $::flow_dir/dfd_top/memory_clock.tcl
 set ::memory_room 5e-12
 
+proc memory_buffer {clock_pin} {
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      if {[string match clkbuf_memory_* [$buffer getName]]} {
+        return $buffer
+      }
+    }
+  }
+  error "clock trunk: [$clock_pin getName] has no clock buffer of its own"
+}
+
 proc memory_lead {} {
   set block [ord::get_db_block]
   set step 23e-12
@@ -556,17 +575,8 @@ proc memory_lead {} {
     if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
       error "clock trunk: [get_full_name $clock_pin] has no clock buffer of its own"
     }
-    set memory_name [[[sta::sta_to_db_pin $clock_pin] getInst] getName]
-    set gate [$block findInst [regsub {u_sram\.u_ram$} $memory_name u_window_gate.u_icg]]
-    if {$gate eq "NULL"} {
-      error "clock trunk: no window gate beside [get_full_name $memory]"
-    }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [[$gate findITerm CLK] getNet]
     dict set memories [get_full_name $memory] [list $clock_pin $buffer [memory_partner_clocks $memory] 0]
   }
-  legalise_and_estimate
   set latest [latest_register]
   dict for {name entry} $memories {
     lassign $entry clock_pin buffer partners count
@@ -605,4 +615,93 @@ proc memory_lead {} {
     lassign $entry clock_pin buffer partners count
     memory_report "cts: $count delay buffers" $name [memory_timing $clock_pin $partners $latest]
   }
+}
+
+# Field leaves
+# The field's taps and clock gates are aligned by their registers' means, but within them the leaves of the tree
+# builder's trees part by up to 40 ps (t30: the tile input's write bus at 458 to 469 ps and the banks' pending
+# addresses at up to 499 ps, against a mean of 480 ps). A memory exchanges data with registers on several taps,
+# and the pair-skew limit leaves it a window only as wide as 90 ps less their derates, less their spread. Each
+# field leaf more than field_leaf_tolerance before the field's 80th percentile, taken once before the first round,
+# gets SLVT delay buffers in front of its buffer, so that the memories' registers clock alike (t34: within 18 ps,
+# with 331 leaf buffers; a percentile taken again each round climbed with the leaves, t32). The late end of the
+# field is not moved, since a buffer can only delay.
+set ::field_leaf_align 1
+set ::field_leaf_tolerance 6e-12
+set ::field_leaf_percentile 0.8
+proc below_field_root {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver getName] eq "clkbuf_trunk_field"} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc field_leaves {} {
+  set leaves [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
+    if {![below_field_root $pin]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    dict lappend leaves [$driver getName] [dict get $corners ss]
+  }
+  return $leaves
+}
+
+proc align_field_leaves {} {
+  set step 13e-12
+  for {set round 1} {$round <= 4} {incr round} {
+    set leaves [field_leaves]
+    if {$round == 1} {
+      set all [lsort -real [concat {*}[dict values $leaves]]]
+      set target [lindex $all [expr {int([llength $all] * $::field_leaf_percentile)}]]
+    }
+    set added 0
+    set moved 0
+    dict for {leaf times} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set short [expr {$target - $mean}]
+      if {$short <= $::field_leaf_tolerance} continue
+      set inst [[ord::get_db_block] findInst $leaf]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      set count [expr {max(1, int($short / $step + 0.5))}]
+      lassign [$inst getLocation] x y
+      set name [string map {. _ / _ \\ "" [ _ ] _} $leaf]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/A] \
+          -location [list [microns $x] [microns $y]] \
+          -buffer_name clkbuf_delay_leaf_${round}_${index}_$name -net_name clknet_delay_leaf_${round}_${index}_$name
+      }
+      incr added $count
+      incr moved
+    }
+    puts [format "cts: field leaves round %d, target %.1f ps, %d leaves of %d moved with %d delay buffers" $round \
+      [expr {$target * 1e12}] $moved [dict size $leaves] $added]
+    if {!$added} break
+    legalise_and_estimate
+  }
+  set all [lsort -real [concat {*}[dict values [field_leaves]]]]
+  puts [format "cts: field registers %d, from %.1f to %.1f ps" [llength $all] [expr {[lindex $all 0] * 1e12}] \
+    [expr {[lindex $all end] * 1e12}]]
 }
