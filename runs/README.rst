@@ -1402,10 +1402,20 @@ and DRC count are blank where the run stopped before global routing.
      - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
    * - t35
      - dfd_top
-     - second attempt (memories hung before alignment, field leaves aligned), started; clock tree stage 1,592 hold buffers, 924 at the memories' inputs; not judged
+     - finish: second attempt (memories hung before alignment, field leaves aligned); 1,540 hold buffers at the memories' inputs, 19,790 routed cells, 2 Vt swaps to +11.94 ps; flat check k16 fails (pair skew 101.8 ps, selector's view); not signed off
      - -
      - -
      - -
+     - -
+     - -
+     - -
+     - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - k16
+     - all
+     - flat timing on t35: setup +11.6 ps, hold +2.8 ps, spread 49.9 ps; FAIL on pair skew 101.8 ps (reset synchronizer to depth output) and the selector's view (+5.1 / +4.6 ps)
+     - +11.6
+     - -
+     - +2.8
      - -
      - -
      - -

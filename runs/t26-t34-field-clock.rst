@@ -303,14 +303,61 @@ loads less the wire. On t36 (k15, ``make check-flat-timing``, all four sessions)
 
 Sign-off of t36 (s46): SIGNOFF PASS with all 30 checks, setup +8.21 ps and hold +9.17 ps, both above release 1.0's (setup_slack_ns=0.008214, hold_slack_ns=0.009171); cell area, wire and power as s45.
 
+t35: second attempt
+-------------------
+
+t35 is the code of 34bc67f: t31's design with each memory hung on its bank's window gate
+before any branch is measured (t33) and the field's leaves earlier than its 80th percentile
+delayed (t34), on the same partitions, built through finish at the same thread counts. Its
+clock tree stage put the field on the partitions' target (497.2 against 499.5 ps) with 252
+leaf delay buffers, and inserted 1,592 hold buffers (924 at the memories' inputs, against
+t31's 1,124 at that stage). The ECO found the field's root 10.8 ps early on the extraction
+(465.5 against 476.3 ps), added no memory delay (leads 3 to 23 ps, pair skews 57 to 80 ps),
+and its hold repair added 557 hold buffers. The finish stage, timed as sign-off, read
++4.25 ps and made two Vt swaps to +11.94 ps.
+
+``flow/report_cells.py`` (``runs/t35-cells.txt``):
+
+::
+
+    clock: delay buffers             cts      494       57.6
+    hold buffers                     cts     1592      116.1
+    hold buffers                     route    189       13.8
+    hold buffers                     eco      557       40.6
+    tile banks        -> memory wd_in                    845    119  424   1388      101.2
+    tile banks        -> memory addr_in                   79     20   53    152       11.1
+    broadcast column  launch register -> west station    141      1    2    144       10.5
+    total                                               1592    189  557   2338      170.5
+    total routed                            19790     3625.5
+
+So the memories' inputs carry 1,540 hold buffers (114 fewer than t31, still above 1,371),
+but the leaf delay buffers (261 more clock delay buffers than t31) take the routed cells
+to 19,790, 39 more than t31, and cell area to 3,625.5 um² (+12.2). The leaves were
+aligned to the field's upper end, and the late registers that bind each memory's window
+(the banks' pending-address registers) stay where they were, so the window did not open as
+far as t34 suggested. Flat timing on t35 (k16, ``checks/flat_timing.tcl`` with
+``FLAT_BUILD`` on its build folder, the top's views written by ``flow/abstract.tcl``):
+::
+
+    whole design, worst                   11.6     8.1      214.3    2.8      67.5     4.2      470.7    2.8
+    insertion 498.4 ps (limit 595), latest late arrival 538.6 ps, spread 49.9 ps (limit 100)
+    setup skew on the worst path into a register: 101.8 ps (limit 100), u_core_reset_sync.second_stage_reg to u_depth_output.u_read_pointer.data_out[0]_reg
+    hold skew on the worst path into a register: -94.6 ps (limit 100), u_depth_output.u_port.data_out[24]_reg to g_cost[0].u_cost_station.data_out[16]_reg
+    FAIL: setup skew 101.8 ps from u_core_reset_sync.second_stage_reg to u_depth_output.u_read_pointer.data_out[0]_reg, over 100.0
+    FAIL: func:SS and func:FF: u_selector registers +5.1 and +4.6 ps from the pin plus the view's mean latency, limit 2
+    flat timing: FAIL
+
+The spread fell to 49.9 ps, but the depth output's pair with the reset synchronizer, already
+the worst in t31 (93.5 ps), went over the limit: the depth output registers in the east
+channel clock early against the top's root-side reset synchronizer, and nothing in either
+attempt aims at that pair. t35 was not signed off. It is the second of the attempts that the
+job allows; it is not better than t31/t36, whose design (983ebdf) is the best so far.
+
 Not run or not judged
 ---------------------
 
 The top's hand-off (``make handoff`` at the top) was not run on t31 or t36; the partitions'
-was (h6). t35, a second attempt with the memories hung on their banks before the branches are
-aligned and the field's leaves aligned (t33, t34), was started at the end of this work; its
-clock tree stage inserted 1,592 hold buffers (924 at the memories' inputs, against t31's
-1,124 at that stage) and 252 leaf delay buffers, and it is not judged here. The record was not renewed and no clean run was made, because the build misses
+was (h6). t35 (below) was not signed off. The record was not renewed and no clean run was made, because the build misses
 targets and one margin, so it is not the release. The flat check was run once on t31 (k12)
 and failed on the view comparison; the pair groups of k13 were taken at SS in functional
 mode only. The trials t32 to t34 were judged at the clock tree stage only.

@@ -114,7 +114,10 @@ slope budget does not model (v2); the top's own view was read 5 ps early only be
 flat check counted the driving cell's delay inside the top, which it no longer does (k15). Trials after t31 (t32 to t34) found that the
 memories' buffers left the field's root only after its branch had been aligned, and that
 aligning the field's leaves brings its registers within 18 ps (run record). A second
-attempt with both (t35) was started at the end of this work and is not judged here. The
+attempt with both (t35, code of 34bc67f) gave 1,540 hold buffers at the memories' inputs but
+19,790 routed cells (the leaf buffers), and its flat check fails on a pair skew of
+101.8 ps (reset synchronizer to depth output); it was not signed off, and t36 (983ebdf)
+stays the best build. The
 record renewal, the clean run and the release bars follow a build without misses; the
 flat check's pair-skew figure (93.5 ps, a reset synchronizer to the depth output) and the
 selector's view are open with the rest.
