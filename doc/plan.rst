@@ -379,8 +379,12 @@ registers: up to a designed lead, and no further than the flat check's limits on
 skew and on the spread over every sink allow, with 10 ps of each kept (floorplan document,
 section Field clock). The memories' model holds every input 50 ps past the clock at every
 corner, and on the register tree that took 3,247 hold buffers (t19). Every partition's clock
-pin has a BUFx4f of its own as its last stage, the driver that the partitions' views take
-for their clock slope (integration notes, section Clock slope and latency of the views). Scan chains are
+pin has a driver of its own as its last stage (a BUFx4f for a slice, a BUFx16f for the
+selector, whose long clock wire hid a weak driver from its views), the driver that the
+partitions' views take for their clock slope (integration notes, section Clock slope and
+latency of the views). Hold repair at the top uses the kit's hold delay cells (HB1xp67 to
+HB4xp67), which the platform keeps out with its other weak cells: an HB4xp67 gives about
+twice a BUFx2's delay at FF for 40% more area, so the memories' inputs take fewer cells. Scan chains are
 stitched clock gate by clock gate, since a hop between two gates' registers needs hold
 buffers in shift mode and a hop within one gate needs none.
 

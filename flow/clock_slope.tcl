@@ -4,21 +4,22 @@
 # reads, so that a change here reruns only the views.
 
 # Clock slope budget at a partition's clock pin (ps, both edges), by level and corner
-# The top drives each partition's core_clk from a BUFx4f_ASAP7_75t_R beside the pin's branch buffer
-# (flow/dfd_top/cts.tcl), and that slope makes the first buffers behind the pin 11 to 12 ps slower than an ideal
-# edge does (run v1). A partition's views are written with this slope on core_clk and their clock latency is
-# measured with it, so the top must drive every partition clock pin as assumed here: from a BUFx4f that drives
-# the pin alone, with about 30 ps at its input, through 2.5 fF of its own wire (14 um on M5 or M6) at most.
+# The top drives each partition's core_clk from a driver of its own beside the pin's branch buffer
+# (flow/dfd_top/cts.tcl): a BUFx4f_ASAP7_75t_R for a slice and a BUFx16f_ASAP7_75t_R for the selector. A driver's
+# slope makes the first buffers behind the pin slower than an ideal edge does (11 to 12 ps behind a BUFx4f, run
+# v1). A partition's views are written with this slope on core_clk and their clock latency is measured with it,
+# so the top must drive every partition clock pin as assumed here: from that driver, alone on the pin, with about
+# 30 ps at its input, through 2.5 fF of its own wire (14 um on M5 or M6) at most.
 # Each figure is the input transition that, on the partition's port with no driver, gives its first clock
-# buffers the slope that OpenSTA gives them with that driver and load: the BUFx4f into the partition's extracted
+# buffers the slope that OpenSTA gives them with that driver and load: the driver into the partition's extracted
 # clock net (slice 4.4 fF of pins and 3.2 fF of wire at SS, selector 4.4 and 12.4 fF) and 2.5 fF of top wire.
 # OpenSTA adds a port's transition to the slope that the wire gives an ideal edge, so the figure is the
-# difference of the two. The selector's long wire to its first buffers shields the driver, so its figure is
-# well below the 83 ps that the BUFx4f has at its own pin. At SS release 1.0's top gave the selector this slope
-# and the slice 4.6 ps less (v1's flat slopes at the first buffers), which is worth about 1.6 ps of latency.
+# difference of the two. Behind a BUFx4f the selector's long wire to its first buffers hid part of the driver's
+# resistance from an edge on an ideal port, and its registers clocked about 5 ps later than its pin plus its view
+# (k15), so the selector has the stronger driver and the smaller figure (v3).
 set partition_clock_slopes {
   dfd_slice {SS 36.9 FF 15.8 TT 22.9}
-  dfd_selector {SS 49.5 FF 17.4 TT 27.4}
+  dfd_selector {SS 13.4 FF 5.9 TT 8.3}
 }
 
 # A kit cell's output transition at an input slope (ps) and a load (fF), at a corner, as {rise ps fall ps}: its

@@ -74,6 +74,10 @@ set clock_cluster_diameter 30
 # 12 ps: flat sign-off with extracted parasitics read hold 7.2 ps (FF, scan shadows to scan inputs) and 9.9 ps
 # (tile_tuser, functional mode at SS) worse than the flow's 6 ps margin in run s7
 set hold_margin 12
+# Hold repair after the tree takes the kit's hold delay cells, which the platform keeps out with its other weak
+# cells. At FF an HB4xp67 gives about 38 ps for 0.102 um2 where a BUFx2 gives 17 ps for 0.073 um2, so the
+# memories' inputs need fewer cells and less area for the same padding. Synthesis and the tree never use them.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 # The tile banks' memories clock this long before the mean of the registers that they exchange data with, at SS
 # (floorplan document, section Field clock)
 set memory_lead 55e-12

@@ -180,13 +180,16 @@ foreach sink $sinks {
     } else {
       set net $slices_east
     }
-    # Each partition's clock pin has a BUFx4f of its own beside the branch buffer as its last stage, the driver
-    # that the partitions' views take for their clock slope budget (flow/clock_slope.tcl). Delay for the branch
-    # goes in front of the pin too, and is of the same cell, so the pin's driver stays that cell.
+    # Each partition's clock pin has a driver of its own beside the branch buffer as its last stage, the cell
+    # that the partition's views take for their clock slope budget (flow/clock_slope.tcl). Delay for the branch
+    # goes in front of that driver. The selector gets a BUFx16f: behind a BUFx4f its long clock wire made its
+    # registers clock 5.1 ps (SS) and 4.6 ps (FF) later than its pin plus its view, where an edge of the same
+    # slope on an ideal port does not see the driver's resistance (k15).
     set branch_buffer [$block findInst [regsub {^clknet_} [$net getName] clkbuf_]]
     lassign [$branch_buffer getLocation] branch_x branch_y
     set label [string map {. _ / _ \\ "" [ _ ] _} [$inst getName]]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clkbuf_delay_pin_$label]
+    set driver_cell [expr {$inst eq $selector ? "BUFx16f_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_R"}]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] clkbuf_delay_pin_$label]
     set driven [odb::dbNet_create $block clknet_delay_pin_$label]
     $driven setSigType CLOCK
     [$driver findITerm A] connect $net
@@ -347,10 +350,10 @@ proc partition_arrivals {} {
 # Delay buffers in front of each root pin that is early, up to six rounds, until every group is within 8 ps of
 # the target (the latest group). The count is rounded to the nearest, because a partition's buffer went 23 to
 # 31 ps past the target when any shortfall got one (run t12). A buffer in front of a tap gives about 23 ps (t12).
-# A partition's pin already has a BUFx4f of its own, and a new one goes between it and the pin, so that the old
-# one then drives only the new one's input beside it: about the same step as at a tap. (Without the pin's own
-# buffer the first in front of a slice gave 40 ps and of the selector 54 ps, and in tree t28 the selector went
-# from 26 ps early to 29 ps late on one.)
+# A partition's pin already has a driver of its own, and new ones go in front of it, so that the pin keeps the
+# driver that its views assume: about the same step as at a tap. (Without the pin's own buffer the first in front
+# of a slice gave 40 ps and of the selector 54 ps, and in tree t28 the selector went from 26 ps early to 29 ps
+# late on one.)
 proc align_groups {label groups {with_partitions 0}} {
   set tap_step 23e-12
   set partition_step 23e-12
@@ -386,13 +389,14 @@ proc align_groups {label groups {with_partitions 0}} {
       if {!$count} continue
 
       # A tap's or a clock gate's delay goes beside it, so that the trunk's own buffer still drives the long
-      # wire to it. A partition's goes beside its branch buffer, because the clock pin stands on the edge.
+      # wire to it. A partition's goes in front of its pin's driver, beside the branch buffer.
       if {[[$inst getMaster] isBlock]} {
         foreach iterm [[$db_pin getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
           }
         }
+        set pin [get_pins [$inst getName]/A]
       }
       lassign [$inst getLocation] x y
       set location [list [microns $x] [microns $y]]
@@ -528,12 +532,14 @@ proc balance_clock_tree {} {
   # The field's taps among themselves, then the field as one branch against the rest
   set field_taps [dict filter $branches script {pin branch} { regexp {clkbuf_trunk_tap_(west|field_\d+|launch)_} $branch }]
   align_groups field $field_taps
-  if {$::field_leaf_align} { align_field_leaves }
   set branches [dict map {pin branch} $branches {
     expr {[dict exists $field_taps $pin] ? "clkbuf_trunk_field/A" : $branch}
   }]
   align_groups branch $branches 1
   memory_lead
+
+  # Hold delay cells for the repair that follows the tree
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
 }
 
 # Memory lead
@@ -615,93 +621,4 @@ proc memory_lead {} {
     lassign $entry clock_pin buffer partners count
     memory_report "cts: $count delay buffers" $name [memory_timing $clock_pin $partners $latest]
   }
-}
-
-# Field leaves
-# The field's taps and clock gates are aligned by their registers' means, but within them the leaves of the tree
-# builder's trees part by up to 40 ps (t30: the tile input's write bus at 458 to 469 ps and the banks' pending
-# addresses at up to 499 ps, against a mean of 480 ps). A memory exchanges data with registers on several taps,
-# and the pair-skew limit leaves it a window only as wide as 90 ps less their derates, less their spread. Each
-# field leaf more than field_leaf_tolerance before the field's 80th percentile, taken once before the first round,
-# gets SLVT delay buffers in front of its buffer, so that the memories' registers clock alike (t34: within 18 ps,
-# with 331 leaf buffers; a percentile taken again each round climbed with the leaves, t32). The late end of the
-# field is not moved, since a buffer can only delay.
-set ::field_leaf_align 1
-set ::field_leaf_tolerance 6e-12
-set ::field_leaf_percentile 0.8
-proc below_field_root {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[$driver getName] eq "clkbuf_trunk_field"} {
-      return 1
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-proc field_leaves {} {
-  set leaves [dict create]
-  dict for {pin corners} [lindex [::clock_arrival::measure core_clk] 1] {
-    if {![below_field_root $pin]} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    dict lappend leaves [$driver getName] [dict get $corners ss]
-  }
-  return $leaves
-}
-
-proc align_field_leaves {} {
-  set step 13e-12
-  for {set round 1} {$round <= 4} {incr round} {
-    set leaves [field_leaves]
-    if {$round == 1} {
-      set all [lsort -real [concat {*}[dict values $leaves]]]
-      set target [lindex $all [expr {int([llength $all] * $::field_leaf_percentile)}]]
-    }
-    set added 0
-    set moved 0
-    dict for {leaf times} $leaves {
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set short [expr {$target - $mean}]
-      if {$short <= $::field_leaf_tolerance} continue
-      set inst [[ord::get_db_block] findInst $leaf]
-      if {[string match ICG* [[$inst getMaster] getName]]} continue
-      set count [expr {max(1, int($short / $step + 0.5))}]
-      lassign [$inst getLocation] x y
-      set name [string map {. _ / _ \\ "" [ _ ] _} $leaf]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/A] \
-          -location [list [microns $x] [microns $y]] \
-          -buffer_name clkbuf_delay_leaf_${round}_${index}_$name -net_name clknet_delay_leaf_${round}_${index}_$name
-      }
-      incr added $count
-      incr moved
-    }
-    puts [format "cts: field leaves round %d, target %.1f ps, %d leaves of %d moved with %d delay buffers" $round \
-      [expr {$target * 1e12}] $moved [dict size $leaves] $added]
-    if {!$added} break
-    legalise_and_estimate
-  }
-  set all [lsort -real [concat {*}[dict values [field_leaves]]]]
-  puts [format "cts: field registers %d, from %.1f to %.1f ps" [llength $all] [expr {[lindex $all 0] * 1e12}] \
-    [expr {[lindex $all end] * 1e12}]]
 }

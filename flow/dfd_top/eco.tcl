@@ -82,15 +82,23 @@ set partition_arrivals [lmap pin $partition_pins {
 set target [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
 puts [format "eco: partitions' registers at %.1f ps" [expr {$target * 1e12}]]
 
-# RVT buffers to SLVT, one at a time and measured after each, while the pins clock after the target. A swap that
-# leaves them further from the target than before is undone, because a swap's gain came out between 8 and 17 ps.
+# RVT buffers to SLVT, one at a time and measured after each, while the pins clock more than the tolerance below
+# after the target. A swap that leaves them further from the target than before is undone, because a swap's gain
+# came out between 8 and 17 ps.
+# A cell swapped before the session's first inserted buffer leaves OpenROAD's parasitics in a state in which every
+# later insert_buffer stops with EST-0104 (t37's first ECO, whose field root was swapped first), so a swap needs
+# an insertion ahead of it.
+set buffers_inserted 0
 proc swap_to_target {label pins buffers} {
   set start [mean_arrival $pins]
   set mean $start
   set count 0
   foreach inst $buffers {
     set master [[$inst getMaster] getName]
-    if {$mean <= $::target || ![string match *_R $master]} break
+    if {$mean - $::target <= $::delay_tolerance || ![string match *_R $master]} break
+    if {!$::buffers_inserted} {
+      error "eco: $label clocks [format %.1f [expr {($mean - $::target) * 1e12}]] ps late before any buffer was inserted"
+    }
     replace_cell [get_cells [$inst getName]] [regsub {_R$} $master _SL]
     set after [mean_arrival $pins]
     if {abs($after - $::target) > abs($mean - $::target)} {
@@ -110,6 +118,12 @@ proc swap_to_target {label pins buffers} {
 # from 12 ps early to 13 ps late, and its write registers then set the worst flat pair skew against the memories
 # (k8). A new buffer is never resized here: replace_cell leaves the nets at its pins without their wire, and after
 # one swap in front of the east I/O channel's tap the channel's registers read 40 to 50 ps early.
+# The buffers go on the cell's short side. A net that a buffer splits loses its extraction and is estimated
+# again, and on a long or wide net the estimate is far off: the trunk's net to the east I/O channel read 25.0 fF
+# of wire for 12.2 extracted, so the ECO put that channel's gates 18 ps later than the route after it did, and
+# the window gates of banks 6 and 7, on leaf nets of the field, came out 19 to 29 ps later than measured (t36).
+# A cell whose output drives one load close by (a tap, a clock gate, a memory's buffer) takes its delay there;
+# a cell with a delay buffer in front of it takes its delay between the two.
 set delay_tolerance 7e-12
 set units [$block getDbUnitsPerMicron]
 proc delay_early {inst loads pins {target ""}} {
@@ -124,12 +138,30 @@ proc delay_early {inst loads pins {target ""}} {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $loads \
       -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
       -buffer_name clkbuf_delay_eco_${count}_$name -net_name clknet_delay_eco_${count}_$name
+    set ::buffers_inserted 1
     set mean [mean_arrival $pins]
   }
   if {$count} {
     puts [format "eco: %s, %d pins from %.1f to %.1f ps against %.1f ps, %d delay buffers added" [$inst getName] \
       [llength $pins] [expr {$start * 1e12}] [expr {$mean * 1e12}] [expr {$target * 1e12}] $count]
   }
+}
+
+# The pin in front of which a cell's delay goes: the load of the cell's output net if that is its only load,
+# and otherwise the cell's own input
+proc short_side {inst input} {
+  set output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
+  set loads {}
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    return [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  }
+  get_pins [$inst getName]/$input
 }
 
 # The field's root first, then the taps, then the clock gates below them
@@ -174,11 +206,11 @@ swap_to_target "field root" $field_pins [delays_before $field_root A clkbuf_dela
 delay_early $field_root [get_pins clkbuf_trunk_field/A] $field_pins
 dict for {tap pins} $tap_pins {
   swap_to_target "tap [$tap getName]" $pins [delays_before $tap A clkbuf_delay_*]
-  delay_early $tap [get_pins -of_objects [get_cells [$tap getName]] -filter "lib_pin_name == A"] $pins
+  delay_early $tap [short_side $tap A] $pins
 }
 dict for {gate pins} $gate_pins {
   swap_to_target "gate [$gate getName]" $pins [delays_before $gate CLK clkbuf_delay_gates*]
-  delay_early $gate [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name == CLK"] $pins
+  delay_early $gate [short_side $gate CLK] $pins
 }
 
 # Slice outputs' registers outside the centre's branch
@@ -273,9 +305,10 @@ foreach memory [get_cells -filter "ref_name =~ fakeram*"] {
   for {set count 0} {$count < 8} {incr count} {
     lassign $timing lead skew worst spread
     if {$lead - $memory_lead <= $delay_tolerance && [memory_short [list 0.0 $skew $worst $spread]] <= 0} break
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $clock_pin \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name clkbuf_delay_eco_${count}_$name -net_name clknet_delay_eco_${count}_$name
+    set buffers_inserted 1
     set timing [memory_timing $clock_pin $partners $latest]
   }
   memory_report "eco: $count delay buffers" [get_full_name $memory] $timing
@@ -313,6 +346,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # repaired too
 unset_case_analysis [get_ports scan_en]
 # The margin (eco_hold_margin, in the level's config) covers what the detailed route after this stage costs hold
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# The repair takes one cell for every hold buffer, here the HB4xp67, which adds about 75 ps at SS, so a path
+# with less setup slack than that is left alone (the depth output's valid register, at the route stage of
+# t37). A second pass with the kit's buffers takes those paths.
+set_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 
