@@ -160,7 +160,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - The ECO's rule takes the designed lead and the pair-skew and spread limits, on the
        extraction (``flow/dfd_top/memory_clock.tcl``, shared with the clock tree stage).
        Hold buffers and pair skew are judged on the extracted flat run.
-     - ``flow/report_cells.py`` on t31 and t26; flat timing k12.
+     - ``flow/report_cells.py`` on t31, t37 and t26; flat timing k12 and k17 (t37, whose
+       ECO puts its delay on each cell's short side, so that its estimates stay near the
+       extraction).
    * - J3
      - Found in the same review. The targets took 1,687 as the whole count though the tree
        stage had left 1,062 more, the spread over every sink was not judged though an
@@ -180,9 +182,10 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - serious
      - Views stay underated and the integration notes say which derates to apply; the port
        check takes the view's clock transition; a slope budget at each partition pin, which
-       the top's tree keeps with a BUFx4f of its own at each pin; the latencies stated.
-     - ``make handoff`` (h6); the flat check's comparison of each level's registers with
-       its pin plus its view, at SS and FF (k12).
+       the top's tree keeps with a driver of its own at each pin (BUFx4f at a slice,
+       BUFx16f at the selector); the latencies stated.
+     - ``make handoff`` (h6, and h7 and h8 on t37); the flat check's comparison of each
+       level's registers with its pin plus its view, at SS and FF (k12, k17).
    * - J5
      - Found in the same review. The record check holds the main figures within 2% of
        ``runs/signoff.csv``, and the job moves the top's cell area by about 3%; placing

@@ -287,8 +287,18 @@ The first build on this field clock, t31, ends with 1,654 hold buffers at the me
 inputs (1,485 at ``wd_in``, 169 at ``addr_in``), 40% fewer than t26's but above the target.
 Its memories lead their registers by 2 to 31 ps after the ECO, and the worst field pair is
 81.1 ps (the write bus to bank 0's memory, setup; run k13). Aligning the field's leaves
-brought its registers within 18 ps of one another at the clock tree stage (t34), which is
-the next step towards the floor.
+brought its registers within 18 ps of one another at the clock tree stage (t34), but in a
+full build (t35) it saved only 114 hold buffers for 261 more delay buffers, and it was
+dropped.
+
+Since t37 the top's hold repair uses the kit's hold delay cells. One HB4xp67 adds about
+38 ps at FF, more than the 9 to 16 ps of padding that a memory input needs at the leads
+above, so an input that took one or two BUFx2 takes one cell. t37 ends with 1,352 of them
+at the memories' inputs (1,240 at ``wd_in``, 112 at ``addr_in``), within the target as
+counted. The padding is not half of release 1.0's, though: its area is 138.0 um² against
+199.8 um² in t26 (-31%) and 120.6 um² of BUFx2 in t31, and the memories' leads after the
+ECO are 5 to 21 ps at SS, still bound by the pair skew against the field's registers on
+other taps (67 to 77 ps before their limit of 85 ps).
 
 Power grid
 ----------

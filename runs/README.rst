@@ -1420,3 +1420,73 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t26 to t34 field clock <t26-t34-field-clock.rst>`_
+   * - v3
+     - dfd_selector
+     - first-buffer slope behind a BUFx16f and 2.5 fF against an ideal edge (SS, FF, TT): clock slope budget 13.4, 5.9 and 8.3 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t37 third attempt <t37-third-attempt.rst>`_
+   * - h7
+     - dfd_slice, dfd_selector
+     - hand-off of the partitions with the selector's new views: PASS at SS, FF and TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t37 third attempt <t37-third-attempt.rst>`_
+   * - t37
+     - dfd_top
+     - finish: third attempt (ECO delay on the short side, hold delay cells, BUFx16f at the selector, no leaf alignment); 1,352 hold cells at the memories' inputs, 18,926 routed cells, 0 Vt swaps at +8.72 ps
+     - +8.72
+     - -
+     - -
+     - 0
+     - 0
+     - 3590.1
+     - `t37 third attempt <t37-third-attempt.rst>`_
+   * - p11
+     - dfd_top
+     - pin map of t37's floorplan and placement equals t26's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t37 third attempt <t37-third-attempt.rst>`_
+   * - k17
+     - all
+     - flat timing on t37: setup +8.7 ps, hold +2.8 ps, spread 50.7 ps; FAIL on pair skew 100.7 ps (cost station 3 to the selector's input register) and the selector's view (+4.2 / +2.5 ps)
+     - +8.7
+     - -
+     - +2.8
+     - -
+     - -
+     - -
+     - `t37 third attempt <t37-third-attempt.rst>`_
+   * - s47
+     - dfd_top
+     - sign-off of t37: SIGNOFF PASS, 30 checks; setup +8.72 ps, hold +12.96 ps; 179.47 mW
+     - +8.72
+     - -
+     - +12.96
+     - -
+     - 0
+     - 3590.1
+     - `t37 third attempt <t37-third-attempt.rst>`_
+   * - h8
+     - dfd_top
+     - hand-off of t37: SDCs within 0.001 ps, views' ports within 0.08 ps, PASS at SS, FF and TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t37 third attempt <t37-third-attempt.rst>`_

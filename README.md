@@ -50,77 +50,83 @@ Known weaknesses, none of which fails a check:
   for, and `COLUMNS_PER_CLOCK` 3 and 4 are simulated only outside CI (verification, section
   Known gaps).
 
-## Release 1.1 (in progress, not cut)
+## Release 1.1 (not cut: targets missed after three attempts)
 
 Release 1.1 is the job that clocks the tile-bank field from one branch, cuts the hold
 padding at the memories' inputs, writes the views at a stated clock slope and gives no
-margin back. Its work is on `main` after release 1.0; it is not a release. Release 1.0's
-commit (0929b04) stays the one to build with `make signoff`, and the table below under
-Targets and results gives release 1.0's figures.
+margin back. Its work is on `main` after release 1.0; it is not a release. Three attempts
+were built, and each misses at least one target, so the record was not renewed, no clean
+run was made and no release bar was run. Release 1.0's commit (0929b04) stays the one to
+build with `make signoff`, and the table under Targets and results gives release 1.0's
+figures. Run records: [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) (first
+and second attempts) and [runs/t37-third-attempt.rst](runs/t37-third-attempt.rst).
 
-What changed (first attempt, build t31, finished again as t36 with the finish fix below; run record
-[runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst)):
+What changed:
 
 - The field's memories, write bus, bank registers, column reader and launch register hang
   below one field root; each memory's buffer hangs on its bank's window-gate clock, and its
   delay is set by its designed lead, the register-pair skew and the spread
   (`flow/dfd_top/memory_clock.tcl`, in the clock tree stage and again in the ECO). The
   floorplan document (section Field clock) derives the least padding that the limits allow.
-- Every partition clock pin has a BUFx4f of its own; the partitions' views are written with
-  a clock slope budget at that pin, their output tables through the port wire; the flat
-  check compares each level's registers with pin plus view at SS and FF (integration notes,
-  section Clock slope and latency of the views).
-- The ECO's hold margin is 15 ps and the finish stage swaps Vt below +7.0 ps, both from
-  release 1.0's margins. `ahb_hresetn` is placed once, and every pin keeps its place (p10).
+- Every partition clock pin has a driver of its own (a BUFx4f at a slice, a BUFx16f at the
+  selector); the partitions' views are written with a clock slope budget at that pin and
+  their output tables through the port wire; the flat check compares each level's registers
+  with pin plus view at SS and FF (integration notes, section Clock slope and latency of the
+  views).
+- The ECO's hold margin is 15 ps and the finish stage swaps Vt below +7.0 ps, timed as
+  sign-off times it. The ECO puts its clock delay on each cell's short side, where the
+  estimate of the net that it splits stays close to the extraction.
+- Hold repair at the top uses the kit's hold delay cells (HB4xp67), with a second ECO pass
+  in the kit's buffers for paths whose setup slack a delay cell does not fit.
+- `ahb_hresetn` is placed once, and every pin keeps its place (p10, p11).
 
-Release 1.0 (t26, the same build as t25) against the first attempt (t31):
+Release 1.0 (t26, the same build as t25) against the first attempt (t31, finished again as
+t36) and the third (t37; the second, t35, is in its run record):
 
-| Figure | Release 1.0 (t26) | t31 | Target |
-|---|---|---|---|
-| Hold buffers at the memories' inputs | 2,741 (2,476 `wd_in`, 265 `addr_in`) | 1,654 (1,485, 169) | 1,371 (half; the limits' floor is 0): **missed** |
-| Hold buffers, all | 3,332 | 2,572 | |
-| of them launch register to stations | 0 | 197 | |
-| of them scan chains | 57 | 253 | |
-| of them tile port and tile input | 373 | 366 | |
-| Clock tree cells (taps, trunk, memory, gate, tree buffers, dummy loads) | 1,269 | 1,288 | |
-| Clock delay buffers | 213 | 242 | |
-| Setup and slew repair (rebuffering, buffers, clones) | 1,822 | 1,820 | |
-| Port and scan-enable buffers | 466 | 439 | |
-| Routed top cells | 20,492 | 19,751 (-741) | at least 1,087 fewer: **missed** |
-| Top cell area | 3,659.8 um2 | 3,613.3 um2 | |
-| Wire length | 266,310 um (t25) | 267,029 um (s45) | |
-| Top sign-off power | 179.33 mW (t25) | 179.56 mW (s45) | |
-| Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage | 80.94 mW, 1.574 mW | 81.16 mW, 1.570 mW (s45) | |
-| Top setup / hold at sign-off | +6.96 / +7.61 ps | t31: +5.49 / +9.17 ps (s45); t36: +8.21 / +9.17 ps (s46); both SIGNOFF PASS | at least release 1.0's: met on t36 |
-| Flat setup / hold | +7.0 / +2.8 ps | +8.2 / +2.8 ps | at least release 1.0's: met |
-| Register-pair skew, setup / hold | 82.5 / -93.2 ps | 93.5 / -87.4 ps | 90 ps: **missed** on setup (reset synchronizer to depth output, not a field pair) |
-| Spread over every sink | 55.7 ps | 57.2 ps | 90 ps: met |
-| Vt swaps at finish | 2 | t31: 0; t36: 1 | |
-| Registers against their views, SS / FF | not checked | slices within 1.2 ps, top within 0.2 ps (k15); selector +5.1 / +4.6 ps | 2 ps: **missed** on the selector |
+| Figure | Release 1.0 (t26) | t31 / t36 | t37 | Target |
+|---|---|---|---|---|
+| Hold cells at the memories' inputs | 2,741 (2,476 `wd_in`, 265 `addr_in`), 199.8 um² | 1,654 (1,485, 169), 120.6 um² | 1,352 (1,240, 112) HB4xp67, 138.0 um² | 1,371 (half; the limits' floor is 0): met by count in t37, not in area |
+| Hold cells, all | 3,332 BUFx2 | 2,572 BUFx2 | 1,735 (1,730 HB4xp67) | |
+| of them launch register to stations | 0 | 197 | 71 | |
+| of them scan chains | 57 | 253 | 109 | |
+| of them tile port and tile input | 373 | 366 | 132 | |
+| Clock tree cells (taps, trunk, memory, gate, tree buffers, dummy loads) | 1,269 | 1,288 | 1,288 | |
+| Clock delay buffers | 213 | 242 | 258 | |
+| Setup and slew repair (rebuffering, buffers, clones) | 1,822 | 1,820 | 1,803 | |
+| Port and scan-enable buffers | 466 | 439 | 452 | |
+| Routed top cells | 20,492 | 19,751 (-741) | 18,926 (-1,566) | at least the cells saved at the memories fewer: missed in t31, met in t37 (1,389) |
+| Top cell area | 3,659.8 um2 | 3,613.3 um2 | 3,590.1 um2 | |
+| Wire length | 266,310 um (t25) | 267,029 um (s45) | 265,970 um (s47) | |
+| Top sign-off power | 179.33 mW (t25) | 179.56 mW (s45) | 179.47 mW (s47) | |
+| Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage | 80.94 mW, 1.574 mW | 81.16 mW, 1.570 mW (s45) | 81.07 mW, 1.572 mW (s47) | |
+| Top setup / hold at sign-off | +6.96 / +7.61 ps | t31: +5.49 / +9.17 ps (s45); t36: +8.21 / +9.17 ps (s46) | +8.72 / +12.96 ps (s47), SIGNOFF PASS | at least release 1.0's: met on t36 and t37 |
+| Flat setup / hold | +7.0 / +2.8 ps | +8.2 / +2.8 ps (k15) | +8.7 / +2.8 ps (k17) | at least release 1.0's: met |
+| Register-pair skew, setup / hold | 82.5 / -93.2 ps | 93.5 / -87.4 ps (k15) | 100.7 / -87.8 ps (k17) | 90 ps: **missed**; best 93.5 ps (t36) |
+| Spread over every sink | 55.7 ps | 57.2 ps | 50.7 ps | 90 ps: met |
+| Vt swaps at finish | 2 | t31: 0; t36: 1 | 0 | |
+| Registers against their views, SS / FF | not checked | slices within 1.2 ps, top within 0.2 ps; selector +5.1 / +4.6 ps (k15) | slices within 1.0 ps, top within 0.2 ps; selector +4.2 / +2.5 ps (k17) | 2 ps: **missed** on the selector; best t37 |
 
-The memories' inputs lost 40% of their padding, not half. The floorplan document shows
-why: the limits would allow a lead of about 44 ps and no padding, but each memory
-exchanges data with registers on several taps whose clocks part only at the field's root,
-and those registers clock up to 40 ps apart, so the pair-skew limit leaves each memory a
-window of about 35 ps around their mean. The cells saved at the memories went partly to the
-launch register's hop to the broadcast stations (197) and to scan hops across taps (196).
-Top setup fell to +5.49 ps at sign-off in t31, on the input path from `depth_tready` to
-the depth output's read-pointer clock gate, while the finish stage read +8.21 ps on its
-own two-corner session and swapped nothing. The finish stage now times each step in a
-session with SS alone and the extraction read before the constraints, which reads
-sign-off's figure to the femtosecond; t36 is t31's ECO database finished again that way
-(one Vt swap). The selector's registers clock 5 ps after its pin plus its view, which its
-slope budget does not model (v2); the top's own view was read 5 ps early only because the
-flat check counted the driving cell's delay inside the top, which it no longer does (k15). Trials after t31 (t32 to t34) found that the
-memories' buffers left the field's root only after its branch had been aligned, and that
-aligning the field's leaves brings its registers within 18 ps (run record). A second
-attempt with both (t35, code of 34bc67f) gave 1,540 hold buffers at the memories' inputs but
-19,790 routed cells (the leaf buffers), and its flat check fails on a pair skew of
-101.8 ps (reset synchronizer to depth output); it was not signed off, and t36 (983ebdf)
-stays the best build. The
-record renewal, the clean run and the release bars follow a build without misses; the
-flat check's pair-skew figure (93.5 ps, a reset synchronizer to the depth output) and the
-selector's view are open with the rest.
+Open after three attempts:
+
+- **Register-pair skew.** Best 93.5 ps (t36, the reset synchronizer to the depth output's
+  read pointer), against 90 ps. In t37 that pair is no longer the worst, but a cost station
+  into the selector's input register reaches 100.7 ps, over the flat check's own 100 ps
+  limit. What limits it: the selector's registers clock 13 to 25 ps before the slices' on the
+  extraction (pin plus view 460.0 ps against 473.0 to 485.6 ps), and the ECO aligns the top's
+  taps and gates to the partitions' mean but never a partition's pin, so pairs across the
+  selector's edge carry that offset on top of about 85 ps of derate between clocks that part
+  at the trunk's root.
+- **The selector's view.** Best +4.2 ps (SS) and +2.5 ps (FF) in t37, against 2 ps. With the
+  BUFx16f, the wire from pin to first buffers agrees with the view, but the first buffers see
+  74.9 ps of slope in flat timing where the budget's derivation on the selector alone gives
+  67.7 ps.
+- **The memories' padding, in area.** t37 meets the count with delay cells, one to an input
+  where one or two BUFx2 went before; the area is 31% below release 1.0's, not half, because
+  the memories' leads stay at 5 to 21 ps, bound by the pair skew against field registers on
+  other taps that share only the field's root with them.
+
+The record renewal, the clean run from an empty build and the release bars follow a build
+without misses, and none was made.
 
 ## Targets and results
 
