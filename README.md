@@ -59,7 +59,9 @@ were built, and each misses at least one target, so the record was not renewed, 
 run was made and no release bar was run. Release 1.0's commit (0929b04) stays the one to
 build with `make signoff`, and the table under Targets and results gives release 1.0's
 figures. Run records: [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) (first
-and second attempts) and [runs/t37-third-attempt.rst](runs/t37-third-attempt.rst).
+and second attempts) and [runs/t37-third-attempt.rst](runs/t37-third-attempt.rst). The flow
+on `main` since 2c72887 builds t37, which signs off at every level (s47, with the partitions'
+s43 and s44) and meets every target but the two below.
 
 What changed:
 
