@@ -61,7 +61,7 @@ build with `make signoff`, and the table under Targets and results gives release
 figures. Run records: [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) (first
 and second attempts) and [runs/t37-third-attempt.rst](runs/t37-third-attempt.rst). The flow
 on `main` since 2c72887 builds t37, which signs off at every level (s47, with the partitions'
-s43 and s44) and meets every target but the two below.
+s43 and s44) and misses the first two targets listed below.
 
 What changed:
 
