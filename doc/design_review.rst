@@ -194,6 +194,6 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - The record is renewed with ``--record --only`` from the build before the clean run;
        the AHB group is spread in two calls with its second slot left free, so every pin
        keeps release 1.0's position.
-     - Pin map of t31 against t26 (p10: 221 pins at the floorplan, none moved). The record
-       renewal and the clean run belong to the release, which is not cut yet (README,
-       section Release 1.1).
+     - Pin map of t31 against t26 (p10: 221 pins at the floorplan, none moved), and of t37
+       (p11). The record renewed from t37's build (s48) before the clean make signoff of the
+       release commit (t38, s52 to s54, k18).

@@ -1490,3 +1490,113 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t37 third attempt <t37-third-attempt.rst>`_
+   * - s48
+     - all
+     - --record --only on the size, placement, routing, slack, power, exception and bench checks of t37's build at every level: record renewed (top cell area 3,590.1 um², setup +8.72 ps, hold +12.96 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - s49
+     - dfd_slice
+     - sign-off with --release on t37's build: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - s50
+     - dfd_selector
+     - sign-off with --release on t37's build: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - s51
+     - dfd_top
+     - sign-off with --release on t37's build: SIGNOFF PASS, 30 checks, die-area goal met
+     - +8.72
+     - 0
+     - +12.96
+     - 0
+     - 0
+     - 3590.1
+     - `t38 release run <t38-release-run.rst>`_
+   * - f1
+     - dfd_top
+     - probes on t37's extraction: the selector's pin driver within its budget's conditions (13.9 ps in, 0.49 fF of wire, SS); 12 ps more delay in front of it would take the worst register pair from 100.7 to 89.6 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - r16, r17
+     - dfd_slice, dfd_selector
+     - release run (make -j3 signoff, fresh clone of 113b5c3, empty build): to GDS, the same databases as before
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - t38
+     - dfd_top
+     - release run: to GDS in 4 h 59 min with the partitions, the same netlist, DEF and extraction as t37; 0 Vt swaps
+     - +8.72
+     - 0
+     - +12.96
+     - 0
+     - 0
+     - 3590.1
+     - `t38 release run <t38-release-run.rst>`_
+   * - s52
+     - dfd_slice
+     - sign-off inside the release run: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - s53
+     - dfd_selector
+     - sign-off inside the release run: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - -
+     - `t38 release run <t38-release-run.rst>`_
+   * - s54
+     - dfd_top
+     - sign-off inside the release run: SIGNOFF PASS, 30 checks
+     - +8.72
+     - 0
+     - +12.96
+     - 0
+     - 0
+     - 3590.1
+     - `t38 release run <t38-release-run.rst>`_
+   * - k18
+     - all
+     - own checks of the release run: scan shift, four-state, bus latency, targets and IR budget (1.30% VDD, 1.16% VSS) pass; flat timing FAIL on pair skew 100.7 ps and the selector's view (+4.2 / +2.5 ps), as listed in signoff/pending
+     - +8.7
+     - -
+     - +2.8
+     - -
+     - -
+     - -
+     - `t38 release run <t38-release-run.rst>`_

@@ -9,12 +9,109 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed in release 1.0 (run t24, drawn the same by the release run t25): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t24-top-route.png)
+![dfd_top routed in release 1.1 (run t37, built again by the release run t38): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t37-top-route.png)
+
+## Release 1.1
+
+Release 1.1 is the current release. Its design and flow are those of commit 113b5c3, and
+the commits after it change only documents and run records. `make -j3 signoff` on that
+commit, in a fresh clone with an empty build folder, built every level to GDS (slice r16,
+selector r17, top t38) and gave SIGNOFF PASS at every level (s52, s53, s54). Every one of
+the project's own checks passes but flat timing (k18), which fails on two targets that
+three attempts missed. **Release 1.1 is therefore not signed off.** Both misses are listed
+in `signoff/pending` with their best figures:
+
+- the worst register-pair skew across the hierarchy is 100.7 ps, over the specification's
+  100 ps (the cost station of slice 3 into the selector's input register);
+- the selector's registers clock 4.2 ps (SS) and 2.5 ps (FF) after its clock pin plus its
+  view's latency, where the flat check allows 2 ps.
+
+The release run repeats t37 exactly (the same netlists, DEF and extraction at every level),
+so the runs on t37's build stand for it too. On that build the release bars pass at every
+level (s49, s50, s51), `make handoff` passes at every level (h7, h8), and `runs/signoff.csv`
+was renewed from it (s48). The run
+record is [runs/t38-release-run.rst](runs/t38-release-run.rst), and the attempts that led
+to it are in [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) and
+[runs/t37-third-attempt.rst](runs/t37-third-attempt.rst).
+
+What changed against release 1.0:
+
+- The field's memories, write bus, bank registers, column reader and launch register hang
+  below one field root. Each memory's buffer hangs on its bank's window-gate clock, and its
+  delay is set by its designed lead, the register-pair skew and the spread
+  (`flow/dfd_top/memory_clock.tcl`, in the clock tree stage and again in the ECO). The
+  floorplan document (section Field clock) derives the least padding that the limits allow.
+- Every partition clock pin has a driver of its own (a BUFx4f at a slice, a BUFx16f at the
+  selector). The partitions' views are written with a clock slope budget at that pin and
+  their output tables through the port wire, and the flat check compares each level's
+  registers with pin plus view at SS and FF (integration notes, section Clock slope and
+  latency of the views).
+- The ECO puts its clock delay on each cell's short side, where the estimate of the net
+  that it splits stays close to the extraction. Its hold margin is 15 ps, and the finish
+  stage swaps Vt below +7.0 ps, timed as sign-off times it.
+- Hold repair at the top uses the kit's hold delay cells (HB4xp67), with a second ECO pass
+  in the kit's buffers for paths whose setup slack a delay cell does not fit.
+- `ahb_hresetn` is placed once, and every pin keeps its place (p10, p11).
+
+Release 1.0 (t26, the same build as t25) against release 1.1 (t37, which t38 repeats), with
+t36 from the first attempt where it holds the best figure:
+
+| Figure | Release 1.0 (t26) | t36 | Release 1.1 (t37) | Target |
+|---|---|---|---|---|
+| Hold cells at the memories' inputs | 2,741 (2,476 `wd_in`, 265 `addr_in`), 199.8 um² | 1,654 (1,485, 169), 120.6 um² | 1,352 (1,240, 112) HB4xp67, 138.0 um² | 1,371 (half; the limits' floor is 0): met by count, not in area |
+| Hold cells, all | 3,332 BUFx2 | 2,572 BUFx2 | 1,735 (1,730 HB4xp67) | |
+| of them launch register to stations | 0 | 197 | 71 | |
+| of them scan chains | 57 | 253 | 109 | |
+| of them tile port and tile input | 373 | 366 | 132 | |
+| Clock tree cells (taps, trunk, memory, gate, tree buffers, dummy loads) | 1,269 | 1,288 | 1,288 | |
+| Clock delay buffers | 213 | 242 | 258 | |
+| Setup and slew repair (rebuffering, buffers, clones) | 1,822 | 1,820 | 1,803 | |
+| Port and scan-enable buffers | 466 | 439 | 452 | |
+| Routed top cells | 20,492 | 19,751 (-741) | 18,926 (-1,566) | at least the 1,389 cells saved at the memories fewer: met |
+| Top cell area | 3,659.8 um² | 3,613.3 um² | 3,590.1 um² | |
+| Wire length | 266,310 um (t25) | 267,029 um (s45) | 265,967 um (s51) | |
+| Top sign-off power | 179.33 mW (t25) | 179.56 mW (s45) | 179.47 mW (s51) | |
+| Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage | 80.94 mW, 1.574 mW | 81.16 mW, 1.570 mW (s45) | 81.07 mW, 1.572 mW (s47) | |
+| Top setup / hold at sign-off | +6.96 / +7.61 ps | +8.21 / +9.17 ps (s46) | +8.72 / +12.96 ps (s51) | at least release 1.0's: met |
+| Flat setup / hold | +7.0 / +2.8 ps | +8.2 / +2.8 ps (k15) | +8.7 / +2.8 ps (k18) | at least release 1.0's: met |
+| Register-pair skew, setup / hold | 82.5 / -93.2 ps | 93.5 / -87.4 ps (k15) | 100.7 / -87.8 ps (k18) | 90 ps: **missed**, and over the specification's 100 ps in release 1.1 |
+| Spread over every sink | 55.7 ps | 57.2 ps | 50.7 ps | 90 ps: met |
+| Vt swaps at finish | 2 | 1 | 0 | |
+| Registers against their views, SS / FF | not checked | slices within 1.2 ps, top within 0.2 ps; selector +5.1 / +4.6 ps (k15) | slices within 1.0 ps, top within 0.2 ps; selector +4.2 / +2.5 ps (k18) | 2 ps: **missed** on the selector |
+
+Open in release 1.1, each after three attempts:
+
+- **Register-pair skew.** Best 93.5 ps (t36, the reset synchronizer to the depth output's
+  read pointer), against 90 ps. In t37 that pair is no longer the worst, but a cost station
+  into the selector's input register reaches 100.7 ps, over the specification's 100 ps.
+  What limits it: the selector's registers clock 13 to 25 ps before the slices' on the
+  extraction (pin plus view 460.0 ps against 473.0 to 485.6 ps), and the ECO aligns the
+  top's taps and gates to the partitions' mean but never a partition's pin, so pairs across
+  the selector's edge carry that offset on top of about 85 ps of derate between clocks that
+  part at the trunk's root. A probe on t37's flat timing (f1) delayed the selector's pin
+  driver in steps: with 12 ps more in front of it, the worst pair falls to 89.6 ps (then
+  the reset synchronizer's pair with the depth output's read pointer, which the selector's
+  clock does not touch). Beyond about 13 ps the hold side of the pairs into the selector
+  becomes the worst (-92.3 ps at 16 ps, -100.7 ps at 24 ps). Release 1.1 does not carry
+  that change, which came after the three attempts.
+- **The selector's view.** Best +4.2 ps (SS) and +2.5 ps (FF) in t37, against 2 ps. The
+  top drives the selector's pin within the budget's conditions (13.9 ps of slope into the
+  BUFx16f, where the derivation allows 30 ps, and 0.49 fF of top wire against 2.5 fF, at
+  SS; f1). The pin's slope is close as well (24.9 ps in flat timing, 22.2 ps on the
+  selector alone behind the same driver), but between the pin and the first buffers flat
+  timing degrades the edge to 74.9 ps, where the selector alone gives 67.7 ps. That is
+  where flat timing joins the top's and the selector's parasitics; the cause was not traced
+  further.
+- **The memories' padding, in area.** The count is met with delay cells, one to an input
+  where one or two BUFx2 went before; the area is 31% below release 1.0's, not half,
+  because the memories' leads stay at 5 to 21 ps, bound by the pair skew against field
+  registers on other taps that share only the field's root with them.
 
 ## Release 1.0
 
-This is release 1.0. Its design and every figure below come from commit b3901f7, and the
-commits after it change only documents and run records. That commit was built by
+Release 1.0 is commit 0929b04, which stays buildable with `make signoff` in its own checkout.
+Its design and every figure in this section come from commit b3901f7, and the commits after
+it up to 0929b04 change only documents and run records. That commit was built by
 `make -j3 signoff` in a fresh clone with an empty build folder (partitions r12 and r13, top
 t25). The one run gives SIGNOFF PASS at every level, the slice (s37), the selector (s36)
 and the top with its die-area goal (s38), and every one of the project's own checks
@@ -50,106 +147,28 @@ Known weaknesses, none of which fails a check:
   for, and `COLUMNS_PER_CLOCK` 3 and 4 are simulated only outside CI (verification, section
   Known gaps).
 
-## Release 1.1 (not cut: targets missed after three attempts)
-
-Release 1.1 is the job that clocks the tile-bank field from one branch, cuts the hold
-padding at the memories' inputs, writes the views at a stated clock slope and gives no
-margin back. Its work is on `main` after release 1.0; it is not a release. Three attempts
-were built, and each misses at least one target, so the record was not renewed, no clean
-run was made and no release bar was run. Release 1.0's commit (0929b04) stays the one to
-build with `make signoff`, and the table under Targets and results gives release 1.0's
-figures. Run records: [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) (first
-and second attempts) and [runs/t37-third-attempt.rst](runs/t37-third-attempt.rst). The flow
-on `main` since 2c72887 builds t37, which signs off at every level (s47, with the partitions'
-s43 and s44) and misses the first two targets listed below.
-
-What changed:
-
-- The field's memories, write bus, bank registers, column reader and launch register hang
-  below one field root; each memory's buffer hangs on its bank's window-gate clock, and its
-  delay is set by its designed lead, the register-pair skew and the spread
-  (`flow/dfd_top/memory_clock.tcl`, in the clock tree stage and again in the ECO). The
-  floorplan document (section Field clock) derives the least padding that the limits allow.
-- Every partition clock pin has a driver of its own (a BUFx4f at a slice, a BUFx16f at the
-  selector); the partitions' views are written with a clock slope budget at that pin and
-  their output tables through the port wire; the flat check compares each level's registers
-  with pin plus view at SS and FF (integration notes, section Clock slope and latency of the
-  views).
-- The ECO's hold margin is 15 ps and the finish stage swaps Vt below +7.0 ps, timed as
-  sign-off times it. The ECO puts its clock delay on each cell's short side, where the
-  estimate of the net that it splits stays close to the extraction.
-- Hold repair at the top uses the kit's hold delay cells (HB4xp67), with a second ECO pass
-  in the kit's buffers for paths whose setup slack a delay cell does not fit.
-- `ahb_hresetn` is placed once, and every pin keeps its place (p10, p11).
-
-Release 1.0 (t26, the same build as t25) against the first attempt (t31, finished again as
-t36) and the third (t37; the second, t35, is in its run record):
-
-| Figure | Release 1.0 (t26) | t31 / t36 | t37 | Target |
-|---|---|---|---|---|
-| Hold cells at the memories' inputs | 2,741 (2,476 `wd_in`, 265 `addr_in`), 199.8 um² | 1,654 (1,485, 169), 120.6 um² | 1,352 (1,240, 112) HB4xp67, 138.0 um² | 1,371 (half; the limits' floor is 0): met by count in t37, not in area |
-| Hold cells, all | 3,332 BUFx2 | 2,572 BUFx2 | 1,735 (1,730 HB4xp67) | |
-| of them launch register to stations | 0 | 197 | 71 | |
-| of them scan chains | 57 | 253 | 109 | |
-| of them tile port and tile input | 373 | 366 | 132 | |
-| Clock tree cells (taps, trunk, memory, gate, tree buffers, dummy loads) | 1,269 | 1,288 | 1,288 | |
-| Clock delay buffers | 213 | 242 | 258 | |
-| Setup and slew repair (rebuffering, buffers, clones) | 1,822 | 1,820 | 1,803 | |
-| Port and scan-enable buffers | 466 | 439 | 452 | |
-| Routed top cells | 20,492 | 19,751 (-741) | 18,926 (-1,566) | at least the cells saved at the memories fewer: missed in t31, met in t37 (1,389) |
-| Top cell area | 3,659.8 um2 | 3,613.3 um2 | 3,590.1 um2 | |
-| Wire length | 266,310 um (t25) | 267,029 um (s45) | 265,970 um (s47) | |
-| Top sign-off power | 179.33 mW (t25) | 179.56 mW (s45) | 179.47 mW (s47) | |
-| Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage | 80.94 mW, 1.574 mW | 81.16 mW, 1.570 mW (s45) | 81.07 mW, 1.572 mW (s47) | |
-| Top setup / hold at sign-off | +6.96 / +7.61 ps | t31: +5.49 / +9.17 ps (s45); t36: +8.21 / +9.17 ps (s46) | +8.72 / +12.96 ps (s47), SIGNOFF PASS | at least release 1.0's: met on t36 and t37 |
-| Flat setup / hold | +7.0 / +2.8 ps | +8.2 / +2.8 ps (k15) | +8.7 / +2.8 ps (k17) | at least release 1.0's: met |
-| Register-pair skew, setup / hold | 82.5 / -93.2 ps | 93.5 / -87.4 ps (k15) | 100.7 / -87.8 ps (k17) | 90 ps: **missed**; best 93.5 ps (t36) |
-| Spread over every sink | 55.7 ps | 57.2 ps | 50.7 ps | 90 ps: met |
-| Vt swaps at finish | 2 | t31: 0; t36: 1 | 0 | |
-| Registers against their views, SS / FF | not checked | slices within 1.2 ps, top within 0.2 ps; selector +5.1 / +4.6 ps (k15) | slices within 1.0 ps, top within 0.2 ps; selector +4.2 / +2.5 ps (k17) | 2 ps: **missed** on the selector; best t37 |
-
-Open after three attempts:
-
-- **Register-pair skew.** Best 93.5 ps (t36, the reset synchronizer to the depth output's
-  read pointer), against 90 ps. In t37 that pair is no longer the worst, but a cost station
-  into the selector's input register reaches 100.7 ps, over the flat check's own 100 ps
-  limit. What limits it: the selector's registers clock 13 to 25 ps before the slices' on the
-  extraction (pin plus view 460.0 ps against 473.0 to 485.6 ps), and the ECO aligns the top's
-  taps and gates to the partitions' mean but never a partition's pin, so pairs across the
-  selector's edge carry that offset on top of about 85 ps of derate between clocks that part
-  at the trunk's root.
-- **The selector's view.** Best +4.2 ps (SS) and +2.5 ps (FF) in t37, against 2 ps. With the
-  BUFx16f, the wire from pin to first buffers agrees with the view, but the first buffers see
-  74.9 ps of slope in flat timing where the budget's derivation on the selector alone gives
-  67.7 ps.
-- **The memories' padding, in area.** t37 meets the count with delay cells, one to an input
-  where one or two BUFx2 went before; the area is 31% below release 1.0's, not half, because
-  the memories' leads stay at 5 to 21 ps, bound by the pair skew against field registers on
-  other taps that share only the field's root with them.
-
-The record renewal, the clean run from an empty build and the release bars follow a build
-without misses, and none was made.
-
 ## Targets and results
+
+Release 1.1's figures come from its release run (t38, s52 to s54, k18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +6.96 ps | s40, s39, s41 |
-| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +7.61 ps (FF) | s40, s39, s41 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s40, s39, s41 |
-| Flat timing, SS and FF, both modes | met | setup +7.0 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k10 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s40, s39, s41; b1 |
-| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 20,490 routed (t25) | s40, s39, s41 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 4.0%, whole design 1.9% | k10 |
-| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k10 |
-| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k10 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 471.5 ps; spread 55.7 ps over every sink; register-pair skew 82.5 ps (setup) and -93.2 ps (hold, bank 3's memory to its word register) | k10 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.76% VDD, 0.77% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.22% VDD, 1.15% VSS | s40, s39, s41, k10 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k10 |
-| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k10 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k10 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s40, s39, s41 |
-| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s41 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +8.72 ps | s52, s53, s54 |
+| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +12.96 ps (FF) | s52, s53, s54 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s52, s53, s54 |
+| Flat timing, SS and FF, both modes | met | setup +8.7 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k18 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns` on release 1.0, whose RTL and testbench release 1.1 keeps) | s52, s53, s54; b1 |
+| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 18,926 routed (t38) | s52, s53, s54 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.6%, whole design 1.8% | k18 |
+| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k18 |
+| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k18 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 503.0 ps; spread 50.7 ps over every sink; register-pair skew 100.7 ps (setup, cost station 3 to the selector's input register): **over the limit**, listed in `signoff/pending`; -87.8 ps (hold) | k18 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.84% VDD, 0.79% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.30% VDD, 1.16% VSS | s52, s53, s54, k18 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k18 |
+| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k18 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k18 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s52, s53, s54 |
+| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s54 |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
 estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
