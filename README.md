@@ -29,9 +29,8 @@ in `signoff/pending` with their best figures:
 The release run repeats t37 exactly (the same netlists, DEF and extraction at every level),
 so the runs on t37's build stand for it too. On that build the release bars pass at every
 level (s49, s50, s51), `make handoff` passes at every level (h7, h8), and `runs/signoff.csv`
-was renewed from it (s48). The run
-record is [runs/t38-release-run.rst](runs/t38-release-run.rst), and the attempts that led
-to it are in [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) and
+was renewed from it (s48). The run record is
+[runs/t38-release-run.rst](runs/t38-release-run.rst), and the attempts that led to it are in [runs/t26-t34-field-clock.rst](runs/t26-t34-field-clock.rst) and
 [runs/t37-third-attempt.rst](runs/t37-third-attempt.rst).
 
 What changed against release 1.0:
