@@ -113,8 +113,8 @@ directions. In the frame's output coordinates, the output tile covers columns ``
 
 ``tile_tuser`` is 1 on the first beat of a frame (beat 0 of tile (0, 0)), and
 ``tile_tlast`` is 1 on beat 1279 of every tile. The engine counts beats and tiles. A beat
-with ``tile_tuser`` at any other place, or a ``tile_tlast`` that disagrees with the count,
-sets ``FRAME_ERROR``, and counting goes on as if the flags were right.
+whose ``tile_tuser`` or ``tile_tlast`` disagrees with the count sets ``FRAME_ERROR``, and
+counting goes on as if the flags were right.
 
 After reset, and after every enable, the input accepts and discards beats until one with
 ``tile_tuser`` = 1. That beat is beat 0 of tile (0, 0). While the engine is disabled,
@@ -291,15 +291,17 @@ Unlisted bits read as 0 and are ignored on a write. STATUS fields:
 * ENABLE is CTRL.ENABLE. PENDING is 1 from an accepted CTRL change or commit until the
   core acknowledges it.
 * CORE_RESET is 1 while the core is in reset, as seen in the fabric domain.
-* RUNNING, BUSY, FRAME_ERROR, TAG_ERROR and TILE_COUNT are a snapshot from the core, a few
-  ``fab_clk`` cycles old. RUNNING: the core is enabled. BUSY: a tile is being processed or
-  its depth words have not all left. FRAME_ERROR: the tile stream's flags disagreed with
-  the count. TAG_ERROR: the four slices' cost beats of a window disagreed. TILE_COUNT:
-  output tiles completed since the last enable, wrapping. The core clears the two error
-  flags and the count at each enable. After a fabric reset the snapshot fields read 0
-  until the core's first snapshot arrives, so a read in the first cycle after a fabric
-  reset alone sees the whole register at 0. When the core is in reset too, that read gives
-  CORE_RESET = 1 and every other bit 0.
+* RUNNING, BUSY, FRAME_ERROR, TAG_ERROR and TILE_COUNT are a snapshot from the core (see
+  Response times for its age). RUNNING: the core is enabled. BUSY: a tile is being
+  processed or its depth words have not all left. FRAME_ERROR: the tile stream's flags
+  disagreed with the count. TAG_ERROR: the four slices' cost beats of a window disagreed.
+  TILE_COUNT: tiles whose last depth word has been taken since the last enable, wrapping.
+  The core clears the two error flags and the count at each enable. After a fabric reset
+  the snapshot fields read 0 until the core's first snapshot arrives, so a read in the
+  first cycle after a fabric reset alone sees the whole register at 0. When the core is in
+  reset too, that read gives CORE_RESET = 1 and every other bit 0. While CORE_RESET is 1
+  the snapshot fields read 0, and they stay 0 until the core's first snapshot after the
+  reset arrives.
 
 Transfers
 ~~~~~~~~~
@@ -321,8 +323,8 @@ A transfer gets ERROR, and changes nothing, when:
 * it writes KERNEL_COMMIT while ENABLE, PENDING or CORE_RESET is 1;
 * it writes CTRL while PENDING or CORE_RESET is 1.
 
-A CTRL write of the value that CTRL already holds is accepted and sends nothing to the
-core. Reads never wait for the core and always get OKAY at a listed address.
+A CTRL write of the value that CTRL already holds, while PENDING and CORE_RESET are 0, is
+accepted and sends nothing to the core. Reads never wait for the core and always get OKAY at a listed address.
 
 Enable, disable and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,6 +375,32 @@ Where requests meet
   read-modify-write of the same words by the tile's last window row: the read comes first
   (it belongs to an earlier window), so the tile below always sees the tile above.
 
+Response times
+~~~~~~~~~~~~~~
+
+These bounds let a testbench tell a slow answer from a lost one. Edge A+2 is the end of
+the write's transfer (see Transfers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bound
+   * - STATUS snapshot
+     - Taken at most 12 ``fab_clk`` cycles before the read's address phase
+   * - Disable
+     - No beat is taken later than 16 ``core_clk`` cycles after edge A+2
+   * - Enable or commit to an idle core
+     - PENDING reads 0 within 64 ``fab_clk`` cycles of edge A+2
+   * - Disable acknowledge
+     - PENDING reads 0 within 64 ``fab_clk`` cycles of the last depth word being taken
+   * - Core reset asserted
+     - CORE_RESET reads 1 within 10 ``fab_clk`` cycles of the first ``core_clk`` edge at
+       which ``core_rst_n`` is low
+   * - Core reset released
+     - CORE_RESET reads 0 within 32 ``fab_clk`` cycles, and ``tile_tready`` is 1 again
+       within 40 ``core_clk`` cycles, of the release
+
 Resets
 ------
 
@@ -408,14 +436,15 @@ A core reset alone:
 * holds ``tile_tready`` and ``depth_tvalid`` at 0 from the fifth ``core_clk`` edge at
   which ``core_rst_n`` is sampled low. Before that the reset is still in its synchronizer,
   and a word taken from the depth stream is undefined (at power-up, so is the state);
-* in the fabric domain, clears CTRL.ENABLE and PENDING (a request in flight is lost) and
-  sets CORE_RESET until the core is out of reset. Commits and CTRL writes get ERROR
+* in the fabric domain, clears CTRL.ENABLE and PENDING (a request in flight is lost,
+  although the core may already have carried it out) and sets CORE_RESET until the core is
+  out of reset. Commits and CTRL writes get ERROR
   meanwhile. The configuration and staging registers keep their values.
 
 A fabric reset alone:
 
 * resets every AHB register and the fabric end of the handshakes (a request in flight is
-  lost);
+  lost, although the core may already have carried it out);
 * in the core, resets the core end of the handshakes and acts as a disable: the tile in
   progress finishes and the engine stays idle until software enables it again.
 

@@ -281,9 +281,11 @@ Both ends of every handshake are reset by either reset, each side taking the oth
 domain's reset through a reset synchronizer. A request in flight at a reset is lost.
 
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``test_mode`` are 1 and
-both clocks run at 100 MHz. Scan is full (every flop but synchronizer first stages), no
-chain mixes the clocks, and every level has its own chains, stitched to the top's scan
-ports. Clock gates are ICGx1 cells behind a wrapper, with their test enable on
+both clocks run at 100 MHz. Scan is full: the scan step puts every flop on a chain,
+synchronizer first stages included, and keeps a first stage only off the end of a chain.
+ATPG must mask the values that first stages capture, because they sample the other clock
+domain. No chain mixes the clocks, and every level has its own chains, stitched to the
+top's scan ports. Clock gates are ICGx1 cells behind a wrapper, with their test enable on
 ``scan_en``.
 
 Ports at the top
