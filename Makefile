@@ -22,13 +22,14 @@ test-model:
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
 
-# Top-level bench at COLUMNS_PER_CLOCK 3 and 4, outside CI (about two minutes). The package is patched under
-# build/columns, so the RTL stays at 5. With COLUMNS_RUNS= every run of the bench is run.
-COLUMNS_RUNS ?= workload stalls core_reset fab_reset realign cases fab_reset_commit
+# Top-level bench at COLUMNS_PER_CLOCK 3 and 4, outside CI (about five minutes). The package is patched under
+# build/columns, so the RTL stays at 5. With COLUMNS_RUNS= every run of the bench is run. tb/run_bench.sh
+# lists the runs up to fab_reset_commit; the later ones of design.json run on the same builds afterwards.
+COLUMNS_RUNS ?= workload stalls core_reset fab_reset realign cases fab_reset_commit slot_handover
 
 .PHONY: bench-columns
 bench-columns:
-	tb/run_columns.sh $(COLUMNS_RUNS)
+	status=0; tb/run_columns.sh $(COLUMNS_RUNS) || status=1; tb/run_columns_extra.sh $(COLUMNS_RUNS) || status=1; exit $$status
 
 # Constraints and taps: the partitions on their placed databases, the top on its netlist
 early-dfd_slice: dfd_slice-place

@@ -62,7 +62,8 @@
       "+test=reset_min +seed=7 +offsets=odd",
       "+test=realign +seed=9",
       "+test=cases +seed=10",
-      "+test=fab_reset_commit +seed=14"
+      "+test=fab_reset_commit +seed=14",
+      "+test=slot_handover +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

@@ -228,6 +228,22 @@ taken while ``core_rst_n`` is low.
        Saturated costs, then without a reset a tile on kernels whose candidates score close
        together (median confidence 132), so that the runner-up's low bits decide the
        confidence. Then upper neighbours from the tile row above, and four zones.
+   * - slot_handover
+     - workload
+     - Tiles (0, 0) and (1, 0) back to back, then a disable that takes effect at a
+       ``fab_clk`` edge inside one chosen core cycle near the end of tile (0, 0), at
+       offsets -18 to 6 from ``CLOCKS_PER_TILE`` after the clock of tile (0, 0)'s last
+       beat, one clock further in each trial. Then the same 25 trials with a fabric reset
+       of minimum length. Fabric edges fall in only four core cycles of nine, so the source
+       starts up to eight clocks late until one lies inside the target cycle, at least
+       0.1 ns from both core edges. Tile (0, 0) must leave in full before the disable is
+       acknowledged (before the engine reads idle, after a reset), and tile (1, 0) comes
+       out only if it had started. A new frame of two tiles must then go in on 2,560
+       consecutive clocks and come out alone and in order. There is no core reset between
+       trials, so slot state that one trial leaves meets the next. The last offset that
+       still drops tile (1, 0) marks the hand-over, and it must lie at least six offsets
+       inside the sweep (for a reset, its eight clocks before it as well).
+       ``+handover=disable`` or ``+handover=fab_reset`` runs one sweep.
 
 Other column settings
 ~~~~~~~~~~~~~~~~~~~~~
@@ -244,11 +260,14 @@ between tiles, which is the interface specification's figure (section Throughput
 gives 41.4 frames/s at 0.889 ns. The model does not depend on the setting.
 
 By default the target runs ``workload``, ``stalls``, ``core_reset``, ``fab_reset``,
-``realign``, ``cases`` and ``fab_reset_commit``, which cover the sequencer's spaced column
-issue, the depth credit under stalls, late tiles on both clock parities, resets in mid-tile
-and the convolution on every case. ``config_while_running``, ``reset_first_cycle`` and the
-two ``reset_min`` runs exercise the register block and the reset handshakes, which the
-setting does not change, and they run with ``COLUMNS_RUNS=`` (empty). Results of
+``realign``, ``cases``, ``fab_reset_commit`` and ``slot_handover``, which cover the
+sequencer's spaced column issue, the depth credit under stalls, late tiles on both clock
+parities, resets in mid-tile, the convolution on every case and the slot hand-over at the
+longer tile. ``tb/run_bench.sh`` lists only the runs up to ``fab_reset_commit``, so
+``tb/run_columns_extra.sh`` runs the later ones of ``design.json`` on the same two builds.
+``config_while_running``, ``reset_first_cycle`` and the two ``reset_min`` runs exercise the
+register block and the reset handshakes, which the setting does not change, and they run
+with ``COLUMNS_RUNS=`` (empty). Results of
 ``make bench-columns`` and ``make bench-columns COLUMNS_RUNS=`` on this commit:
 
 .. list-table::
@@ -472,6 +491,10 @@ Known gaps
   check, and its control mutants sit exactly at the tool's bar (14 of 20 caught, at least
   70 % needed), so one more survivor there fails the level. A selector bench on the cost
   ports would catch those three.
+* ``slot_handover`` takes 37 to 62 s at 5 columns a clock and 63 to 95 s at 3 or 4 on a
+  shared machine, and 48 to 63 s of processor time in the sign-off tool's build. Each of its
+  50 trials simulates about 3.5 tiles. The tool takes at most twelve runs, so it cannot be
+  split.
 * All runs together are over the 40 seconds that the sign-off tool asks for. They
   simulate 1,774 us, against 1,366 us for the twelve runs before the whole ``reset_min``
   sweep and ``fab_reset_commit`` were added. Back to back on a loaded machine, the tool

@@ -70,6 +70,7 @@ module dfd_tb;
   string test_name = "workload";
   string case_name = "workload";
   string offset_set = "all";
+  string handover_set = "both";
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -1831,6 +1832,174 @@ module dfd_tb;
     disable_engine();
   endtask
 
+  // Tile slot hand-over
+  //
+  // Each trial sends tiles (0, 0) and (1, 0) back to back, then lets a disable or a
+  // minimum-length fabric reset take effect at a fab_clk edge inside one chosen core cycle
+  // near the end of tile (0, 0). The offset counts from CLOCKS_PER_TILE after the clock that
+  // took tile (0, 0)'s last beat and steps by one clock from trial to trial, with no core
+  // reset in between, so that slot state left by one trial meets the next. After each trial a
+  // new frame of two tiles must go in back to back and come out alone and in order.
+  // +handover=disable or +handover=fab_reset runs one of the two sweeps.
+  localparam int HANDOVER_DISABLE = 0;
+  localparam int HANDOVER_FAB_RESET = 1;
+  localparam int HANDOVER_FIRST = -18;
+  localparam int HANDOVER_LAST = 6;
+  localparam int HANDOVER_OFFSETS = HANDOVER_LAST - HANDOVER_FIRST + 1;
+  localparam int HANDOVER_SPARE = 6;
+  localparam real HANDOVER_MARGIN_NS = 0.1;
+  localparam real FAB_PERIOD_NS = 2.0;
+  localparam int FAB_RESET_CYCLES = 4;
+
+  // Valid between core edges, once the edge's processes have run
+  function automatic realtime core_edge_time(input longint cycle);
+    return last_core_edge + real'(cycle - (core_cycle - 1)) * period_ns;
+  endfunction
+
+  function automatic realtime fab_edge_after(input realtime moment);
+    return fab_phase_ns + FAB_PERIOD_NS * $ceil((moment - fab_phase_ns) / FAB_PERIOD_NS);
+  endfunction
+
+  function automatic string request_name(input int request);
+    return request == HANDOVER_DISABLE ? "disable" : "fabric reset";
+  endfunction
+
+  task automatic handover_trial(input int request, input int offset, output int tiles_out);
+    int delay;
+    int id;
+    int outcome;
+    int issue_edge;
+    longint last_beat;
+    longint frame_end;
+    realtime cycle_ns;
+    realtime effect_ns;
+    realtime fall_ns;
+    logic [31:0] unused;
+    logic [31:0] status;
+    string what;
+    string fate;
+
+    enable_engine(2);
+
+    // fab_clk edges fall in four core cycles of nine, so the source starts up to eight clocks
+    // late, until one lies inside the target cycle and clear of both its core edges
+    @(negedge core_clk);
+    for (delay = 0; delay < 9; delay++) begin
+      last_beat = core_cycle + longint'(delay) + longint'(BEATS_PER_TILE);
+      cycle_ns = core_edge_time(last_beat + longint'(CLOCKS_PER_TILE) + longint'(offset));
+      effect_ns = fab_edge_after(cycle_ns + HANDOVER_MARGIN_NS);
+      if (effect_ns <= cycle_ns + period_ns - HANDOVER_MARGIN_NS) break;
+    end
+    what = $sformatf("%s at offset %0d", request_name(request), offset);
+    if (delay == 9) fail($sformatf("%s: no fab_clk edge inside the target cycle", what));
+    repeat (delay) @(negedge core_clk);
+    start_source(2, 0);
+    while (source_tile == 0) @(posedge core_clk);
+    if (source_last_cycle != last_beat) begin
+      fail($sformatf("%s: tile (0, 0)'s last beat went in at clock %0d, expected %0d", what, source_last_cycle, last_beat));
+    end
+
+    // Disable: accepted at edge A and in effect at A + 2, with A two edges after the push
+    if (request == HANDOVER_DISABLE) begin
+      while ($realtime < effect_ns - 3.5 * FAB_PERIOD_NS) @(negedge fab_clk);
+      if (transfer_queue.size() != 0 || address_busy || data_kind != PHASE_QUIET) fail($sformatf("%s: the bus is busy", what));
+      issue_edge = master_edge;
+      push_transfer(1'b1, CTRL, test_random() & 32'hFFFF_FFFE, 3'd2, 1'b1, id);
+      wait_accepted(id);
+      if (transfer_edge[id] != issue_edge + 2) begin
+        fail($sformatf("%s: the write went out %0d edges after the push", what, transfer_edge[id] - issue_edge));
+      end
+      wait_transfer(id, outcome, unused);
+      check_response(outcome, RESPONSE_OKAY, what);
+      poll_status(status_bit(STATUS_PENDING), '0, 16, 3.0 * CLOCKS_PER_TILE * period_ns, $sformatf("the %s to be acknowledged", what),
+                  status);
+      if (tiles_checked == 0 || expect_window != 0) begin
+        fail($sformatf("%s: PENDING read 0 with %0d tiles and %0d words out", what, tiles_checked, expect_window));
+      end
+
+    // Fabric reset: ahb_hresetn falls at edge R and is first sampled low at R + 1
+    end else begin
+      while ($realtime < effect_ns - 2.5 * FAB_PERIOD_NS) @(negedge fab_clk);
+      fork
+        fab_reset_pulse(FAB_RESET_CYCLES);
+      join_none
+      wait (!ahb_hresetn);
+      fall_ns = effect_ns - FAB_PERIOD_NS;
+      if ($realtime < fall_ns - 0.001 || $realtime > fall_ns + 0.001) begin
+        fail($sformatf("%s: ahb_hresetn fell at %0.3f ns, expected %0.3f ns", what, $realtime, fall_ns));
+      end
+      wait (ahb_hresetn);
+      wait_tiles(1);
+      poll_status(status_bit(STATUS_RUNNING) | status_bit(STATUS_BUSY), '0, 16, 3.0 * CLOCKS_PER_TILE * period_ns,
+                  $sformatf("the engine to go idle after the %s", what), status);
+      configure();
+    end
+
+    poll_status(status_bit(STATUS_RUNNING) | status_bit(STATUS_BUSY), '0, 0, 200.0, "RUNNING and BUSY to clear", status);
+    check_register(CTRL, '0);
+    expect_idle_ready = 1'b1;
+    tiles_out = tiles_checked;
+    if (expect_window != 0) fail($sformatf("%s: tile %0d stopped after %0d words", what, tiles_checked, expect_window));
+    if (tiles_out == 1) fate = "dropped";
+    else fate = "kept";
+    note($sformatf("%s, in core cycle %0d after tile (0, 0)'s last beat: tile (1, 0) %s", what, CLOCKS_PER_TILE + offset, fate));
+
+    // New frame
+    enable_engine(2);
+    @(negedge core_clk);
+    frame_end = core_cycle + longint'(2 * BEATS_PER_TILE);
+    start_source(2, 0);
+    while (!source_done && source_stalls_early == 0) @(posedge core_clk);
+    if (!source_done) begin
+      fail($sformatf("after the %s: tile_tready was low for beat %0d of the new frame's tile %0d", what, source_beat, source_tile));
+    end
+    wait_source_done();
+    if (source_last_cycle != frame_end) begin
+      fail($sformatf("after the %s: the new frame's two tiles took %0d clocks to go in, expected %0d", what,
+                     source_last_cycle - frame_end + longint'(2 * BEATS_PER_TILE), 2 * BEATS_PER_TILE));
+    end
+    wait_frame(2, 1'b0);
+    disable_engine();
+  endtask
+
+  task automatic sweep_handover(input int request);
+    int tiles_out;
+    int last_dropped;
+    int first_kept;
+    int reach;
+    last_dropped = HANDOVER_FIRST - 1;
+    first_kept = HANDOVER_LAST + 1;
+    for (int offset = HANDOVER_FIRST; offset <= HANDOVER_LAST; offset++) begin
+      handover_trial(request, offset, tiles_out);
+      if (tiles_out == 1) last_dropped = offset;
+      else if (first_kept > HANDOVER_LAST) first_kept = offset;
+    end
+    note($sformatf("%s: tile (1, 0) dropped up to offset %0d and kept from offset %0d", request_name(request), last_dropped, first_kept));
+
+    // The last offset that drops tile (1, 0) is the hand-over itself
+    if (last_dropped + 1 != first_kept) begin
+      fail($sformatf("%s: tile (1, 0) kept at offset %0d but dropped at offset %0d", request_name(request), first_kept, last_dropped));
+    end
+
+    // A fabric reset drops for its whole length, so the sweep also reaches that far before the hand-over
+    reach = request == HANDOVER_FAB_RESET ? int'($floor(FAB_RESET_CYCLES * FAB_PERIOD_NS / period_ns)) : 0;
+    if (last_dropped - reach < HANDOVER_FIRST + HANDOVER_SPARE || last_dropped > HANDOVER_LAST - HANDOVER_SPARE) begin
+      fail($sformatf("%s: offsets %0d to %0d around the hand-over are not %0d clocks inside the sweep", request_name(request),
+                     last_dropped - reach, last_dropped, HANDOVER_SPARE));
+    end
+  endtask
+
+  task automatic run_slot_handover();
+    if (handover_set != "both" && handover_set != "disable" && handover_set != "fab_reset") begin
+      fail($sformatf("+handover=%s, expected both, disable or fab_reset", handover_set));
+      return;
+    end
+    setup("workload");
+    load_kernels(-1);
+    if (handover_set != "fab_reset") sweep_handover(HANDOVER_DISABLE);
+    if (handover_set != "disable") sweep_handover(HANDOVER_FAB_RESET);
+  endtask
+
   // Run processes
   //
   // Each run sits in its own process so that the build compiles them as
@@ -1847,6 +2016,7 @@ module dfd_tb;
   localparam int RUN_CASE = 9;
   localparam int RUN_CASES = 10;
   localparam int RUN_FAB_RESET_COMMIT = 12;
+  localparam int RUN_SLOT_HANDOVER = 13;
 
   int active_run = RUN_NONE;
 
@@ -1916,6 +2086,12 @@ module dfd_tb;
     active_run = RUN_NONE;
   end
 
+  always begin
+    wait (active_run == RUN_SLOT_HANDOVER);
+    run_slot_handover();
+    active_run = RUN_NONE;
+  end
+
   // Main
   real watchdog_ns;
 
@@ -1953,6 +2129,7 @@ module dfd_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("offsets=%s", offset_set)) offset_set = "all";
+    if (!$value$plusargs("handover=%s", handover_set)) handover_set = "both";
     case_name = test_name;
 
     // Fabric clock phase: never a whole number of core periods, and new for every seed
@@ -1962,6 +2139,7 @@ module dfd_tb;
     case (test_name)
       "cases", "frame_edge": tile_budget = 60;
       "reset_min": tile_budget = 80;
+      "slot_handover": tile_budget = 3 * 2 * HANDOVER_OFFSETS;
       default: tile_budget = 16;
     endcase
     watchdog_ns = tile_budget * 2.0 * CLOCKS_PER_TILE * period_ns + 50000.0;
@@ -1984,6 +2162,7 @@ module dfd_tb;
       "realign": active_run = RUN_REALIGN;
       "cases": active_run = RUN_CASES;
       "fab_reset_commit": active_run = RUN_FAB_RESET_COMMIT;
+      "slot_handover": active_run = RUN_SLOT_HANDOVER;
       default: active_run = RUN_CASE;
     endcase
     wait (active_run == RUN_NONE);

@@ -149,12 +149,16 @@ module dfd_tile_input
   // Tile slots
   // A slot counts as full once its last beat is taken, while that beat may still wait in
   // a bank queue. This is safe because the reader never reads right rows 62 and 63.
+  // A drop keeps only the slot of a tile that is still being read after this cycle: in the
+  // cycle that issues a tile's last column (release_slot) the sequencer ends the tile and
+  // moves read_slot on, so that slot is freed with the others. Either way fill_slot follows
+  // the sequencer's next read_slot.
   always_comb begin
     slot_full_next = slot_full;
     fill_slot_next = fill_slot;
     if (drop) begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (!(tile_active && read_slot == 1'(slot))) begin
+        if (!(tile_active && !release_slot && read_slot == 1'(slot))) begin
           slot_full_next[slot] = 1'b0;
         end
       end
