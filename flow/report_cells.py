@@ -176,6 +176,7 @@ added_kinds = [
     (r"^(clone_\d+_)?clkbuf_trunk_tap_", "clock: trunk taps"), (r"^clkbuf_trunk_", "clock: trunk buffers"),
     (r"^clkbuf_delay_", "clock: delay buffers"), (r"^clkbuf_memory_", "clock: memory clock buffers"),
     (r"^clkbuf_gate_", "clock: gate output buffers"), (r"^clkbuf_early_", "clock: early-leaf buffers"),
+    (r"^clkbuf_split_", "clock: leaf split buffers"),
     (r"^(clkbuf_\d|clkbuf_leaf_|clkbuf_regs_|delaybuf_)", "clock: tree builder buffers"),
     (r"^clkload\d", "clock: tree builder dummy loads"), (r"^clone_\d+_.*icg", "clock: clock gate clones"),
     (r"^hold\d", "hold buffers"), (r"^input\d", "port buffers (input)"), (r"^output\d", "port buffers (output)"),

@@ -318,6 +318,47 @@ foreach memory [get_cells -filter "ref_name =~ fakeram*"] {
 # One leaf of bank 8's window gate reached 67 ps of slope at its registers at SS, where every other register pin
 # stays under 40 ps, and 61.7 ps at TT against the 60 ps that sign-off allows (s18). A leaf buffer whose
 # registers see more than 50 ps at SS is sized up.
+
+# A leaf that is a BUFx16f already and still gives registers more than 55 ps at SS drives them over a long wire.
+# In t39 four leaves of the request synchronizer's shadow registers stood 60 to 76 um west of their registers,
+# with 15 to 23 fF of wire, and those registers saw 66 to 82 ps at SS and up to 78 ps at TT (s57). The
+# registers within 20 um of the worst one get a buffer of their own at their centre, so the long wire drives one
+# buffer input. This goes before the leaves are sized up, so that no cell swap precedes the insertion.
+set leaf_registers [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  dict lappend leaf_registers [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set split 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 55} continue
+  if {![string match *DF* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set buffer [driver_of $net]
+  if {$buffer eq "" || [dict exists $sized [$buffer getName]]} continue
+  if {![string match BUFx16f_* [[$buffer getMaster] getName]]} continue
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] worst_x worst_y
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [dict get $leaf_registers [$net getName]] {
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    if {abs($x - $worst_x) + abs($y - $worst_y) > 20 * $units} continue
+    lappend loads $load
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set worst [get_property $pin slew_max]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
+    -location [list [expr {$sum_x / double([llength $loads]) / $units}] [expr {$sum_y / double([llength $loads]) / $units}]] \
+    -buffer_name clkbuf_split_eco_$split -net_name clknet_split_eco_$split
+  set buffers_inserted 1
+  dict set sized [$buffer getName] 1
+  sta::worst_slack_cmd max
+  puts [format "eco: clock leaf %s split, %d of its registers behind clkbuf_split_eco_%d, %.1f ps at %s, then %.1f ps" \
+    [$buffer getName] [llength $loads] $split $worst [get_full_name $pin] [get_property $pin slew_max]]
+  incr split
+}
+
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 50} continue
   set buffer [driver_of [[sta::sta_to_db_pin $pin] getNet]]
