@@ -319,45 +319,78 @@ foreach memory [get_cells -filter "ref_name =~ fakeram*"] {
 # stays under 40 ps, and 61.7 ps at TT against the 60 ps that sign-off allows (s18). A leaf buffer whose
 # registers see more than 50 ps at SS is sized up.
 
-# A leaf that is a BUFx16f already and still gives registers more than 55 ps at SS drives them over a long wire.
-# In t39 four leaves of the request synchronizer's shadow registers stood 60 to 76 um west of their registers,
-# with 15 to 23 fF of wire, and those registers saw 66 to 82 ps at SS and up to 78 ps at TT (s57). The
-# registers within 20 um of the worst one get a buffer of their own at their centre, so the long wire drives one
-# buffer input. This goes before the leaves are sized up, so that no cell swap precedes the insertion.
+# A leaf that is a BUFx16f already and still gives registers more than 55 ps at SS stands far from them. In t39
+# four leaves of the request synchronizer's shadow registers stood 60 to 76 um west of their registers, with 15
+# to 23 fF of wire, and those registers saw 66 to 82 ps at SS and up to 78 ps at TT (s57). A BUFx4f beside the
+# registers (t40) clocked them about 55 ps later than the rest of their gate, and the flat register-pair skew
+# into the selector's configuration registers rose to 126.1 ps (k20). The leaf is moved to the centre of the
+# registers within 20 um of the worst one instead, so that the long wire is on its input, and swapped to SLVT
+# so that it is legalised with the cells that the ECO adds. A register of that leaf further away moves first to
+# the nearest other leaf of the same clock gate within 25 um.
 set leaf_registers [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   dict lappend leaf_registers [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
-set split 0
+proc pin_location {pin} {
+  [[sta::sta_to_db_pin $pin] getInst] getLocation
+}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 55} continue
   if {![string match *DF* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
-  set buffer [driver_of $net]
-  if {$buffer eq "" || [dict exists $sized [$buffer getName]]} continue
-  if {![string match BUFx16f_* [[$buffer getMaster] getName]]} continue
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] worst_x worst_y
-  set loads {}
+  set leaf [driver_of $net]
+  if {$leaf eq "" || [dict exists $sized [$leaf getName]]} continue
+  set master [[$leaf getMaster] getName]
+  if {![regexp {^BUFx16f_ASAP7_75t_(R|L)$} $master]} continue
+  if {!$buffers_inserted} {
+    error "eco: clock leaf [$leaf getName] would be swapped before any buffer was inserted"
+  }
+  set worst [get_property $pin slew_max]
+  lassign [pin_location $pin] worst_x worst_y
+  set gate [clock_ancestor $pin is_gate]
+  set cluster {}
+  foreach load [dict get $leaf_registers [$net getName]] {
+    lassign [pin_location $load] x y
+    if {abs($x - $worst_x) + abs($y - $worst_y) <= 20 * $units} {
+      lappend cluster $load
+      continue
+    }
+    set nearest ""
+    set nearest_distance [expr {25 * $units}]
+    dict for {other_name other_pins} $leaf_registers {
+      if {$other_name eq [$net getName]} continue
+      set other_leaf [driver_of [$block findNet $other_name]]
+      if {$other_leaf eq "" || ![string match BUFx* [[$other_leaf getMaster] getName]]} continue
+      lassign [$other_leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > $nearest_distance} continue
+      if {[clock_ancestor [lindex $other_pins 0] is_gate] ne $gate} continue
+      set nearest $other_name
+      set nearest_distance $distance
+    }
+    if {$nearest eq ""} {
+      error "eco: [get_full_name $load] on clock leaf [$leaf getName] has no other leaf of its gate within 25 um"
+    }
+    set iterm [sta::sta_to_db_pin $load]
+    $iterm disconnect
+    $iterm connect [$block findNet $nearest]
+    puts "eco: [get_full_name $load] from clock leaf [$leaf getName] to [[driver_of [$block findNet $nearest]] getName]"
+  }
   set sum_x 0
   set sum_y 0
-  foreach load [dict get $leaf_registers [$net getName]] {
-    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
-    if {abs($x - $worst_x) + abs($y - $worst_y) > 20 * $units} continue
-    lappend loads $load
+  foreach load $cluster {
+    lassign [pin_location $load] x y
     incr sum_x $x
     incr sum_y $y
   }
-  set worst [get_property $pin slew_max]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
-    -location [list [expr {$sum_x / double([llength $loads]) / $units}] [expr {$sum_y / double([llength $loads]) / $units}]] \
-    -buffer_name clkbuf_split_eco_$split -net_name clknet_split_eco_$split
-  set buffers_inserted 1
-  dict set sized [$buffer getName] 1
+  $leaf setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+  replace_cell [get_cells [$leaf getName]] [regsub {_(R|L)$} $master _SL]
+  dict set sized [$leaf getName] 1
   sta::worst_slack_cmd max
-  puts [format "eco: clock leaf %s split, %d of its registers behind clkbuf_split_eco_%d, %.1f ps at %s, then %.1f ps" \
-    [$buffer getName] [llength $loads] $split $worst [get_full_name $pin] [get_property $pin slew_max]]
-  incr split
+  puts [format "eco: clock leaf %s moved beside %d registers, %.1f ps at %s, then %.1f ps" [$leaf getName] \
+    [llength $cluster] $worst [get_full_name $pin] [get_property $pin slew_max]]
 }
+
 
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 50} continue
