@@ -372,7 +372,9 @@ measuring after each edit.
 
 A clock gate that the placer leaves more than 20 um from its registers is moved to them
 before the tree is built, because a gate on the far side of a memory from its registers
-set the whole field 100 ps late in a first tree (t20). The tile-bank field (memories, the
+set the whole field 100 ps late in a first tree (t20). The top's ECO moves a leaf buffer to its registers in
+the same way when they see more than 55 ps of slope at SS behind a BUFx16f, because the
+tree left four leaves 60 to 76 um from their registers in t39. The tile-bank field (memories, the
 tile input's write bus, the banks' queue, address and word registers, the column reader and
 the launch register) hangs below one field root, in front of which the field's balancing
 delay stands, so that all its sinks share it. Each memory's own buffer hangs on the net that

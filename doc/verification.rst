@@ -279,18 +279,18 @@ with ``COLUMNS_RUNS=`` (empty). Results of
      - Tile interval
      - Result
    * - 3
-     - 7 by default, 11 with ``COLUMNS_RUNS=``
-     - 15,750 (70 tiles)
+     - 8 by default, 12 with ``COLUMNS_RUNS=``
+     - 53,550 (238 tiles)
      - 30,720 clocks
      - every run passes
    * - 4
-     - 7 by default, 11 with ``COLUMNS_RUNS=``
-     - 15,750 (70 tiles)
+     - 8 by default, 12 with ``COLUMNS_RUNS=``
+     - 53,550 (238 tiles)
      - 30,720 clocks
      - every run passes
 
-The default runs take about 50 s a setting and the whole list about 75 s, plus about 40 s
-to build each setting. The target was seen to fail when ``tb/run_bench.sh`` ignored the
+The default runs take about 110 s a setting and the whole list about 130 s, of which
+``slot_handover`` takes 60 to 80 s, plus about 30 s to build each setting (run b2). The target was seen to fail when ``tb/run_bench.sh`` ignored the
 copy: the model was then 5 columns wide (column rows 720 bits) and the interval 15,360.
 A copy of the convolution (not part of the repository) that keeps the idle units'
 coefficients in the second half fails ``workload`` at both settings from tile 0 window 7.
@@ -495,13 +495,12 @@ Known gaps
   shared machine, and 48 to 63 s of processor time in the sign-off tool's build. Each of its
   50 trials simulates about 3.5 tiles. The tool takes at most twelve runs, so it cannot be
   split.
-* All runs together are over the 40 seconds that the sign-off tool asks for. They
-  simulate 1,774 us, against 1,366 us for the twelve runs before the whole ``reset_min``
-  sweep and ``fab_reset_commit`` were added. Back to back on a loaded machine, the tool
-  measured 43.8 s for them with ``fab_reset_commit`` passing, and 27.4 s for the earlier
-  runs. A checked tile costs about 15 us of simulation, and the 42 tiles of the two
-  ``reset_min`` runs and the 43 of ``cases`` take most of it. The late tiles now follow
-  the frame of ``stalls`` in place of a first frame of their own, which saved 47 us.
+* All runs together are over the 40 seconds that the sign-off tool asks for. The tool
+  measured 78 s for the twelve runs on the RTL of b75437a, which simulate 4,180 us, and
+  ``slot_handover`` alone simulates 2,405 us (166 tiles). Before that run was added, the
+  eleven runs simulated 1,774 us and took 43.8 s back to back on a loaded machine. A
+  checked tile costs about 15 us of simulation, and the 42 tiles of the two ``reset_min``
+  runs and the 43 of ``cases`` take most of the rest.
 
 Checks on the netlists
 ----------------------

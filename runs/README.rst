@@ -1600,3 +1600,143 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t38 release run <t38-release-run.rst>`_
+   * - r18, r19
+     - dfd_slice, dfd_selector
+     - rebuilt from an empty build folder for release 1.2 (b75437a): to GDS, the same figures as r16 and r17
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s55
+     - dfd_slice
+     - sign-off of r18: SIGNOFF PASS
+     - +8.95
+     - 0
+     - +4.40
+     - 0
+     - 0
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s56
+     - dfd_selector
+     - sign-off of r19: SIGNOFF PASS
+     - +16.67
+     - 0
+     - +1.79
+     - 0
+     - 0
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - b2
+     - dfd_top
+     - `make bench-columns`, default and whole list, on b75437a: every run passes at `COLUMNS_PER_CLOCK` 3 and at 4, slot_handover included; tile interval 30,720 clocks at both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - t39
+     - dfd_top
+     - finish: the tile-slot repair built as a new run of the top from its RTL; 19,067 routed cells, 1,394 hold cells at the memories' inputs, 4 Vt swaps at finish to +15.89 ps
+     - +15.89
+     - 0
+     - +13.19
+     - 0
+     - 0
+     - 3601.9
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s57
+     - dfd_top
+     - sign-off of t39: SIGNOFF FAIL on clocks, slope 78.1 ps at TT against 60 ps at 18 of the request synchronizer's shadow registers; every other check passes
+     - +15.89
+     - 0
+     - +13.19
+     - 0
+     - 0
+     - 3601.9
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - k19
+     - all
+     - flat timing on t39: register-pair skew 87.3 ps (setup), selector +4.2 / +2.5 ps against its view (FAIL), setup +11.6 ps, hold +1.2 ps (shift FF)
+     - +11.6
+     - -
+     - +1.2
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s58, s59
+     - dfd_slice, dfd_selector
+     - sign-off with the release bars on r18 and r19: SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - h9
+     - all
+     - hand-off of r18, r19 and t39: PASS at SS, FF and TT at every level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - t40
+     - dfd_top
+     - finish: t39's route database with the ECO's leaf split (13c4c2f); 19,070 routed cells, 4 Vt swaps at finish to +12.12 ps
+     - +12.12
+     - 0
+     - +7.95
+     - 0
+     - 0
+     - 3602.3
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s60
+     - dfd_top
+     - sign-off of t40: SIGNOFF PASS, 30 checks
+     - +12.12
+     - 0
+     - +7.95
+     - 0
+     - 0
+     - 3602.3
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - k20
+     - all
+     - own checks on t40: scan shift, four-state, bus latency, targets and IR budget (1.19% VDD, 1.08% VSS) pass; flat timing FAIL on pair skew 126.1 ps (setup) and -116.5 ps (hold) at the split registers and the selector's view (+4.2 / +2.5 ps)
+     - +11.6
+     - -
+     - +1.1
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - t41
+     - dfd_top
+     - finish: t39's route database with the ECO's leaf move (main's flow); 19,067 routed cells, 3 Vt swaps at finish to +8.07 ps
+     - +8.07
+     - 0
+     - -
+     - 0
+     - 0
+     - 3601.9
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - k21
+     - all
+     - flat timing on t41: FAIL only on the selector's view (+4.1 / +2.5 ps), as listed; register-pair skew 96.1 ps (setup) and -87.6 ps (hold), insertion 501.7 ps, spread 49.5 ps
+     - +8.1
+     - -
+     - +1.1
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_

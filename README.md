@@ -11,15 +11,60 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 
 ![dfd_top routed in release 1.1 (run t37, built again by the release run t38): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t37-top-route.png)
 
+![dfd_top routed with the tile-slot repair (run t41, not released)](runs/t41-top-route.png)
+
+## Since release 1.1
+
+Main mends a fault of the tile input that release 1.1 still has, and the mended design is
+not released yet. A disable, or a fabric reset, that reached the core in the cycle that
+issues a tile's last column left that tile's slot full with no tile active. After the next
+enable `tile_tready` fell after one tile, a stale tile with FRAME_FIRST came out, and only
+a core reset cleared the state. The tile input now frees that slot with the others
+(`rtl/top/dfd_tile_input.sv`, commit b75437a). The top-level testbench has a run for it,
+`slot_handover`, which sweeps a disable and then a minimum-length fabric reset one core
+cycle at a time across the hand-over from one tile to the next (verification, section
+Runs). It fails on release 1.1's RTL and passes on main's at 5, 4 and 3 columns a clock
+(b2 and the sign-off bench). The interface specification gains a table of response times
+and closes five gaps, and the plan's scan sentence is corrected (b95be6b).
+
+The repair is in the top, so the top was built again by a new run from its RTL, with the
+partitions unchanged (slice r18 and selector r19 repeat r16 and r17; sign-off s55 and s56
+pass). No build of the mended top is signed off yet:
+
+- **t39**, the new run: SIGNOFF FAIL at the top on one check, the clock slope at TT, where 18
+  of the request synchronizer's shadow registers see up to 78.1 ps against 60 ps, because
+  four clock leaves stand 60 to 76 um from them (s57). Flat timing gives a register-pair
+  skew of 87.3 ps (k19).
+- **t40**, t39 with an ECO that splits those leaves with a buffer beside the registers
+  (13c4c2f): SIGNOFF PASS at every level (s55, s56, s60) and every own check passes but
+  flat timing, because the split registers clock about 55 ps late: register-pair skew
+  126.1 ps in setup and -116.5 ps in hold, over 100 ps (k20).
+- **t41**, t39 with an ECO that moves each far leaf beside its registers instead, which is
+  main's flow: flat timing fails only on the selector's view, as listed (register-pair skew
+  96.1 ps and -87.6 ps, +4.1 ps and +2.5 ps at the selector, k21). Its sign-off (s61) had
+  not finished when this landed, and its other own checks have not been run.
+
+Against release 1.1, the mended top moves these figures: the top's hold margin at sign-off
+(+7.95 ps on t40 against +12.96 ps), flat hold (+1.1 ps in shift at FF against +2.8 ps),
+t41's flat setup (+8.1 ps against +8.7 ps), the routed top cells (19,067 on t41 against
+18,926), the hold cells at the memories' inputs (1,394 against 1,352, above the 1,371 that
+release 1.1's job asked for) and the Vt swaps at finish (3 on t41 against 0) are worse; the
+register-pair skew (96.1 ps against 100.7 ps), the spread (49.5 ps against 50.7 ps) and the
+top's IR drop (0.74% against 0.84% on VDD, t40) are better. Throughput stays at 15,360
+clocks a tile (s60).
+
+The run record is [runs/t39-t41-slot-repair.rst](runs/t39-t41-slot-repair.rst).
+
 ## Release 1.1
 
-Release 1.1 is the current release. Its design and flow are those of commit 113b5c3, and
-the commits after it change only documents and run records. `make -j3 signoff` on that
+Release 1.1 is commit 3384617 and the current release. Its design and flow are those of
+commit 113b5c3, and the commits after it up to 3384617 change only documents and run
+records. `make -j3 signoff` on that
 commit, in a fresh clone with an empty build folder, built every level to GDS (slice r16,
 selector r17, top t38) and gave SIGNOFF PASS at every level (s52, s53, s54). Every one of
 the project's own checks passes but flat timing (k18), which fails on two targets that
 three attempts missed. **Release 1.1 is therefore not signed off.** Both misses are listed
-in `signoff/pending` with their best figures:
+in that commit's `signoff/pending` with their best figures:
 
 - the worst register-pair skew across the hierarchy is 100.7 ps, over the specification's
   100 ps (the cost station of slice 3 into the selector's input register);
