@@ -1722,20 +1722,50 @@ and DRC count are blank where the run stopped before global routing.
      - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
    * - t41
      - dfd_top
-     - finish: t39's route database with the ECO's leaf move (main's flow); 19,067 routed cells, 3 Vt swaps at finish to +8.07 ps
+     - finish: release 1.2's top, t39's route database with the ECO's leaf move (6205d5b); 19,067 routed cells, 3 Vt swaps at finish to +8.07 ps
      - +8.07
      - 0
-     - -
+     - +13.51
      - 0
      - 0
      - 3601.9
      - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
    * - k21
      - all
-     - flat timing on t41: FAIL only on the selector's view (+4.1 / +2.5 ps), as listed; register-pair skew 96.1 ps (setup) and -87.6 ps (hold), insertion 501.7 ps, spread 49.5 ps
+     - own checks on t41: scan shift, four-state, bus latency, targets and IR budget (1.19% VDD, 1.08% VSS) pass; flat timing FAIL only on the selector's view (+4.1 / +2.5 ps), as listed; register-pair skew 96.1 ps (setup) and -87.6 ps (hold), insertion 501.7 ps, spread 49.5 ps
      - +8.1
      - -
      - +1.1
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s61
+     - dfd_top
+     - sign-off of t41: SIGNOFF PASS, 30 checks
+     - +8.07
+     - 0
+     - +13.51
+     - 0
+     - 0
+     - 3601.9
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - h10
+     - dfd_top
+     - hand-off of t41: SDCs within 0.001 ps, views' ports PASS at SS, FF and TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s62
+     - dfd_top
+     - --record --only on the size, placement, routing, slack, power, exception and bench checks of t41: record renewed
+     - -
+     - -
+     - -
      - -
      - -
      - -

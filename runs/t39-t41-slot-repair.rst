@@ -146,12 +146,12 @@ Figures
      - PASS (s54)
      - FAIL, clock slope 78.1 ps at TT (s57)
      - PASS (s60)
-     - not finished when this was written (s61)
+     - PASS (s61)
    * - Top setup / hold at sign-off (ps)
      - +8.72 / +12.96
      - +15.89 / +13.19
      - +12.12 / +7.95
-     - -
+     - +8.07 / +13.51
    * - Flat setup / hold (ps)
      - +8.7 / +2.8
      - +11.6 / +1.2
@@ -191,7 +191,7 @@ Figures
      - 0.84% / 0.79%
      - 0.74% / 0.71%
      - 0.74% / 0.71%
-     - -
+     - 0.74% / 0.71%
 
 The flat hold margin is lower than release 1.1's in every rebuild: +1.1 ps in shift mode at
 FF on t40 and t41 (+1.2 ps on t39) against +2.8 ps, and t41's flat setup margin is 0.6 ps
@@ -199,13 +199,26 @@ lower than release 1.1's. The hold cells at the memories' inputs are 42 more tha
 1.1's, so that count is now above the 1,371 that release 1.1's job asked for. The counts by
 kind are in ``runs/t41-cells.txt``.
 
-Not run
--------
+t41 gives SIGNOFF PASS at the top (s61), with the slack, clock and electrical checks at
+every corner and both modes:
 
-The own checks other than flat timing were run on t40 (k20: scan shift, four-state, bus
-latency, targets and IR budget pass) and not yet on t41. ``make handoff`` ran on t39 (h9,
-every level passes) and not on t40 or t41. No build of the mended top has been through
-``make signoff`` as one run from an empty build: the partitions were built with
-``make signoff-built-dfd_slice signoff-built-dfd_selector`` and the top with
-``make VIEW_STAGE=final dfd_top-finish``, in this checkout from an empty build folder, and
-t40 and t41 reran the top's ECO from t39's route database.
+::
+
+    figures: bench_tile_cycles=15360 synth_cells=14458 die_area_um2=70628 core_area_um2=68211 cell_area_um2=3601.9 wire_length_um=2.6573e+05 power_mw=179.38 period_ns=0.889 setup_slack_ns=0.008065 hold_slack_ns=0.013506 timed_endpoints=24959 exceptions=15 excepted_endpoints=995 max_delays_ns=0.889
+    SIGNOFF PASS dfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The other own checks pass on t41 (k21): scan shift, four-state, bus latency, targets (SLVT
+3.29% of the top's cells, 1.79% of the whole design) and the IR budget (top plus selector
+1.194% on VDD and 1.083% on VSS). ``make handoff-dfd_top`` passes every SDC and view check
+on t41 (h10), and the record was renewed from t41 with ``--record --only`` (s62).
+
+How it was run
+--------------
+
+No build of the mended top has been through ``make signoff`` as one run. The partitions were
+built with ``make signoff-built-dfd_slice signoff-built-dfd_selector`` and the top with
+``make VIEW_STAGE=final dfd_top-finish``, in one checkout from an empty build folder. t40
+reran the top's ECO there from t39's route database, and t41 reran it in a second checkout
+on a copy of that build folder, so its stages before the ECO are t39's. Sign-off and the
+own checks ran one by one with the commands that ``make signoff`` runs. The release bars
+(``--release``) passed on the partitions (s58, s59) and were not run on t41.

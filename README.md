@@ -9,55 +9,78 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed in release 1.1 (run t37, built again by the release run t38): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t37-top-route.png)
+![dfd_top routed in release 1.2 (run t41): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t41-top-route.png)
 
-![dfd_top routed with the tile-slot repair (run t41, not released)](runs/t41-top-route.png)
+![dfd_top routed in release 1.1 (run t37, built again by the release run t38): the same floorplan](runs/t37-top-route.png)
 
-## Since release 1.1
+## Release 1.2
 
-Main mends a fault of the tile input that release 1.1 still has, and the mended design is
-not released yet. A disable, or a fabric reset, that reached the core in the cycle that
-issues a tile's last column left that tile's slot full with no tile active. After the next
-enable `tile_tready` fell after one tile, a stale tile with FRAME_FIRST came out, and only
-a core reset cleared the state. The tile input now frees that slot with the others
-(`rtl/top/dfd_tile_input.sv`, commit b75437a). The top-level testbench has a run for it,
+Release 1.2 is the current release. Its design and flow are those of commit 6205d5b, and
+the commits after it change only documents and run records. It mends a fault of the tile
+input that release 1.1 has. A disable, or a fabric reset, that reached the core in the
+cycle that issues a tile's last column left that tile's slot full with no tile active.
+After the next enable `tile_tready` fell after one tile, a stale tile with FRAME_FIRST came
+out, and only a core reset cleared the state. The tile input now frees that slot with the
+others (`rtl/top/dfd_tile_input.sv`, b75437a). The top-level testbench has a run for it,
 `slot_handover`, which sweeps a disable and then a minimum-length fabric reset one core
 cycle at a time across the hand-over from one tile to the next (verification, section
-Runs). It fails on release 1.1's RTL and passes on main's at 5, 4 and 3 columns a clock
-(b2 and the sign-off bench). The interface specification gains a table of response times
-and closes five gaps, and the plan's scan sentence is corrected (b95be6b).
+Runs). It fails on release 1.1's RTL and passes on release 1.2's at 5, 4 and 3 columns a
+clock (b2 and the sign-off bench). The interface specification gains a table of response
+times and closes five gaps, and the plan's scan sentence is corrected (b95be6b).
 
-The repair is in the top, so the top was built again by a new run from its RTL, with the
-partitions unchanged (slice r18 and selector r19 repeat r16 and r17; sign-off s55 and s56
-pass). No build of the mended top is signed off yet:
+The repair is in the top, so the top was built again by a new run from its RTL (t39), with
+the partitions unchanged (slice r18 and selector r19 repeat r16 and r17). Its ECO then ran
+twice more on t39's route database (t40, t41), and t41 is release 1.2's top. t41 gives
+SIGNOFF PASS at every level (s55, s56, s61), and every one of the project's own checks
+passes but flat timing (k21), which fails on the selector's view alone, the miss that
+release 1.1 listed after three attempts. **Release 1.2 is therefore not signed off.** The
+miss stays in `signoff/pending` with its best figure: the selector's registers clock 4.1 ps
+(SS) and 2.5 ps (FF) after its clock pin plus its view, where the flat check allows 2 ps.
+The register-pair skew that release 1.1 also listed is now 96.1 ps, within the
+specification's 100 ps.
 
-- **t39**, the new run: SIGNOFF FAIL at the top on one check, the clock slope at TT, where 18
-  of the request synchronizer's shadow registers see up to 78.1 ps against 60 ps, because
-  four clock leaves stand 60 to 76 um from them (s57). Flat timing gives a register-pair
-  skew of 87.3 ps (k19).
-- **t40**, t39 with an ECO that splits those leaves with a buffer beside the registers
-  (13c4c2f): SIGNOFF PASS at every level (s55, s56, s60) and every own check passes but
-  flat timing, because the split registers clock about 55 ps late: register-pair skew
-  126.1 ps in setup and -116.5 ps in hold, over 100 ps (k20).
-- **t41**, t39 with an ECO that moves each far leaf beside its registers instead, which is
-  main's flow: flat timing fails only on the selector's view, as listed (register-pair skew
-  96.1 ps and -87.6 ps, +4.1 ps and +2.5 ps at the selector, k21). Its sign-off (s61) had
-  not finished when this landed, and its other own checks have not been run.
+- **t39**, the new run: SIGNOFF FAIL at the top on the clock slope at TT, where 18 of the
+  request synchronizer's shadow registers saw up to 78.1 ps against 60 ps, because four
+  clock leaves stood 60 to 76 um from them (s57).
+- **t40**, t39 with an ECO that split those leaves with a buffer beside the registers:
+  SIGNOFF PASS (s60), but the split registers clocked about 55 ps late and the flat
+  register-pair skew rose to 126.1 ps (k20). That ECO stays in the history and runs at
+  commit 13c4c2f.
+- **t41**, t39 with an ECO that moves each far leaf beside its registers instead
+  (`flow/dfd_top/eco.tcl`, section Clock leaves).
 
-Against release 1.1, the mended top moves these figures: the top's hold margin at sign-off
-(+7.95 ps on t40 against +12.96 ps), flat hold (+1.1 ps in shift at FF against +2.8 ps),
-t41's flat setup (+8.1 ps against +8.7 ps), the routed top cells (19,067 on t41 against
-18,926), the hold cells at the memories' inputs (1,394 against 1,352, above the 1,371 that
-release 1.1's job asked for) and the Vt swaps at finish (3 on t41 against 0) are worse; the
-register-pair skew (96.1 ps against 100.7 ps), the spread (49.5 ps against 50.7 ps) and the
-top's IR drop (0.74% against 0.84% on VDD, t40) are better. Throughput stays at 15,360
-clocks a tile (s60).
+The partitions were built with `make signoff-built-dfd_slice signoff-built-dfd_selector` and
+the top with `make VIEW_STAGE=final dfd_top-finish`, in one checkout from an empty build
+folder, and t41's ECO ran on a copy of that build. Sign-off and the own checks were run one
+by one with the commands that `make signoff` runs, not as one `make signoff`. `make handoff`
+passed on r18, r19 and t39 (h9), and on t41's top (h10).
 
-The run record is [runs/t39-t41-slot-repair.rst](runs/t39-t41-slot-repair.rst).
+Release 1.1 (t37, which t38 repeats) against release 1.2 (t41):
+
+| Figure | Release 1.1 (t37) | Release 1.2 (t41) |
+|---|---|---|
+| Top setup / hold at sign-off | +8.72 / +12.96 ps (s54) | +8.07 / +13.51 ps (s61) |
+| Flat setup / hold | +8.7 / +2.8 ps (k18) | +8.1 / +1.1 ps (k21) |
+| Register-pair skew, setup / hold | 100.7 / -87.8 ps | 96.1 / -87.6 ps |
+| Insertion, spread | 503.0, 50.7 ps | 501.7, 49.5 ps |
+| Selector against pin plus view, SS / FF | +4.2 / +2.5 ps | +4.1 / +2.5 ps |
+| Routed top cells, cell area | 18,926, 3,590.1 um² | 19,067, 3,601.9 um² |
+| Hold cells at the memories' inputs | 1,352, 138.0 um² | 1,394, 142.2 um² |
+| Vt swaps at finish | 0 | 3 |
+| Wire length, top power | 265,967 um, 179.47 mW | 265,730 um, 179.38 mW |
+| Static IR drop, top / top plus selector (VDD) | 0.84% / 1.30% | 0.74% / 1.19% |
+| Throughput | 15,360 clocks a tile | 15,360 clocks a tile |
+
+These figures are worse than release 1.1's: the top's setup margin at sign-off, flat
+timing's setup and hold margins (hold is now least in shift mode at FF), the routed cells,
+the hold cells at the memories' inputs (now above the 1,371 that release 1.1's job asked
+for) and the Vt swaps at finish. The changed netlist gave the whole top a new placement,
+and these figures moved with it. The run record is
+[runs/t39-t41-slot-repair.rst](runs/t39-t41-slot-repair.rst).
 
 ## Release 1.1
 
-Release 1.1 is commit 3384617 and the current release. Its design and flow are those of
+Release 1.1 is commit 3384617. Its design and flow are those of
 commit 113b5c3, and the commits after it up to 3384617 change only documents and run
 records. `make -j3 signoff` on that
 commit, in a fresh clone with an empty build folder, built every level to GDS (slice r16,
@@ -193,26 +216,27 @@ Known weaknesses, none of which fails a check:
 
 ## Targets and results
 
-Release 1.1's figures come from its release run (t38, s52 to s54, k18).
+Release 1.2's figures come from its partitions' sign-off (r18 and r19, s55 and s56), t41's
+sign-off (s61) and the own checks on t41 (k21).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +8.72 ps | s52, s53, s54 |
-| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +12.96 ps (FF) | s52, s53, s54 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s52, s53, s54 |
-| Flat timing, SS and FF, both modes | met | setup +8.7 ps (func SS), hold +2.8 ps (FF); every bus hop meets setup and hold | k18 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns` on release 1.0, whose RTL and testbench release 1.1 keeps) | s52, s53, s54; b1 |
-| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,399; top 18,926 routed (t38) | s52, s53, s54 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.6%, whole design 1.8% | k18 |
-| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k18 |
-| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k18 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 503.0 ps; spread 50.7 ps over every sink; register-pair skew 100.7 ps (setup, cost station 3 to the selector's input register): **over the limit**, listed in `signoff/pending`; -87.8 ps (hold) | k18 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.84% VDD, 0.79% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.30% VDD, 1.16% VSS | s52, s53, s54, k18 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k18 |
-| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k18 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k18 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s52, s53, s54 |
-| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s54 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +8.07 ps | s55, s56, s61 |
+| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +13.51 ps (FF) | s55, s56, s61 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s55, s56, s61 |
+| Flat timing, SS and FF, both modes | met | setup +8.1 ps (func SS), hold +1.1 ps (shift FF); every bus hop meets setup and hold | k21 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s55, s56, s61; b2 |
+| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,458; top 19,067 routed (t41) | s55, s56, s61 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.3%, whole design 1.8% | k21 |
+| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k21 |
+| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k21 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 501.7 ps; spread 49.5 ps over every sink; register-pair skew 96.1 ps (setup, a shadow register of the request synchronizer to the selector's configuration register) and -87.6 ps (hold) | k21 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.74% VDD, 0.71% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.19% VDD, 1.08% VSS | s55, s56, s61, k21 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k21 |
+| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k21 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k21 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s55, s56, s61 |
+| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s61 |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
 estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
