@@ -1770,3 +1770,13 @@ and DRC count are blank where the run stopped before global routing.
      - -
      - -
      - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_
+   * - s63
+     - dfd_top
+     - sign-off of t41 with the release bars: SIGNOFF PASS, 30 checks
+     - +8.07
+     - 0
+     - +13.51
+     - 0
+     - 0
+     - 3601.9
+     - `t39 to t41 tile-slot repair <t39-t41-slot-repair.rst>`_

@@ -221,4 +221,4 @@ built with ``make signoff-built-dfd_slice signoff-built-dfd_selector`` and the t
 reran the top's ECO there from t39's route database, and t41 reran it in a second checkout
 on a copy of that build folder, so its stages before the ECO are t39's. Sign-off and the
 own checks ran one by one with the commands that ``make signoff`` runs. The release bars
-(``--release``) passed on the partitions (s58, s59) and were not run on t41.
+(``--release``) pass on the partitions (s58, s59) and on t41 (s63).

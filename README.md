@@ -53,7 +53,8 @@ The partitions were built with `make signoff-built-dfd_slice signoff-built-dfd_s
 the top with `make VIEW_STAGE=final dfd_top-finish`, in one checkout from an empty build
 folder, and t41's ECO ran on a copy of that build. Sign-off and the own checks were run one
 by one with the commands that `make signoff` runs, not as one `make signoff`. `make handoff`
-passed on r18, r19 and t39 (h9), and on t41's top (h10).
+passed on r18, r19 and t39 (h9), and on t41's top (h10). The release bars pass at every
+level (s58, s59, s63).
 
 Release 1.1 (t37, which t38 repeats) against release 1.2 (t41):
 
