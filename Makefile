@@ -38,8 +38,8 @@ early-dfd_slice: dfd_slice-place
 early-dfd_selector: dfd_selector-place
 	$(SIGNOFF) run signoff/dfd_selector.toml --early build/dfd_selector/4_place.odb --out build/signoff/dfd_selector.early
 
-early-dfd_top: dfd_top-synth views
-	$(SIGNOFF) run signoff/dfd_top.toml --early build/dfd_top/1_synth.v --out build/signoff/dfd_top.early
+early-dfd_top: dfd_top-rtl-synth views
+	$(SIGNOFF) run signoff/dfd_top.toml --early build/dfd_top/rtl/1_synth.v --out build/signoff/dfd_top.early
 
 views: $(PARTITIONS:%=%-views)
 

@@ -3,9 +3,15 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set_thread_count $threads
 
-# A level with an ECO hook finishes from the ECO's database
+# A level with a functional ECO hook finishes from that ECO's database, one with an ECO hook from the ECO's
 set ::clock_tree_built 1
-set routed [expr {[file exists $flow_dir/$level/eco.tcl] ? "6_eco.odb" : "6_route.odb"}]
+if {[file exists $flow_dir/$level/feco.tcl]} {
+  set routed 6_feco.odb
+} elseif {[file exists $flow_dir/$level/eco.tcl]} {
+  set routed 6_eco.odb
+} else {
+  set routed 6_route.odb
+}
 open_checkpoint $routed {SS FF} func
 
 # The final reports read the constraints as sign-off does, with scan_en held at 0 again

@@ -24,6 +24,15 @@ dfd_slice_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/slice/*.sv)) rtl/dfd_slic
 dfd_selector_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/selector/*.sv)) rtl/dfd_selector.sv
 dfd_top_RTL ?= $(FLOW_LIB_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/dfd_top.sv $(sort $(wildcard rtl/slice/*.sv)) rtl/dfd_slice.sv $(sort $(wildcard rtl/selector/*.sv)) rtl/dfd_selector.sv
 
+# RTL that a level's layout is synthesised from, where it is not the level's own (LEVEL_LAYOUT_RTL). The top's
+# layout is release 1.1's netlist: its tile input is rtl/top/dfd_tile_input.sv with flow/dfd_top/layout_base.patch
+# taken back out, checked against release 1.1's file by its sha256. The functional ECO (flow/dfd_top/feco.tcl)
+# then brings the routed layout to the RTL, whose own synthesis is build/dfd_top/rtl/1_synth.v.
+dfd_top_LAYOUT_BASE := $(FLOW_BUILD)/dfd_top/base/dfd_tile_input.sv
+dfd_top_LAYOUT_BASE_SHA256 := 9416a0540b64fea874132e35157f8b5ed27f4e9f7370ae2737bd4e76be4d4870
+dfd_top_LAYOUT_RTL ?= $(subst rtl/top/dfd_tile_input.sv,$(dfd_top_LAYOUT_BASE),$(dfd_top_RTL))
+flow_layout_rtl = $(or $($(1)_LAYOUT_RTL),$($(1)_RTL))
+
 # Inputs of every stage of a level; LEVEL_INPUTS adds files of its own, such as the views of its blocks
 flow_common = flow/common.tcl $(wildcard flow/$(1)/config.tcl) $($(1)_INPUTS)
 
@@ -38,26 +47,30 @@ flow_hook = $(strip $(wildcard flow/$(1)/$(2).tcl) $($(1)_$(2)_SOURCES))
 dfd_top_cts_SOURCES := flow/dfd_top/memory_clock.tcl
 dfd_top_eco_SOURCES := flow/dfd_top/memory_clock.tcl
 flow_out = $(FLOW_BUILD)/$(1)
-stage_threads = $(if $(filter route eco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(THREADS))
-# A level with an ECO hook finishes from the ECO's database, any other from the route's
-flow_routed = $(if $(call flow_hook,$(1),eco),eco,route)
+stage_threads = $(if $(filter route eco feco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(THREADS))
+# A level finishes from its functional ECO's database if it has a feco hook, else from its ECO's if it has an eco
+# hook, else from the route's
+flow_routed = $(if $(call flow_hook,$(1),feco),feco,$(call flow_eco_base,$(1)))
+flow_eco_base = $(if $(call flow_hook,$(1),eco),eco,route)
 
-# $(call flow_stage,level,stage,output,inputs,command)
+# $(call flow_stage,level,stage,output,inputs,command[,folder,RTL]): folder and RTL default to the level's build
+# folder and its layout RTL
 define flow_stage
-	@mkdir -p $(call flow_out,$(1))/logs $(call flow_out,$(1))/reports
+	@mkdir -p $(or $(6),$(call flow_out,$(1)))/logs $(or $(6),$(call flow_out,$(1)))/reports
 	@sum=$$( { sha256sum $(sort $(4)); echo "THREADS=$(call stage_threads,$(1),$(2))"; \
 	  echo 'COMMAND=$(subst $$,,$(subst ',,$(5)))'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(3) ] && [ "$$(cat $(3).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1)-$(2): up to date"; \
 	else \
 	  rm -f $(3).sha256; \
-	  echo "$(1)-$(2): running, log in $(call flow_out,$(1))/logs/$(2).log"; \
-	  if env LEVEL=$(1) THREADS=$(call stage_threads,$(1),$(2)) BUILD_DIR=$(abspath $(call flow_out,$(1))) RTL_FILES="$($(1)_RTL)" \
-	      /usr/bin/time -v -o $(call flow_out,$(1))/logs/$(2).time $(5) > $(call flow_out,$(1))/logs/$(2).log 2>&1; then \
+	  echo "$(1)-$(2): running, log in $(or $(6),$(call flow_out,$(1)))/logs/$(2).log"; \
+	  if env LEVEL=$(1) THREADS=$(call stage_threads,$(1),$(2)) BUILD_DIR=$(abspath $(or $(6),$(call flow_out,$(1)))) \
+	      RTL_FILES="$(or $(7),$(call flow_layout_rtl,$(1)))" \
+	      /usr/bin/time -v -o $(or $(6),$(call flow_out,$(1)))/logs/$(2).time $(5) > $(or $(6),$(call flow_out,$(1)))/logs/$(2).log 2>&1; then \
 	    echo $$sum > $(3).sha256; \
-	    grep -E "Elapsed|Maximum resident" $(call flow_out,$(1))/logs/$(2).time | sed 's/^\s*/  /'; \
+	    grep -E "Elapsed|Maximum resident" $(or $(6),$(call flow_out,$(1)))/logs/$(2).time | sed 's/^\s*/  /'; \
 	  else \
-	    tail -n 30 $(call flow_out,$(1))/logs/$(2).log; \
+	    tail -n 30 $(or $(6),$(call flow_out,$(1)))/logs/$(2).log; \
 	    echo "$(1)-$(2): failed"; \
 	    exit 1; \
 	  fi; \
@@ -67,9 +80,9 @@ endef
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-views $(1)-cts $(1)-route $(1)-finish
 
-$(1)-synth:
+$(1)-synth: $(filter $(FLOW_BUILD)/%,$(call flow_layout_rtl,$(1)))
 	$$(call flow_stage,$(1),synth,$(call flow_out,$(1))/1_synth.v,\
-	  $$($(1)_RTL) flow/synth.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),synth),\
+	  $$(call flow_layout_rtl,$(1)) flow/synth.tcl $(call flow_common,$(1)) $(call flow_hook,$(1),synth),\
 	  $(YOSYS) -c flow/synth.tcl)
 
 $(1)-floorplan: $(1)-synth $(foreach block,$($(1)_BLOCKS),$(block)-views)
@@ -129,3 +142,27 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach level,$(FLOW_LEVELS),$(if $(call flow_hook,$(level),eco),$(eval $(call flow_eco,$(level)))))
+
+# The top's layout base and its RTL synthesis. The base's tile input is made anew each time; its stage reruns
+# only if the content differs.
+.PHONY: $(dfd_top_LAYOUT_BASE) dfd_top-rtl-synth dfd_top-feco
+$(dfd_top_LAYOUT_BASE):
+	@mkdir -p $(@D)
+	@rm -f $@.tmp
+	@patch -R --fuzz=0 --quiet --reject-file=- -o - rtl/top/dfd_tile_input.sv < flow/dfd_top/layout_base.patch > $@.tmp
+	@echo "$(dfd_top_LAYOUT_BASE_SHA256)  $@.tmp" | sha256sum --check --quiet || \
+	  { echo "$@: the layout base is not release 1.1's tile input"; exit 1; }
+	@cmp -s $@.tmp $@ && rm -f $@.tmp || mv $@.tmp $@
+
+dfd_top-rtl-synth:
+	$(call flow_stage,dfd_top,synth,$(FLOW_BUILD)/dfd_top/rtl/1_synth.v,\
+	  $(dfd_top_RTL) flow/synth.tcl $(call flow_common,dfd_top) $(call flow_hook,dfd_top,synth),\
+	  $(YOSYS) -c flow/synth.tcl,$(FLOW_BUILD)/dfd_top/rtl,$(dfd_top_RTL))
+
+# Functional ECO on the top's routed database: the RTL's change since the layout base, as the patch of
+# flow/dfd_top/feco.tcl
+dfd_top-feco: dfd_top-$(call flow_eco_base,dfd_top) dfd_top-rtl-synth
+	$(call flow_stage,dfd_top,feco,$(FLOW_BUILD)/dfd_top/6_feco.odb,\
+	  $(FLOW_BUILD)/dfd_top/6_$(call flow_eco_base,dfd_top).odb $(FLOW_BUILD)/dfd_top/rtl/1_synth.v \
+	  $(call flow_block_views,dfd_top) flow/dfd_top/feco.tcl constraints/dfd_top.func.sdc $(call flow_common,dfd_top),\
+	  $(OPENROAD) -no_init -exit flow/dfd_top/feco.tcl)

@@ -22,7 +22,8 @@ with open(os.path.join(build_dir, "1_synth.v")) as netlist:
             names["synth"][match.group(2).replace("\\", "")] = match.group(1)
 stages = ["synth"]
 for stage, file in [("floorplan", "2_floorplan.odb"), ("pdn", "3_pdn.odb"), ("place", "4_place.odb"),
-                    ("cts", "5_cts.odb"), ("route", "6_route.odb"), ("eco", "6_eco.odb"), ("finish", "6_final.odb")]:
+                    ("cts", "5_cts.odb"), ("route", "6_route.odb"), ("eco", "6_eco.odb"), ("feco", "6_feco.odb"),
+                    ("finish", "6_final.odb")]:
     if os.path.exists(os.path.join(build_dir, file)):
         db = odb.dbDatabase.create()
         odb.read_db(db, os.path.join(build_dir, file))

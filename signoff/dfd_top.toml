@@ -3,9 +3,17 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dfd_top/1_synth.v"
+synth = "build/dfd_top/rtl/1_synth.v"
 odb = "build/dfd_top/6_final.odb"
 gds = "build/dfd_top/6_final.gds"
+
+# The top's layout is release 1.1's, brought to the RTL by a functional ECO on its routed database
+# (flow/dfd_top/feco.tcl): the patch's two cells are new, and release 1.1's OR3 of slot 0's keep term is gone
+[frozen]
+start = "build/dfd_top/6_eco.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["_18732_"]
+reason = "the functional ECO replaces the OR3 _18732_ of slot 0's keep term by an OR4 (feco_slot0_keep)"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -17,19 +17,19 @@ set extract_script $build_dir/logs/finish_extract.tcl
 set file [open $extract_script w]
 puts $file "source $flow_dir/common.tcl"
 puts $file "read_views SS"
-puts $file "read_db $build_dir/6_eco.odb"
+puts $file "read_db $build_dir/$routed"
 puts $file "define_process_corner -ext_model_index 0 X"
 puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-puts $file "write_spef $build_dir/6_eco.spef"
+puts $file "write_spef $build_dir/[file rootname $routed].spef"
 close $file
-file delete -force $build_dir/6_eco.spef
+file delete -force $build_dir/[file rootname $routed].spef
 exec env LEVEL=$level BUILD_DIR=$build_dir THREADS=$threads openroad -no_init -exit $extract_script \
   > $build_dir/logs/finish_extract.log 2>@1
-if {![file exists $build_dir/6_eco.spef]} {
+if {![file exists $build_dir/[file rootname $routed].spef]} {
   error "finish: the ECO database was not extracted, see $build_dir/logs/finish_extract.log"
 }
-read_spef -corner ss $build_dir/6_eco.spef
-read_spef -corner ff $build_dir/6_eco.spef
+read_spef -corner ss $build_dir/[file rootname $routed].spef
+read_spef -corner ff $build_dir/[file rootname $routed].spef
 global_route -start_incremental
 
 # The worst setup path as sign-off reads it: a session with SS alone, the extraction read before the
@@ -44,7 +44,7 @@ puts $file "source $flow_dir/common.tcl"
 puts $file "set ::clock_tree_built 1"
 puts $file "read_views SS"
 puts $file "read_db $build_dir/logs/finish_timing.odb"
-puts $file "read_spef $build_dir/6_eco.spef"
+puts $file "read_spef $build_dir/[file rootname $routed].spef"
 puts $file "read_constraints func"
 puts $file "set_case_analysis 0 \[get_ports {scan_en test_mode scan_in\[*\]}\]"
 puts $file {

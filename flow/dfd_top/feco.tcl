@@ -1,0 +1,332 @@
+# Functional ECO: brings the top's routed layout to the RTL
+#
+# The top's layout is built from its layout base, the netlist of release 1.1 (flow/flow.mk,
+# flow/dfd_top/layout_base.patch). The RTL differs from it in one term of the tile input's slot bookkeeping: under a
+# drop, a slot stays full only if tile_active && !release_slot && read_slot == slot, where the base leaves out
+# !release_slot. The base's netlist builds each slot's keep term in its own way:
+# - slot 0: an OR3 of ~tile_active, read_slot and ~slot_full[0] gives the keep term's complement. It becomes an OR4
+#   whose fourth input is release_slot.
+# - slot 1: an AO32 takes tile_active on B2 into the product drop & slot_full[1] & read_slot & tile_active. B2 now
+#   takes tile_active & !release_slot from a new NOR2 of ~tile_active and release_slot.
+# release_slot is the sequencer's NOR3 of ~pass[1], ~pass[0] and the rest of the last-column condition. The patch
+# adds one cell and turns one OR3 into an OR4. Synthesis names its cells and nets in the same order each time, so the
+# patch names them as the base's synthesis does, and stops unless each one is connected as written above. Sign-off's
+# equiv check proves the result equal to the RTL's own synthesis (build/dfd_top/rtl/1_synth.v), and its rtl check
+# to the RTL.
+#
+# Only the patch's cells are legalised, and every other cell stays where the ECO stage put it. The detailed route
+# runs again as in the ECO stage, from the same guides but for the nets that the patch touches.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
+set_thread_count $threads
+
+set ::clock_tree_built 1
+open_checkpoint 6_eco.odb {SS FF} func
+set_case_analysis 0 [get_ports scan_en]
+set block [ord::get_db_block]
+
+# The cells and nets of the base's synthesis that the patch edits
+set keep0_or3 _18732_
+set keep1_ao32 _21092_
+set release_net _08991_
+set tile_active_reg u_column_source.u_sequencer.tile_active_reg
+set read_slot_reg u_column_source.u_sequencer.read_slot_reg
+set slot_full_reg {u_column_source.u_tile_input.slot_full[0]_reg u_column_source.u_tile_input.slot_full[1]_reg}
+set pass_reg {u_column_source.u_sequencer.pass[0]_reg u_column_source.u_sequencer.pass[1]_reg}
+
+proc feco_error {text} {
+  error "feco: $text; the routed database is not the layout base that this patch was written for"
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    feco_error "no cell $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    feco_error "no net $name"
+  }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    feco_error "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+# The register output and the parity of inverters that drive a net, through the repair's buffers and inverters
+proc net_source {net} {
+  set parity 0
+  for {set hops 0} {$hops < 16} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port:[$net getName] $parity]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [pin_net $inst A]
+    } elseif {[regexp {^INV} $master]} {
+      set parity [expr {!$parity}]
+      set net [pin_net $inst A]
+    } else {
+      return [list [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName] $parity]
+    }
+  }
+  feco_error "net [$net getName] has over 16 buffers and inverters in front of it"
+}
+
+# The first cell in front of a net that is not a buffer
+proc net_driver {net} {
+  for {set hops 0} {$hops < 16} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      feco_error "net [$net getName] has no driving cell"
+    }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [pin_net $driver A]
+  }
+  feco_error "net [$net getName] has over 16 buffers in front of it"
+}
+
+proc expect_source {net expected} {
+  set source [net_source $net]
+  if {$source ne $expected} {
+    feco_error "net [$net getName] comes from $source, not $expected"
+  }
+}
+
+# The patch's inputs, as the base's synthesis connects them
+set or3 [find_inst $keep0_or3]
+if {![regexp {^OR3x1_ASAP7_75t_(R|L|SL)$} [[$or3 getMaster] getName] -> or3_vt]} {
+  feco_error "$keep0_or3 is a [[$or3 getMaster] getName], not an OR3x1"
+}
+expect_source [pin_net $or3 A] [list $tile_active_reg/QN 0]
+expect_source [pin_net $or3 B] [list $read_slot_reg/QN 1]
+expect_source [pin_net $or3 C] [list [lindex $slot_full_reg 0]/QN 0]
+
+set ao32 [find_inst $keep1_ao32]
+if {![regexp {^AO32x} [[$ao32 getMaster] getName]]} {
+  feco_error "$keep1_ao32 is a [[$ao32 getMaster] getName], not an AO32"
+}
+expect_source [pin_net $ao32 B2] [list $tile_active_reg/QN 1]
+set product [net_driver [pin_net $ao32 B1]]
+if {![regexp {^AND2x} [[$product getMaster] getName]]} {
+  feco_error "$keep1_ao32/B1 comes from a [[$product getMaster] getName], not an AND2"
+}
+set slot_read [net_driver [pin_net $product B]]
+if {![regexp {^NOR2x} [[$slot_read getMaster] getName]]} {
+  feco_error "[$product getName]/B comes from a [[$slot_read getMaster] getName], not a NOR2"
+}
+expect_source [pin_net $slot_read A] [list [lindex $slot_full_reg 1]/QN 0]
+expect_source [pin_net $slot_read B] [list $read_slot_reg/QN 0]
+
+set release [find_net $release_net]
+set release_driver [net_driver $release]
+if {![regexp {^NOR3x} [[$release_driver getMaster] getName]]} {
+  feco_error "$release_net is driven by a [[$release_driver getMaster] getName], not a NOR3"
+}
+expect_source [pin_net $release_driver A] [list [lindex $pass_reg 1]/QN 0]
+expect_source [pin_net $release_driver B] [list [lindex $pass_reg 0]/QN 0]
+
+# Cells, places, net pins and wires before the patch
+proc cell_place {inst} {
+  set box [$inst getBBox]
+  list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+proc wire_data {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [cell_place $inst]
+}
+set pins_before {}
+set wires_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+    dict set wires_before [$net getName] [wire_data $net]
+  }
+}
+
+# The patch
+global_route -start_incremental
+set touched [list $release [pin_net $ao32 B2]]
+
+# Slot 0: the OR3 becomes an OR4 in its place, with release_slot on D
+set or4_master [[ord::get_db] findMaster OR4x1_ASAP7_75t_$or3_vt]
+set or4 [odb::dbInst_create $block $or4_master feco_slot0_keep]
+set origin [$or3 getOrigin]
+$or4 setOrigin [lindex $origin 0] [lindex $origin 1]
+$or4 setOrient [$or3 getOrient]
+$or4 setPlacementStatus PLACED
+foreach pin {A B C Y} {
+  set net [pin_net $or3 $pin]
+  lappend touched $net
+  [$or3 findITerm $pin] disconnect
+  [$or4 findITerm $pin] connect $net
+}
+[$or4 findITerm D] connect $release
+odb::dbInst_destroy $or3
+
+# Slot 1: B2 of the AO32 takes tile_active & !release_slot from a new NOR2 beside it
+set nor2 [odb::dbInst_create $block [[ord::get_db] findMaster NOR2x1_ASAP7_75t_R] feco_slot1_keep]
+set origin [$ao32 getOrigin]
+$nor2 setOrigin [lindex $origin 0] [lindex $origin 1]
+$nor2 setOrient [$ao32 getOrient]
+$nor2 setPlacementStatus PLACED
+set keep1 [odb::dbNet_create $block feco_slot1_keep_net]
+[$nor2 findITerm A] connect [pin_net $or4 A]
+[$nor2 findITerm B] connect $release
+[$ao32 findITerm B2] disconnect
+[$ao32 findITerm B2] connect $keep1
+[$nor2 findITerm Y] connect $keep1
+lappend touched $keep1
+
+# Legalise the patch's two cells only
+set patch [list $or4 $nor2]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $patch} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The global route follows the patch, and then every signal wire goes, as in the ECO stage. With only the touched
+# nets' wires destroyed (t42's first functional ECO), the detailed router's first pass left 744 spacing violations
+# on M1 and M2 among the wires that it kept, its next two passes did not bring them down (718, 713), and the third
+# stopped with DRT-1231 on a pin of a net that the patch does not touch. The global route's guides, unchanged but
+# for the touched nets, lead the router back along the ECO stage's paths; the changes report lists every net whose
+# wires came out different.
+set touched [lsort -unique $touched]
+global_route -end_incremental -congestion_report_file [report_file feco.congestion.rpt]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc routing_violations {} {
+  if {![file exists [report_file feco.drc.rpt]]} {
+    return 0
+  }
+  set file [open [report_file feco.drc.rpt]]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+detailed_route -output_drc [report_file feco.drc.rpt] -drc_report_iter_step 5 -verbose 1
+for {set pass 1} {$pass <= 2 && [routing_violations]} {incr pass} {
+  puts "feco: [routing_violations] violations left, detailed route again"
+  detailed_route -output_drc [report_file feco.drc.rpt] -drc_report_iter_step 5 -verbose 1
+}
+
+save_checkpoint 6_feco.odb
+
+# What the patch changed: cells, net pins and wires
+set units [$block getDbUnitsPerMicron]
+set file [open [report_file feco.changes.rpt] w]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [cell_place $inst]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+  lassign $place master x y orient
+  if {[dict exists $places_before $name]} {
+    incr moved
+    set before "was [dict get $places_before $name]"
+  } else {
+    set before new
+  }
+  puts $file [format "cell %s %s at (%.3f, %.3f) um %s, %s" $name $master [expr {double($x) / $units}] \
+    [expr {double($y) / $units}] $orient $before]
+}
+foreach name [dict keys $places_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $file "cell $name removed, was [dict get $places_before $name]"
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name]} {
+    puts $file "net $name new, [llength [$net getITerms]] pins"
+    continue
+  }
+  if {[dict get $pins_before $name] ne [net_pins $net]} {
+    puts $file "net $name [llength [dict get $pins_before $name]] pins, now [llength [$net getITerms]]"
+  }
+  if {[dict get $wires_before $name] ne [wire_data $net]} {
+    lappend rerouted $name
+  }
+}
+puts $file "nets whose wires changed: [llength $rerouted]"
+foreach name $rerouted {
+  puts $file "  $name[expr {$name in [lmap net $touched { $net getName }] ? {} : { (not touched by the patch)}}]"
+}
+close $file
+puts "feco: [llength $rerouted] nets rerouted, $moved cells of the base moved; see [report_file feco.changes.rpt]"
+
+# Checks that stop the flow
+set problems {}
+if {$moved} {
+  lappend problems "$moved cells of the base moved"
+}
+set violations [routing_violations]
+if {$violations} {
+  lappend problems "$violations routing violations, see [report_file feco.drc.rpt]"
+}
+if {![design_is_routed]} {
+  lappend problems "some nets are not routed"
+}
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    set antenna_rules 1
+  }
+}
+if {$antenna_rules && [check_antennas -report_file [report_file feco.antenna.rpt]]} {
+  lappend problems "antenna violations, see [report_file feco.antenna.rpt]"
+}
+if {[llength $problems]} {
+  error "functional ECO checks failed:\n[join $problems \n]"
+}
