@@ -13,10 +13,67 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 
 ![dfd_top routed in release 1.1 (run t37, built again by the release run t38): the same floorplan](runs/t37-top-route.png)
 
+## Since release 1.2
+
+The tree after release 1.2 builds the top differently, and its build (t42) is not a
+release. Release 1.2 built the tile input's repair into the top by a new run from the RTL,
+which gave the whole top a new placement and six figures worse than release 1.1's. The
+tree now builds it into release 1.1's layout by a functional ECO on the routed database
+instead:
+
+- The top's layout is synthesised from its layout base, the RTL with
+  `flow/dfd_top/layout_base.patch` taken back out of the tile input, which is release 1.1's
+  tile input (checked by its sha256 in `flow/flow.mk`). The RTL's own synthesis goes to
+  `build/dfd_top/rtl/1_synth.v`, sign-off's `files.synth`.
+- A new stage, `make dfd_top-feco` (`flow/dfd_top/feco.tcl`), patches the ECO stage's
+  database: slot 0's keep term, an OR3, becomes an OR4 with `release_slot`, and slot 1's
+  AO32 takes `tile_active && !release_slot` from a new NOR2. Only those two cells are
+  legalised, and the detailed route runs again from the global route's guides. The finish
+  stage runs from the functional ECO's database.
+- Sign-off proves the routed netlist equal to the RTL's synthesis (equiv) and to the RTL
+  (rtl), and holds the placement, clock tree, pins and outline to the ECO stage's database
+  (frozen, with the removed OR3 listed).
+
+![dfd_top routed in run t42: release 1.1's placement with the functional ECO](runs/t42-top-route.png)
+
+t42 came out of synthesis, placement, clock tree, route and ECO with the same cells as
+release 1.1's t37, kind by kind, and the patch's two (`runs/t42-cells.txt`). It gives
+SIGNOFF PASS at the top with 31 checks, equiv, rtl and frozen among them (s66), at +12.87 ps of setup and +12.99 ps of hold, with no Vt swap at finish. The partitions
+were finished again, because `flow/finish.tcl` now also picks a functional ECO's
+database; their databases and views are the same byte for byte and their GDS differ in
+the dates only (s64, s65; release bars s68, s69). Every one of the project's own checks
+passes but flat timing (k22), which fails on the selector's view and on the register-pair
+skew, as in release 1.1.
+
+| Figure | Release 1.1 (t37) | Release 1.2 (t41) | t42 |
+|---|---|---|---|
+| Top setup / hold at sign-off | +8.72 / +12.96 ps (s54) | +8.07 / +13.51 ps (s61) | +12.87 / +12.99 ps (s66) |
+| Flat setup / hold | +8.7 / +2.8 ps (k18) | +8.1 / +1.1 ps (k21) | +11.6 / +2.8 ps (k22) |
+| Register-pair skew, setup / hold | 100.7 / -87.8 ps | 96.1 / -87.6 ps | 101.1 / -89.6 ps |
+| Insertion, spread | 503.0, 50.7 ps | 501.7, 49.5 ps | 502.8, 50.3 ps |
+| Selector against pin plus view, SS / FF | +4.2 / +2.5 ps | +4.1 / +2.5 ps | +4.2 / +2.5 ps |
+| Routed top cells, cell area | 18,926, 3,590.1 um² | 19,067, 3,601.9 um² | 18,927, 3,590.2 um² |
+| Hold cells at the memories' inputs | 1,352, 138.0 um² | 1,394, 142.2 um² | 1,352, 138.0 um² |
+| Vt swaps at finish | 0 | 3 | 0 |
+| Wire length, top power | 265,967 um, 179.47 mW | 265,730 um, 179.38 mW | 265,953 um, 179.47 mW |
+| Static IR drop, top / top plus selector (VDD) | 0.84% / 1.30% | 0.74% / 1.19% | 0.84% / 1.30% |
+| Throughput | 15,360 clocks a tile | 15,360 clocks a tile | 15,360 clocks a tile |
+
+Against release 1.1, t42 is worse in the register-pair skew, 101.1 against 100.7 ps on the
+setup side and -89.6 against -87.8 ps on the hold side, and by the patch's own cell. Every other figure of the table is release 1.1's or
+better. The skew moved with the clock wires of the second detailed route: keeping the ECO
+stage's wires and routing only the seven nets that the patch touches left 744
+spacing violations that the router did not clear, and it stopped on DRT-1231 at a pin of
+an untouched net. Against release 1.2, t42 is worse in the skew, which is over the
+specification's 100 ps again where release 1.2 has 96.1 ps, and in insertion, spread, the
+selector's SS figure, the top's hold at sign-off, wire length, power and IR drop, and
+better in every other figure of the table. This is why t42 is not cut as a release. The run record is [runs/t42-functional-eco.rst](runs/t42-functional-eco.rst).
+
 ## Release 1.2
 
-Release 1.2 is the current release. Its design and flow are those of commit 6205d5b, and
-the commits after it change only documents and run records. It mends a fault of the tile
+Release 1.2 is the current release and is commit 8ff1f1e. Its design and flow are those of
+commit 6205d5b, and the commits after it up to 8ff1f1e change only documents and run
+records. It mends a fault of the tile
 input that release 1.1 has. A disable, or a fabric reset, that reached the core in the
 cycle that issues a tile's last column left that tile's slot full with no tile active.
 After the next enable `tile_tready` fell after one tile, a stale tile with FRAME_FIRST came
@@ -258,7 +315,8 @@ view, so paths through the SRAMs are estimates. The runs are listed in
 - `signoff run --early` on each partition's placed database and on the top's netlist.
 
 Coverage (90% of lines and branches) runs in CI with the mutants. `make signoff` rebuilds
-every level from a clean checkout to GDS, the slice's and the top's ECO stages included,
+every level from a clean checkout to GDS, the slice's and the top's ECO stages and the
+top's functional ECO included,
 with the partitions' views from their finished databases, runs the sign-off command at every level and then the project's own checks:
 the scan shift simulation, the four-state check, flat timing, bus latency, the
 utilisation, channel and SLVT targets (`checks/targets.py`) and the IR budget shared
