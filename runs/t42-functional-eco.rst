@@ -209,3 +209,5 @@ dfd_top-eco``, then ``make VIEW_STAGE=final dfd_top-feco``, then ``make VIEW_STA
 dfd_top-views``, in one checkout. Sign-off (s66, and s67 with ``--release``) and the own
 checks (k22) ran one by one with the commands that ``make signoff`` runs, not as one ``make
 signoff``.
+``make handoff`` passes on r18, r19 and t42 (h11): every SDC within 0.001 ps of the
+constraints, and every view's ports within its check.

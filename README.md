@@ -43,7 +43,7 @@ were finished again, because `flow/finish.tcl` now also picks a functional ECO's
 database; their databases and views are the same byte for byte and their GDS differ in
 the dates only (s64, s65; release bars s68, s69). Every one of the project's own checks
 passes but flat timing (k22), which fails on the selector's view and on the register-pair
-skew, as in release 1.1.
+skew, as in release 1.1. `make handoff` passes at every level (h11).
 
 | Figure | Release 1.1 (t37) | Release 1.2 (t41) | t42 |
 |---|---|---|---|
