@@ -300,8 +300,9 @@ Unlisted bits read as 0 and are ignored on a write. STATUS fields:
   the snapshot fields read 0 until the core's first snapshot arrives, so a read in the
   first cycle after a fabric reset alone sees the whole register at 0. When the core is in
   reset too, that read gives CORE_RESET = 1 and every other bit 0. While CORE_RESET is 1
-  the snapshot fields read 0, and they stay 0 until the core's first snapshot after the
-  reset arrives.
+  the snapshot fields read 0, except in the first ``fab_clk`` cycle in which CORE_RESET
+  reads 1, when they may still show the last snapshot from before the reset. They stay 0
+  until the core's first snapshot after the reset arrives.
 
 Transfers
 ~~~~~~~~~
