@@ -46,6 +46,7 @@ flow_view_db = $(if $(filter final,$(VIEW_STAGE)),6_final.odb 6_final.spef,$(if 
 flow_hook = $(strip $(wildcard flow/$(1)/$(2).tcl) $($(1)_$(2)_SOURCES))
 dfd_top_cts_SOURCES := flow/dfd_top/memory_clock.tcl
 dfd_top_eco_SOURCES := flow/dfd_top/memory_clock.tcl
+dfd_top_feco_SOURCES := flow/dfd_top/feco_route.tcl flow/dfd_top/feco_check.tcl flow/dfd_top/feco_procs.tcl
 flow_out = $(FLOW_BUILD)/$(1)
 stage_threads = $(if $(filter route eco feco,$(2)),$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)),$(THREADS))
 # A level finishes from its functional ECO's database if it has a feco hook, else from its ECO's if it has an eco
@@ -164,5 +165,5 @@ dfd_top-rtl-synth:
 dfd_top-feco: dfd_top-$(call flow_eco_base,dfd_top) dfd_top-rtl-synth
 	$(call flow_stage,dfd_top,feco,$(FLOW_BUILD)/dfd_top/6_feco.odb,\
 	  $(FLOW_BUILD)/dfd_top/6_$(call flow_eco_base,dfd_top).odb $(FLOW_BUILD)/dfd_top/rtl/1_synth.v \
-	  $(call flow_block_views,dfd_top) flow/dfd_top/feco.tcl constraints/dfd_top.func.sdc $(call flow_common,dfd_top),\
-	  $(OPENROAD) -no_init -exit flow/dfd_top/feco.tcl)
+	  $(call flow_block_views,dfd_top) $(call flow_hook,dfd_top,feco) constraints/dfd_top.func.sdc $(call flow_common,dfd_top),\
+	  env OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/dfd_top/feco.tcl)

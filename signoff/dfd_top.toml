@@ -12,8 +12,8 @@ gds = "build/dfd_top/6_final.gds"
 [frozen]
 start = "build/dfd_top/6_eco.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_18732_"]
-reason = "the functional ECO replaces the OR3 _18732_ of slot 0's keep term by an OR4 (feco_slot0_keep)"
+except = ["_18732_", "clkbuf_trunk_south"]
+reason = "the functional ECO replaces the OR3 _18732_ of slot 0's keep term by an OR4 (feco_slot0_keep), and swaps clkbuf_trunk_south, which drives the selector's clock branch alone, from SLVT to LVT in place, so that the selector's clock arrives 9.7 ps later at SS"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -14,10 +14,12 @@
 # equiv check proves the result equal to the RTL's own synthesis (build/dfd_top/rtl/1_synth.v), and its rtl check
 # to the RTL.
 #
-# Only the patch's cells are legalised, and every other cell stays where the ECO stage put it. The detailed route
-# runs again as in the ECO stage, from the same guides but for the nets that the patch touches.
+# Only the patch's cells are legalised, and every other cell stays where the ECO stage put it. Only the nets that
+# the patch touches are routed again, with every other wire held as it is (see the route below). The stage also
+# swaps one trunk buffer of the clock in place (see Clock: the selector's branch).
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
+source $flow_dir/dfd_top/feco_procs.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
@@ -162,11 +164,7 @@ proc wire_data {net} {
   if {$wire eq "NULL"} {
     return {}
   }
-  set data {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend data [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $data
+  return [wire_steps $wire]
 }
 set places_before {}
 foreach inst [$block getInsts] {
@@ -179,6 +177,50 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
     dict set wires_before [$net getName] [wire_data $net]
   }
+}
+
+# Clock: the selector's branch
+# The layout base clocks the selector early against the cost stations that feed it: on release 1.1's layout (t37)
+# flat timing's worst register pair, cost station 3 into the selector's input register, has 100.7 ps of setup skew,
+# over the specification's 100 ps. clkbuf_trunk_south drives the selector's branch alone: its two delay buffers, then
+# the selector's pin driver. As LVT in place of SLVT (the same footprint and pins, so no wire changes) it delays the
+# selector's clock pin by 9.7 ps at SS and 3.0 ps at FF, and the slope at the pin stays as it is. On t42's netlist so
+# changed, flat timing (probe f2) gave 92.4 ps for that pair in place of 101.1, a spread of 44.4 ps in place of
+# 50.3, and the same worst slack in each of its four sessions but func:FF setup (227.7 in place of 229.3 ps).
+set selector_root [find_inst clkbuf_trunk_south]
+if {[[$selector_root getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+  feco_error "clkbuf_trunk_south is a [[$selector_root getMaster] getName], not a BUFx16f_ASAP7_75t_SL"
+}
+set net [pin_net $selector_root Y]
+for {set hops 0} {1} {incr hops} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    feco_error "net [$net getName] of the selector's clock branch has [llength $loads] cell loads and\
+      [llength [$net getBTerms]] ports"
+  }
+  set load [lindex $loads 0]
+  if {[[$load getInst] getName] eq "u_selector" && [[$load getMTerm] getName] eq "core_clk"} break
+  if {$hops == 3 || ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+    feco_error "clkbuf_trunk_south does not drive the selector's clock pin through three buffers alone"
+  }
+  set net [pin_net [$load getInst] Y]
+}
+# With the swap inside the incremental global route, the cell's two nets came out with no wires (t43's first try).
+# The swap comes ahead of it, and the two nets' wires are drawn again from their steps, so that they stay as they
+# were whatever swapMaster does to them.
+set branch_nets [list [pin_net $selector_root A] [pin_net $selector_root Y]]
+set branch_wires [lmap net $branch_nets { wire_steps [$net getWire] }]
+$selector_root swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach net $branch_nets steps $branch_wires {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  draw_wire_steps $net $steps
 }
 
 # The patch
@@ -230,34 +272,103 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# The global route follows the patch, and then every signal wire goes, as in the ECO stage. With only the touched
-# nets' wires destroyed (t42's first functional ECO), the detailed router's first pass left 744 spacing violations
-# on M1 and M2 among the wires that it kept, its next two passes did not bring them down (718, 713), and the third
-# stopped with DRT-1231 on a pin of a net that the patch does not touch. The global route's guides, unchanged but
-# for the touched nets, lead the router back along the ECO stage's paths; the changes report lists every net whose
-# wires came out different.
+# The detailed route runs in a session of its own (flow/dfd_top/feco_route.tcl), on this database's DEF, for the
+# touched nets only, with every other signal net held as special wiring, so that no other wire moves. The router
+# does not hold its wires to every rule against special wiring: in t43's first route it left corner spacing on M2
+# and M3 between two routed nets and two held ones, which only sign-off's routing check found (s70). So the
+# router's checker then looks at the routed wires with every net a signal net (flow/dfd_top/feco_check.tcl).
+# Where the router or the checker finds violations, the nets that they name are routed too, in a new round. With
+# the held nets' wires kept as signal wires in the router's session instead (t42), its first pass ripped up and
+# rerouted everything in its windows and left 744 spacing violations on M1 and M2 that two more passes did not
+# clear, and the route came out only with every signal wire destroyed (11,298 nets rerouted).
 set touched [lsort -unique $touched]
 global_route -end_incremental -congestion_report_file [report_file feco.congestion.rpt]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+set route_dir $build_dir/feco
+file mkdir $route_dir
+set ::env(FECO_DEF) $route_dir/patched.def
+set ::env(FECO_NETS) $route_dir/route_nets.txt
+set ::env(FECO_STEPS) $route_dir/route_wires.txt
+set ::env(FECO_BOX) $route_dir/route_box.txt
+set ::env(FECO_CHECK_DB) $route_dir/check.odb
+set ::env(FECO_DRC) [report_file feco.drc.rpt]
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+
+# The signal nets that a violations report names
+proc violation_nets {} {
+  set names {}
+  if {[file exists $::env(FECO_DRC)]} {
+    set file [open $::env(FECO_DRC)]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names $name
+      }
+    }
+    close $file
+  }
+  return [lsort -unique $names]
+}
+
+# The routed nets' wires, drawn again in this database and read back step by step
+proc draw_routed_wires {route_names} {
+  set file [open $::env(FECO_STEPS)]
+  set routed [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $routed] != [llength $route_names]} {
+    error "feco: [llength $routed] wires came back for [llength $route_names] nets"
+  }
+  foreach line $routed {
+    lassign $line name steps
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || $name ni $route_names} {
+      error "feco: a wire came back for $name, which was not routed"
+    }
+    if {[wire_steps [draw_wire_steps $net $steps]] ne $steps} {
+      error "feco: the wire of $name reads back differently from the router's"
+    }
   }
 }
 
-proc routing_violations {} {
-  if {![file exists [report_file feco.drc.rpt]]} {
-    return 0
+# Each round routes the listed nets in a session of its own (feco_route.tcl), draws their wires here, and has the
+# router's checker look at them with every net a signal net, in a session of its own again (feco_check.tcl)
+check_no_masks [[ord::get_db] getTech]
+set route_names [lsort -unique [lmap net $touched { $net getName }]]
+set max_rounds 4
+for {set round 1} {1} {incr round} {
+  foreach name $route_names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  set file [open [report_file feco.drc.rpt]]
-  set count [regexp -all -line {^\s*violation type} [read $file]]
+  write_def $::env(FECO_DEF)
+  set file [open $::env(FECO_NETS) w]
+  puts $file [join $route_names \n]
   close $file
-  return $count
+  puts "feco: round $round, routing [llength $route_names] nets"
+  exec $openroad -no_init -exit $flow_dir/dfd_top/feco_route.tcl >@ stdout 2>@ stderr
+  set stage route
+  if {![routing_violations $::env(FECO_DRC)]} {
+    draw_routed_wires $route_names
+    write_db $::env(FECO_CHECK_DB)
+    exec $openroad -no_init -exit $flow_dir/dfd_top/feco_check.tcl >@ stdout 2>@ stderr
+    set stage check
+    if {![routing_violations $::env(FECO_DRC)]} break
+  }
+  set more {}
+  foreach name [violation_nets] {
+    if {$name ni $route_names} {
+      lappend more $name
+    }
+  }
+  if {$round == $max_rounds || ![llength $more]} break
+  puts "feco: the $stage found [routing_violations $::env(FECO_DRC)] violations, which name [llength $more] more\
+    nets: [join $more]"
+  lappend route_names {*}$more
+  set route_names [lsort $route_names]
 }
-detailed_route -output_drc [report_file feco.drc.rpt] -drc_report_iter_step 5 -verbose 1
-for {set pass 1} {$pass <= 2 && [routing_violations]} {incr pass} {
-  puts "feco: [routing_violations] violations left, detailed route again"
-  detailed_route -output_drc [report_file feco.drc.rpt] -drc_report_iter_step 5 -verbose 1
-}
+file delete $::env(FECO_CHECK_DB)
 
 save_checkpoint 6_feco.odb
 
@@ -270,11 +381,13 @@ foreach inst [$block getInsts] {
   set place [cell_place $inst]
   if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
   lassign $place master x y orient
-  if {[dict exists $places_before $name]} {
-    incr moved
-    set before "was [dict get $places_before $name]"
-  } else {
+  if {![dict exists $places_before $name]} {
     set before new
+  } elseif {[lrange [dict get $places_before $name] 1 end] eq [lrange $place 1 end]} {
+    set before "in place, was [lindex [dict get $places_before $name] 0]"
+  } else {
+    incr moved
+    set before "moved, was [dict get $places_before $name]"
   }
   puts $file [format "cell %s %s at (%.3f, %.3f) um %s, %s" $name $master [expr {double($x) / $units}] \
     [expr {double($y) / $units}] $orient $before]
@@ -300,8 +413,17 @@ foreach net [$block getNets] {
   }
 }
 puts $file "nets whose wires changed: [llength $rerouted]"
+set touched_names [lmap net $touched { $net getName }]
+set held_changed 0
 foreach name $rerouted {
-  puts $file "  $name[expr {$name in [lmap net $touched { $net getName }] ? {} : { (not touched by the patch)}}]"
+  if {$name in $touched_names} {
+    puts $file "  $name"
+  } elseif {$name in $route_names} {
+    puts $file "  $name (not touched by the patch, routed again for a violation that names it)"
+  } else {
+    puts $file "  $name (held, yet changed)"
+    incr held_changed
+  }
 }
 close $file
 puts "feco: [llength $rerouted] nets rerouted, $moved cells of the base moved; see [report_file feco.changes.rpt]"
@@ -311,7 +433,10 @@ set problems {}
 if {$moved} {
   lappend problems "$moved cells of the base moved"
 }
-set violations [routing_violations]
+if {$held_changed} {
+  lappend problems "$held_changed nets that were held have other wires"
+}
+set violations [routing_violations $::env(FECO_DRC)]
 if {$violations} {
   lappend problems "$violations routing violations, see [report_file feco.drc.rpt]"
 }
