@@ -348,8 +348,11 @@ pair of slice clock pins. A second branch runs east along the south edge, over t
 slices, to a buffer under the selector's clock pin in the channel south of the selector,
 and goes on from there to the east I/O channel. A third feeds the taps of the field's
 channels. The top's own registers hang on taps by region, with clock gates on taps of
-their own, and the tree builder builds only below the taps. The trunk's ten buffers are
-SLVT, which brought the slices' pins about 90 ps sooner than RVT buffers did (run t12).
+their own, and the tree builder builds only below the taps. The trunk's buffers are SLVT,
+which brought the slices' pins about 90 ps sooner than RVT buffers did (run t12), but for
+the one that drives the selector's branch alone: the functional ECO makes it LVT, of the
+same footprint, which clocks the selector 9.7 ps later at SS and takes the worst register
+pair, a cost station into the selector's input register, from 100.7 to 92.0 ps (t43).
 The tree builder places the taps' buffers among their registers without its own macro
 avoidance, because that avoidance counted the spine as blocked and put the spine taps'
 buffers outside the quad (runs t11 and t12).

@@ -533,9 +533,9 @@ to fail on a damaged copy of its input, and each fails when it cannot run.
 The top's routed netlist is not synthesised from the RTL alone: its layout is release 1.1's,
 and the functional ECO stage (``flow/dfd_top/feco.tcl``) patches the tile input's slot keep
 terms into it. The sign-off command's equiv check proves the routed netlist equal to the
-RTL's own synthesis register by register, and its rtl check to the RTL (s66 on t42). On the
-layout base's synthesised netlist without the patch, the same check fails on exactly the
-two slot registers, ``slot_full[0]`` and ``slot_full[1]`` (run record of t42).
+RTL's own synthesis register by register, and its rtl check to the RTL (s72 on t43, release
+1.3). On the layout base's synthesised netlist without the patch, the same check fails on
+exactly the two slot registers, ``slot_full[0]`` and ``slot_full[1]`` (run record of t42).
 
 The four-state check found ``depth_tlast`` unknown after reset until the first word, and
 the depth port now clears it at reset. The first gate-level runs of the slice found the

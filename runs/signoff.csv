@@ -26,16 +26,16 @@ dfd_slice,synth_cells,16050
 dfd_slice,timed_endpoints,9096
 dfd_slice,wire_length_um,86584.2
 dfd_top,bench_tile_cycles,15360
-dfd_top,cell_area_um2,3601.9
+dfd_top,cell_area_um2,3590.22
 dfd_top,core_area_um2,68211.1
 dfd_top,die_area_um2,70627.9
 dfd_top,excepted_endpoints,995
 dfd_top,exceptions,15
-dfd_top,hold_slack_ns,0.013506
+dfd_top,hold_slack_ns,0.012963
 dfd_top,max_delays_ns,0.889
 dfd_top,period_ns,0.889
-dfd_top,power_mw,179.376
-dfd_top,setup_slack_ns,0.008065
+dfd_top,power_mw,179.453
+dfd_top,setup_slack_ns,0.008667
 dfd_top,synth_cells,14458
 dfd_top,timed_endpoints,24959
-dfd_top,wire_length_um,265734
+dfd_top,wire_length_um,265972

@@ -9,69 +9,90 @@ confidence, on a 32-bit AXI4-Stream. It is one top level (dfd_top) with twelve t
 SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 (dfd_selector), controlled over AHB-Lite on a 500 MHz fabric clock.
 
-![dfd_top routed in release 1.2 (run t41): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t41-top-route.png)
+![dfd_top routed in release 1.3 (run t43): tile banks at the west, four slices and the selector as abstracts (red), top cells in the channels and the spine (blue)](runs/t43-top-route.png)
+
+![dfd_top routed in release 1.2 (run t41): the same floorplan, placed anew](runs/t41-top-route.png)
 
 ![dfd_top routed in release 1.1 (run t37, built again by the release run t38): the same floorplan](runs/t37-top-route.png)
 
-## Since release 1.2
+## Release 1.3
 
-The tree after release 1.2 builds the top differently, and its build (t42) is not a
-release. Release 1.2 built the tile input's repair into the top by a new run from the RTL,
-which gave the whole top a new placement and six figures worse than release 1.1's. The
-tree now builds it into release 1.1's layout by a functional ECO on the routed database
-instead:
+Release 1.3 is the current release. Its design and flow are those of commit 21eddca, and
+the commits after it change only documents and run records.
+It builds the tile input's repair of release 1.2 (b75437a) into release 1.1's layout
+instead of a new one, so that the rest of the layout stays release 1.1's, and it brings the
+register-pair skew within the specification's 100 ps on that layout. The top is t43:
 
 - The top's layout is synthesised from its layout base, the RTL with
   `flow/dfd_top/layout_base.patch` taken back out of the tile input, which is release 1.1's
-  tile input (checked by its sha256 in `flow/flow.mk`). The RTL's own synthesis goes to
+  tile input (checked by its sha256 in `flow/flow.mk`). The stages up to the ECO repeat
+  release 1.1's t37 cell for cell. The RTL's own synthesis goes to
   `build/dfd_top/rtl/1_synth.v`, sign-off's `files.synth`.
-- A new stage, `make dfd_top-feco` (`flow/dfd_top/feco.tcl`), patches the ECO stage's
-  database: slot 0's keep term, an OR3, becomes an OR4 with `release_slot`, and slot 1's
-  AO32 takes `tile_active && !release_slot` from a new NOR2. Only those two cells are
-  legalised, and the detailed route runs again from the global route's guides. The finish
-  stage runs from the functional ECO's database.
+- The functional ECO stage, `make dfd_top-feco` (`flow/dfd_top/feco.tcl`), patches the ECO
+  stage's database: slot 0's keep term, an OR3, becomes an OR4 with `release_slot`, and
+  slot 1's AO32 takes `tile_active && !release_slot` from a new NOR2. Only those two cells
+  are legalised. Only the nets that the patch touches are routed again, in a session of
+  their own from the DEF with every other signal net held as special wiring
+  (`flow/dfd_top/feco_route.tcl`); the router's checker then looks at them with every net
+  a signal net (`flow/dfd_top/feco_check.tcl`), and the nets that a violation names are
+  routed in a further round. In t43 the checker named two, and 8 nets' wires changed in
+  all (frozen counts 9 nets rerouted, the new NOR2's net among them).
+- The same stage makes `clkbuf_trunk_south`, the trunk buffer that drives the selector's
+  clock branch alone, LVT in place of SLVT, of the same footprint and pins. The selector's
+  clock pin comes 9.7 ps later at SS, and the worst register pair, cost station 3 into the
+  selector's input register, goes from 100.7 to 92.0 ps.
 - Sign-off proves the routed netlist equal to the RTL's synthesis (equiv) and to the RTL
   (rtl), and holds the placement, clock tree, pins and outline to the ECO stage's database
-  (frozen, with the removed OR3 listed).
+  (frozen, with the removed OR3 and the swapped buffer listed).
 
-![dfd_top routed in run t42: release 1.1's placement with the functional ECO](runs/t42-top-route.png)
+t43 gives SIGNOFF PASS at the top with 31 checks (s72), and with the release bars
+(s73). The partitions are release 1.2's (r18, r19), finished again when `flow/finish.tcl`
+learnt to pick a functional ECO's database, with the same databases and views byte for
+byte and GDS that differ in the dates only; they give SIGNOFF PASS (s64, s65) and pass the
+release bars (s68, s69). Every one of the project's own checks passes but flat timing
+(k23), which fails on the selector's view alone, the miss that releases 1.1 and 1.2 list.
+**Release 1.3 is therefore not signed off.** The miss stays in `signoff/pending` with its
+best figure: the selector's registers clock 4.2 ps (SS) and 2.5 ps (FF) after its clock pin
+plus its view, where the flat check allows 2 ps (best +4.1 / +2.5 ps, release 1.2).
+`make handoff` passes at every level (h12).
 
-t42 came out of synthesis, placement, clock tree, route and ECO with the same cells as
-release 1.1's t37, kind by kind, and the patch's two (`runs/t42-cells.txt`). It gives
-SIGNOFF PASS at the top with 31 checks, equiv, rtl and frozen among them (s66), at +12.87 ps of setup and +12.99 ps of hold, with no Vt swap at finish. The partitions
-were finished again, because `flow/finish.tcl` now also picks a functional ECO's
-database; their databases and views are the same byte for byte and their GDS differ in
-the dates only (s64, s65; release bars s68, s69). Every one of the project's own checks
-passes but flat timing (k22), which fails on the selector's view and on the register-pair
-skew, as in release 1.1. `make handoff` passes at every level (h11).
+The tree's first functional ECO routed every signal net again (t42, not a release): its
+pair skew came out 101.1 ps. That stage runs at commit 27d9ffe. The run records are
+[runs/t42-functional-eco.rst](runs/t42-functional-eco.rst) and
+[runs/t43-held-route.rst](runs/t43-held-route.rst).
 
-| Figure | Release 1.1 (t37) | Release 1.2 (t41) | t42 |
+| Figure | Release 1.1 (t37) | Release 1.2 (t41) | Release 1.3 (t43) |
 |---|---|---|---|
-| Top setup / hold at sign-off | +8.72 / +12.96 ps (s54) | +8.07 / +13.51 ps (s61) | +12.87 / +12.99 ps (s66) |
-| Flat setup / hold | +8.7 / +2.8 ps (k18) | +8.1 / +1.1 ps (k21) | +11.6 / +2.8 ps (k22) |
-| Register-pair skew, setup / hold | 100.7 / -87.8 ps | 96.1 / -87.6 ps | 101.1 / -89.6 ps |
-| Insertion, spread | 503.0, 50.7 ps | 501.7, 49.5 ps | 502.8, 50.3 ps |
+| Top setup / hold at sign-off | +8.72 / +12.96 ps (s54) | +8.07 / +13.51 ps (s61) | +8.67 / +12.96 ps (s72) |
+| Flat setup / hold | +8.7 / +2.8 ps (k18) | +8.1 / +1.1 ps (k21) | +8.7 / +2.8 ps (k23) |
+| Register-pair skew, setup / hold | 100.7 / -87.8 ps | 96.1 / -87.6 ps | 92.0 / -87.8 ps |
+| Insertion, spread | 503.0, 50.7 ps | 501.7, 49.5 ps | 503.0, 44.6 ps |
 | Selector against pin plus view, SS / FF | +4.2 / +2.5 ps | +4.1 / +2.5 ps | +4.2 / +2.5 ps |
 | Routed top cells, cell area | 18,926, 3,590.1 um² | 19,067, 3,601.9 um² | 18,927, 3,590.2 um² |
 | Hold cells at the memories' inputs | 1,352, 138.0 um² | 1,394, 142.2 um² | 1,352, 138.0 um² |
 | Vt swaps at finish | 0 | 3 | 0 |
-| Wire length, top power | 265,967 um, 179.47 mW | 265,730 um, 179.38 mW | 265,953 um, 179.47 mW |
+| SLVT share, top / whole design | 3.57% / 1.84% | 3.29% / 1.79% | 3.56% / 1.84% |
+| Wire length, top power | 265,967 um, 179.47 mW | 265,730 um, 179.38 mW | 265,972 um, 179.45 mW |
 | Static IR drop, top / top plus selector (VDD) | 0.84% / 1.30% | 0.74% / 1.19% | 0.84% / 1.30% |
 | Throughput | 15,360 clocks a tile | 15,360 clocks a tile | 15,360 clocks a tile |
 
-Against release 1.1, t42 is worse in the register-pair skew, 101.1 against 100.7 ps on the
-setup side and -89.6 against -87.8 ps on the hold side, and by the patch's own cell. Every other figure of the table is release 1.1's or
-better. The skew moved with the clock wires of the second detailed route: keeping the ECO
-stage's wires and routing only the seven nets that the patch touches left 744
-spacing violations that the router did not clear, and it stopped on DRT-1231 at a pin of
-an untouched net. Against release 1.2, t42 is worse in the skew, which is over the
-specification's 100 ps again where release 1.2 has 96.1 ps, and in insertion, spread, the
-selector's SS figure, the top's hold at sign-off, wire length, power and IR drop, and
-better in every other figure of the table. This is why t42 is not cut as a release. The run record is [runs/t42-functional-eco.rst](runs/t42-functional-eco.rst).
+Against release 1.1, three figures moved the wrong way, all by the repair's own gates and
+wires or beside them: one cell more (18,927, +0.1 um²), 5 um more wire (265,972 um), and the
+top's setup margin at sign-off, +8.67 against +8.72 ps. The first t43 build, which routed
+the patch's seven nets alone, read +8.72 ps at the finish stage, as release 1.1 does; the
+two nets that the checker then had routed again for corner spacing took the 0.05 ps, on a
+path from the column reader to the launch register that none of the rerouted nets joins (so
+through their wires' neighbourhood; not traced further). The register-pair skew and the
+spread improved, the power came out a little lower (179.45 against 179.47 mW), and every
+other figure of the table is release 1.1's. Against release 1.2, release 1.3 is worse in
+the insertion (503.0 against 501.7 ps), the hold-side pair skew (-87.8 against -87.6 ps), the selector's
+SS figure (+4.2 against +4.1 ps), the top's hold margin at sign-off (+12.96 against +13.51
+ps), the SLVT share, the wire length, the power and the IR drop, which are those of release
+1.1's layout, and better or the same in every other figure of the table.
 
 ## Release 1.2
 
-Release 1.2 is the current release and is commit 8ff1f1e. Its design and flow are those of
+Release 1.2 is commit 8ff1f1e. Its design and flow are those of
 commit 6205d5b, and the commits after it up to 8ff1f1e change only documents and run
 records. It mends a fault of the tile
 input that release 1.1 has. A disable, or a fabric reset, that reached the core in the
@@ -274,27 +295,27 @@ Known weaknesses, none of which fails a check:
 
 ## Targets and results
 
-Release 1.2's figures come from its partitions' sign-off (r18 and r19, s55 and s56), t41's
-sign-off (s61) and the own checks on t41 (k21).
+Release 1.3's figures come from its partitions' sign-off (r18 and r19, s64 and s65), t43's
+sign-off (s72) and the own checks on t43 (k23).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +8.07 ps | s55, s56, s61 |
-| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +13.51 ps (FF) | s55, s56, s61 |
-| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s55, s56, s61 |
-| Flat timing, SS and FF, both modes | met | setup +8.1 ps (func SS), hold +1.1 ps (shift FF); every bus hop meets setup and hold | k21 |
-| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s55, s56, s61; b2 |
-| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,458; top 19,067 routed (t41) | s55, s56, s61 |
-| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.3%, whole design 1.8% | k21 |
-| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k21 |
-| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k21 |
-| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 501.7 ps; spread 49.5 ps over every sink; register-pair skew 96.1 ps (setup, a shadow register of the request synchronizer to the selector's configuration register) and -87.6 ps (hold) | k21 |
-| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.74% VDD, 0.71% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.19% VDD, 1.08% VSS | s55, s56, s61, k21 |
-| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k21 |
-| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k21 |
-| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k21 |
-| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s55, s56, s61 |
-| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s61 |
+| Clock, SS 0.63 V 100 C | 889 ps, 27/8 ps uncertainty | extracted, sign-off: slice +8.95 ps, selector +16.67 ps, top +8.67 ps | s64, s65, s72 |
+| Hold | met at every corner | slice +4.40 ps, selector +1.79 ps, top +12.96 ps (FF) | s64, s65, s72 |
+| Slew, capacitance, fanout | the kit's limits (320 ps slew), clock slope 60 ps at TT | met at every level | s64, s65, s72 |
+| Flat timing, SS and FF, both modes | met | setup +8.7 ps (func SS), hold +2.8 ps (func FF and shift FF); every bus hop meets setup and hold | k23 |
+| Throughput | 15,360 clocks a tile (82 frames/s) | 15,360 (`bench_tile_cycles`); 30,720 at `COLUMNS_PER_CLOCK` 3 and 4 (`make bench-columns`) | s64, s65, s72; b2 |
+| Cells (plan: slice 16,050, selector 13,600, top 14,400) | at most 1.5 x the limits' figure | synthesis: slice 16,050, selector 13,582, top 14,458; top 18,927 routed (t43) | s64, s65, s72 |
+| SLVT share | at most 32% | slice 1.8%, selector 0.1%, top 3.6%, whole design 1.8% | k23 |
+| Utilisation | slice 53%, selector 55% | 52.8%, 54.9% routed (floorplans sized at 50.5% and 52%) | k23 |
+| Plain top channels | at most 12 um | spine and channel under the selector 10.8 um, strip over the north slices 8.64 um; I/O (15.1 and 19.9 um) and bank channels (16.5 um) hold logic | k23 |
+| Clock insertion and skew | 595 ps, 100 ps across the hierarchy | extracted, flat: insertion 503.0 ps; spread 44.6 ps over every sink; register-pair skew 92.0 ps (setup, cost station 3 to the selector's input register) and -87.8 ps (hold, a credit station to the sequencer's credit register) | k23 |
+| Static IR drop | 3% a rail: 2.5% top, 0.5% a partition | top 0.84% VDD, 0.79% VSS; slice 0.16%, 0.13%; selector 0.46%, 0.37%; top plus worst partition 1.30% VDD, 1.16% VSS | s64, s65, s72, k23 |
+| Bus latency | broadcast and cost at most 3 cycles, equal | 2 and 2, equal at all four and aligned, in a netlist simulation of the final netlists | k23 |
+| Scan | full scan, chains by clock gate, 100 MHz shift | 13 chains, shift simulation of the final netlists passes | k23 |
+| Four-state reset | no control output unknown | XCHECK PASS on the final netlists | k23 |
+| I/O budgets | tile 356 ps, depth 444 ps, AHB 1.0 ns | in the constraints; met at sign-off at every level | s64, s65, s72 |
+| Die | 2:1, long side east-west, at most 70,628 um2 | 375.84 x 187.92 um (70,628 um2), fixed at RTL freeze, held by the floorplan check and the die-area goal | s72 |
 
 Figures from the flow's own reports use placement or global-route parasitics and are
 estimates; sign-off figures use extracted parasitics. Every SRAM has a typical-only timing
