@@ -17,8 +17,9 @@ SRAMs, four identical slice partitions (dfd_slice) and a selector partition
 
 ## Release 1.3
 
-Release 1.3 is the current release. Its design and flow are those of commit 21eddca, and
-the commits after it change only documents and run records.
+Release 1.3 is the current release and is commit 1514b63. Its design and flow are those of
+commit 21eddca, and the commits after it up to 1514b63 change only documents and run
+records.
 It builds the tile input's repair of release 1.2 (b75437a) into release 1.1's layout
 instead of a new one, so that the rest of the layout stays release 1.1's, and it brings the
 register-pair skew within the specification's 100 ps on that layout. The top is t43:
