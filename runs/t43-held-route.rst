@@ -143,6 +143,11 @@ up to date. Sign-off (s72, and s73 with ``--release``, side by side at -j 5 each
 checks (k23) and ``make handoff`` (h12) ran one by one with make's commands, not as one
 ``make signoff``.
 
+After release 1.3 the functional ECO's scripts were tidied (shared LEF and file reading in
+``flow/dfd_top/feco_procs.tcl``, shorter comments). The stage ran again on the same build in
+31 min and wrote the same database byte for byte, so the finish and views stages stayed up
+to date.
+
 What is open
 ------------
 

@@ -272,15 +272,12 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# The detailed route runs in a session of its own (flow/dfd_top/feco_route.tcl), on this database's DEF, for the
-# touched nets only, with every other signal net held as special wiring, so that no other wire moves. The router
-# does not hold its wires to every rule against special wiring: in t43's first route it left corner spacing on M2
-# and M3 between two routed nets and two held ones, which only sign-off's routing check found (s70). So the
-# router's checker then looks at the routed wires with every net a signal net (flow/dfd_top/feco_check.tcl).
-# Where the router or the checker finds violations, the nets that they name are routed too, in a new round. With
-# the held nets' wires kept as signal wires in the router's session instead (t42), its first pass ripped up and
-# rerouted everything in its windows and left 744 spacing violations on M1 and M2 that two more passes did not
-# clear, and the route came out only with every signal wire destroyed (11,298 nets rerouted).
+# Route
+# Only the touched nets are routed, in a session of their own with every other signal net held as special wiring
+# (feco_route.tcl), because the router rips up and reroutes the wires that it keeps in its windows (t42: 744
+# spacing violations left, then every wire destroyed). It does not hold its wires to corner spacing against special
+# wiring (s70), so its checker then looks at them with every net a signal net (feco_check.tcl), and the nets that a
+# violation names are routed in a new round.
 set touched [lsort -unique $touched]
 global_route -end_incremental -congestion_report_file [report_file feco.congestion.rpt]
 
@@ -312,9 +309,7 @@ proc violation_nets {} {
 
 # The routed nets' wires, drawn again in this database and read back step by step
 proc draw_routed_wires {route_names} {
-  set file [open $::env(FECO_STEPS)]
-  set routed [split [string trim [read $file]] \n]
-  close $file
+  set routed [read_lines $::env(FECO_STEPS)]
   if {[llength $routed] != [llength $route_names]} {
     error "feco: [llength $routed] wires came back for [llength $route_names] nets"
   }
@@ -330,8 +325,7 @@ proc draw_routed_wires {route_names} {
   }
 }
 
-# Each round routes the listed nets in a session of its own (feco_route.tcl), draws their wires here, and has the
-# router's checker look at them with every net a signal net, in a session of its own again (feco_check.tcl)
+# Rounds of route, drawing and check
 check_no_masks [[ord::get_db] getTech]
 set route_names [lsort -unique [lmap net $touched { $net getName }]]
 set max_rounds 4

@@ -1,37 +1,24 @@
-# The router's checker on the functional ECO's routed wires (flow/dfd_top/feco.tcl runs it in a session of its own)
-#
-# Reads FECO_CHECK_DB, the patched database with the routed nets' wires drawn in and every net a signal net, and
-# runs the detailed router's checker over FECO_BOX, the box of the routed wires' points, 2 um wider on each side.
-# It writes to FECO_DRC the violations that name a net of FECO_NETS. The checker's data from an earlier route in
-# the same session stays, so it runs in a session of its own: in the router's session it found nothing, where a
-# new session found the two corner spacings of t43's first route.
-#
-# The checker splits its area at gcell lines and reports shapes cut there as violations: on t43's first route, 23
-# of the 25 violations in the box stood on such lines, and none of them named a routed net but two. A single gcell
-# as wide as the box, with the box at its corner, leaves no line inside it.
+# Functional ECO: the router's checker on the routed wires, with every net a signal net
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
 source $flow_dir/dfd_top/feco_procs.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-foreach file [concat [cell_lefs $place_vts] [memory_lefs] $extra_lefs] {
-  read_lef $file
-}
+# A session of its own, since the checker keeps the data of an earlier route in the same session: in the router's
+# session it found nothing, where a new one found the two corner spacings of t43's first route
+read_lefs
 read_db $::env(FECO_CHECK_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-set file [open $::env(FECO_NETS)]
-set route_names [split [string trim [read $file]] \n]
-close $file
-set file [open $::env(FECO_BOX)]
-lassign [string trim [read $file]] x0 y0 x1 y1
-close $file
+set route_names [read_lines $::env(FECO_NETS)]
+lassign [lindex [read_lines $::env(FECO_BOX)] 0] x0 y0 x1 y1
 set margin [expr {2 * $units}]
 set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 
-# One gcell as wide as the box, with the box's lower left corner on a gcell corner, over the whole die
+# One gcell as wide as the box, with the box's lower left corner on a gcell corner
+# The checker reports shapes that its gcell lines cut as violations: on the database's own gcells, 23 of the 25 in
+# t43's first box stood on such lines.
 set die [$block getDieArea]
 set step [expr {max([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) + $units}]
 set grid [$block getGCellGrid]
@@ -46,10 +33,12 @@ foreach {axis low high start} $axes {
   $grid addGridPattern$axis $origin $count $step
 }
 
+# Check
 set all_drc [file rootname $::env(FECO_DRC)].check.rpt
 file delete $all_drc
 drt::check_drc -box $box -output_file $all_drc
 
+# Violations that name a routed net
 set kept {}
 set all 0
 if {[file exists $all_drc]} {

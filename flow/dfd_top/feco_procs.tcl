@@ -1,9 +1,23 @@
-# Procedures of the functional ECO's two sessions (flow/dfd_top/feco.tcl and feco_route.tcl)
-#
-# A net's routed wire as a list of steps that name their layers, vias, rules and pins, so that a wire routed in
-# one database can be drawn again in another.
-#
-# Steps:
+# Functional ECO: shared procedures
+
+# Kit, memory and partition LEFs
+proc read_lefs {} {
+  read_lef $::tech_lef
+  foreach file [concat [cell_lefs $::place_vts] [memory_lefs] $::extra_lefs] {
+    read_lef $file
+  }
+}
+
+# The lines of a file
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
+# A routed wire as a list of steps that name their layers, vias, rules and pins, so that it can be drawn again in
+# another database:
 #   path LAYER TYPE RULE          a new path on LAYER
 #   junction ID TYPE RULE         a new path from the point or via with id ID
 #   short ID LAYER TYPE RULE      a short from the point or via with id ID
@@ -14,11 +28,9 @@
 #   rect DX1 DY1 DX2 DY2          a patch relative to the last point
 #   iterm INST PIN / bterm PORT   the pin that the last point or via meets
 # RULE is "-" or NDR:LAYER, a layer of a non-default rule. ID is the decoder's junction id of the point or via.
-# Mask colours are left out: check_no_masks stops the copy on a kit that has them. The routed top's wires hold only
-# path, point, point_ext, tech_via and rect steps: decoded, drawn again and read back, every one of the 19,742
-# routed nets of release 1.1's ECO database came out with the same opcodes and data (t43's trial). The junction,
-# short, vwire and via steps were not met there and are untried; feco.tcl reads every drawn wire back and stops
-# on a difference.
+# Mask colours are left out, and check_no_masks stops the copy on a kit that has them. The top's wires hold only
+# path, point, point_ext, tech_via and rect steps (all 19,742 nets of release 1.1's ECO database came back with
+# the same opcodes and data). The junction, short, vwire and via steps are untried.
 
 proc wire_steps {wire} {
   set decoder [odb::dbWireDecoder]

@@ -1,30 +1,19 @@
-# Detailed route of the functional ECO's nets alone (flow/dfd_top/feco.tcl runs it in a session of its own)
-#
-# Reads the patched database's DEF, in which the nets to route (FECO_NETS, one name a line) have no wires, and
-# turns every other routed signal net into special wiring with the same shapes, which the router keeps as it is
-# and routes around. It then routes the listed nets, and writes their wires as steps (flow/dfd_top/feco_procs.tcl)
-# to FECO_STEPS, one net a line, the router's violations to FECO_DRC, and the box of the routed wires' points to
-# FECO_BOX.
-# A session read from the DEF, not the .odb: with the nets made special in a session read from the .odb, the
-# router stopped at its end in dbITerm::setAccessPoint (signal 6, run t43's first try).
+# Functional ECO: detailed route of the listed nets, with every other signal wire held as special wiring
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
 source $flow_dir/dfd_top/feco_procs.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-foreach file [concat [cell_lefs $place_vts] [memory_lefs] $extra_lefs] {
-  read_lef $file
-}
+# From the DEF: with the nets made special in a session read from the .odb, the router crashed at its end in
+# dbITerm::setAccessPoint (t43's first try)
+read_lefs
 read_def $::env(FECO_DEF)
 set block [ord::get_db_block]
 check_no_masks [[ord::get_db] getTech]
 
-set file [open $::env(FECO_NETS)]
-set route_names [split [string trim [read $file]] \n]
-close $file
+# Nets to route
 set route_nets {}
-foreach name $route_names {
+foreach name [read_lines $::env(FECO_NETS)] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     error "feco route: $name is not a signal net of the DEF"
@@ -35,7 +24,7 @@ foreach name $route_names {
   lappend route_nets $net
 }
 
-# Every other routed signal net is held as special wiring: each segment a rectangle on its layer, each via a via
+# Other signal nets held as special wiring
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -61,7 +50,7 @@ foreach net [$block getNets] {
 }
 puts "feco route: [llength $route_nets] nets to route, $held held as special wiring"
 
-# Global and detailed route as in the route stage, for the listed nets only
+# Global and detailed route, as in the route stage
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file [file rootname $::env(FECO_DRC)].congestion.rpt -verbose
@@ -73,6 +62,7 @@ for {set pass 1} {$pass <= 2 && [routing_violations $::env(FECO_DRC)]} {incr pas
   detailed_route -output_drc $::env(FECO_DRC) -drc_report_iter_step 5 -verbose 1
 }
 
+# Routed wires as steps
 set file [open $::env(FECO_STEPS) w]
 set box {}
 foreach net $route_nets {
@@ -93,7 +83,7 @@ close $file
 puts "feco route: [routing_violations $::env(FECO_DRC)] violations, wires of [llength $route_nets] nets in\
   $::env(FECO_STEPS)"
 
-# The box of the routed wires' points, for flow/dfd_top/feco_check.tcl
+# Box of the routed wires' points
 set file [open $::env(FECO_BOX) w]
 puts $file $box
 close $file
