@@ -11,6 +11,13 @@ s41), ``make handoff`` ran on it (h5), and the record was renewed from it (s42).
 took 4 h 4 min at 4 threads a stage, of which the top's route took 66 min and its ECO
 51 min.
 
+This build is release 1.0, which is commit 0929b04, and the commits after b3901f7 up to
+it change only documents and run records. It holds the RTL and its reference model, the
+top-level testbench, the constraints for both modes, the flow from synthesis to the ECO and
+finish stages, the sign-off configurations, the own checks, the documents and the run
+records, and ``make handoff`` builds each level's hand-off views. The outline is fixed at
+375.84 x 187.92 um, and ``signoff/pending`` is empty.
+
 The rebuild repeats t24 exactly. Every database from synthesis to the top's
 ``6_final.odb``, and the top's final netlist, DEF and layout picture, have the same
 content as in the build that t24 came from; the GDS and SPEF files differ only in the
@@ -116,7 +123,17 @@ Not run or not judged
 ---------------------
 
 DRC ran the kit's deck on a sample of windows (145 of 722 at the top), as the sign-off
-command does. The antenna check has no rules in the kit. The weaknesses that the README
-lists still stand: the margins of about 7 ps, the hold pair at bank 3's memory 6.8 ps from
-the skew limit, the partitions' views reading their clock latency 11.5 and 12.6 ps early
-(v1), and the 1,687 hold buffers at the memories' inputs. None of them fails a check.
+command does. The antenna check has no rules in the kit. These weaknesses of release 1.0
+fail no check:
+
+- The top's margins are +6.96 ps (setup) and +7.61 ps (hold) at sign-off, and flat timing
+  leaves +7.0 ps and +2.8 ps.
+- The hold pair at bank 3's memory is -93.2 ps, 6.8 ps from the skew limit.
+- The partitions' views measure their clock latency with an ideal clock port, so their
+  registers clock about 11.5 ps (slices) and 12.6 ps (selector) later than the top's tree
+  assumes (v1). The views carry no derates, and their output tables leave out the port
+  wire.
+- The tile banks' memory inputs carry 1,687 hold buffers, because the memories clock late
+  to meet the pair-skew limit.
+- All bench runs together take about 44 s, against the 40 s that the sign-off command asks
+  for, and ``COLUMNS_PER_CLOCK`` 3 and 4 are simulated only outside CI.

@@ -1,16 +1,18 @@
 t38: the release run of release 1.1
 ===================================
 
-Three attempts at the field clock missed two of the job's targets (README, section Release
-1.1), so release 1.1 is cut from the best routed design, t37, with the misses listed in
-``signoff/pending`` and the README saying that it is not signed off. The record was renewed
-from t37's build first (s48) and committed with the pending list (113b5c3). ``make -j3
-signoff`` then ran on that commit in a fresh clone with an empty build folder. It built every
-level from the RTL to GDS (slice r16, selector r17, top t38), ran the sign-off command at
-every level inside the make (s52 to s54) and then the project's own checks (k18). The clone
-had the locked limits beside it, so every sign-off compared the lock. The make took
-4 h 59 min at the flow's pinned thread counts (4 a stage, 6 for a partition's route, 12 for
-the top's route and ECO), of which the top's route took 83 min and its ECO 51 min.
+Three attempts at the field clock missed two of the job's targets, the register-pair skew
+and the selector's view (run record of t37), so release 1.1 is cut from the best routed
+design, t37, with the misses listed in ``signoff/pending`` and the README saying that it is
+not signed off. The record was renewed from t37's build first (s48) and committed with the
+pending list (113b5c3). ``make -j3 signoff`` then ran on that commit in a fresh clone with
+an empty build folder. It built every level from the RTL to GDS (slice r16, selector r17,
+top t38), ran the sign-off command at every level inside the make (s52 to s54) and then the
+project's own checks (k18). Release 1.1 is commit 3384617, and the commits after 113b5c3 up to
+it change only documents and run records. The clone had the locked limits beside it, so
+every sign-off compared the lock. The make took 4 h 59 min at the flow's pinned thread
+counts (4 a stage, 6 for a partition's route, 12 for the top's route and ECO), of which the
+top's route took 83 min and its ECO 51 min.
 
 The release bars ran on t37's build while the make ran (s49 to s51): every level gives
 SIGNOFF PASS with ``--release``.
@@ -110,6 +112,155 @@ all 13 chains (17,113 scan flops). The IR budget, top plus the worst partition (
 selector), is 1.296% on VDD and 1.164% on VSS, the top alone 0.841% and 0.791%, against
 release 1.0's 1.218% and 1.145%. SLVT is 3.57% of the top's cells and 1.84% of the whole
 design.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+What release 1.1 changed:
+
+- The field's memories, write bus, bank registers, column reader and launch register hang
+  below one field root. Each memory's buffer hangs on its bank's window-gate clock, and its
+  delay is set by its designed lead, the register-pair skew and the spread
+  (``flow/dfd_top/memory_clock.tcl``, in the clock tree stage and again in the ECO). The
+  floorplan document (section Field clock) derives the least padding that the limits allow.
+- Every partition clock pin has a driver of its own (a BUFx4f at a slice, a BUFx16f at the
+  selector). The partitions' views are written with a clock slope budget at that pin and
+  their output tables through the port wire, and the flat check compares each level's
+  registers with pin plus view at SS and FF (integration notes, section Clock slope and
+  latency of the views).
+- The ECO puts its clock delay on each cell's short side, where the estimate of the net that
+  it splits stays close to the extraction. Its hold margin is 15 ps, and the finish stage
+  swaps Vt below +7.0 ps, timed as sign-off times it.
+- Hold repair at the top uses the kit's hold delay cells (HB4xp67), with a second ECO pass in
+  the kit's buffers for paths whose setup slack a delay cell does not fit.
+- ``ahb_hresetn`` is placed once, and every pin keeps its place (p10, p11).
+
+Release 1.0 (t26, the same build as t25) against release 1.1 (t37, which t38 repeats), with
+t36 from the first attempt where it holds the best figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (t26)
+     - t36
+     - Release 1.1 (t37)
+     - Target
+   * - Hold cells at the memories' inputs
+     - 2,741 (2,476 ``wd_in``, 265 ``addr_in``), 199.8 um²
+     - 1,654 (1,485, 169), 120.6 um²
+     - 1,352 (1,240, 112) HB4xp67, 138.0 um²
+     - 1,371 (half; the limits' floor is 0): met by count, not in area
+   * - Hold cells, all
+     - 3,332 BUFx2
+     - 2,572 BUFx2
+     - 1,735 (1,730 HB4xp67)
+     -
+   * - of them launch register to stations
+     - 0
+     - 197
+     - 71
+     -
+   * - of them scan chains
+     - 57
+     - 253
+     - 109
+     -
+   * - of them tile port and tile input
+     - 373
+     - 366
+     - 132
+     -
+   * - Clock tree cells (taps, trunk, memory, gate, tree buffers, dummy loads)
+     - 1,269
+     - 1,288
+     - 1,288
+     -
+   * - Clock delay buffers
+     - 213
+     - 242
+     - 258
+     -
+   * - Setup and slew repair (rebuffering, buffers, clones)
+     - 1,822
+     - 1,820
+     - 1,803
+     -
+   * - Port and scan-enable buffers
+     - 466
+     - 439
+     - 452
+     -
+   * - Routed top cells
+     - 20,492
+     - 19,751 (-741)
+     - 18,926 (-1,566)
+     - at least the 1,389 cells saved at the memories fewer: met
+   * - Top cell area
+     - 3,659.8 um²
+     - 3,613.3 um²
+     - 3,590.1 um²
+     -
+   * - Wire length
+     - 266,310 um (t25)
+     - 267,029 um (s45)
+     - 265,967 um (s51)
+     -
+   * - Top sign-off power
+     - 179.33 mW (t25)
+     - 179.56 mW (s45)
+     - 179.47 mW (s51)
+     -
+   * - Top's own power (of it 36 mW stated for the 12 SRAMs), cells' leakage
+     - 80.94 mW, 1.574 mW
+     - 81.16 mW, 1.570 mW (s45)
+     - 81.07 mW, 1.572 mW (s47)
+     -
+   * - Top setup / hold at sign-off
+     - +6.96 / +7.61 ps
+     - +8.21 / +9.17 ps (s46)
+     - +8.72 / +12.96 ps (s51)
+     - at least release 1.0's: met
+   * - Flat setup / hold
+     - +7.0 / +2.8 ps
+     - +8.2 / +2.8 ps (k15)
+     - +8.7 / +2.8 ps (k18)
+     - at least release 1.0's: met
+   * - Register-pair skew, setup / hold
+     - 82.5 / -93.2 ps
+     - 93.5 / -87.4 ps (k15)
+     - 100.7 / -87.8 ps (k18)
+     - 90 ps: **missed**, and over the specification's 100 ps in release 1.1
+   * - Spread over every sink
+     - 55.7 ps
+     - 57.2 ps
+     - 50.7 ps
+     - 90 ps: met
+   * - Vt swaps at finish
+     - 2
+     - 1
+     - 0
+     -
+   * - Registers against their views, SS / FF
+     - not checked
+     - slices within 1.2 ps, top within 0.2 ps, selector +5.1 / +4.6 ps (k15)
+     - slices within 1.0 ps, top within 0.2 ps, selector +4.2 / +2.5 ps (k18)
+     - 2 ps: **missed** on the selector
+
+Open in release 1.1, each after three attempts:
+
+- The register-pair skew. Best 93.5 ps (t36, the reset synchronizer to the depth output's
+  read pointer), against 90 ps. In t37 a cost station into the selector's input register
+  reaches 100.7 ps, over the specification's 100 ps, because the selector's registers clock
+  13 to 25 ps before the slices' and the ECO aligns the top's taps and gates to the
+  partitions' mean but never a partition's pin (run record of t37). The second probe below
+  gives the delay in front of the selector's pin driver that would meet it.
+- The selector's view. Best +4.2 ps (SS) and +2.5 ps (FF) in t37, against 2 ps. The first
+  probe below shows where the extra slope arises.
+- The memories' padding, in area. The count is met with delay cells, one to an input where
+  one or two BUFx2 went before. The area is 31% below release 1.0's, not half, because the
+  memories' leads stay at 5 to 21 ps, bound by the pair skew against field registers on
+  other taps that share only the field's root with them.
 
 Probes on t37's flat timing (f1)
 --------------------------------

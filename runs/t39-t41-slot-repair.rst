@@ -222,3 +222,10 @@ reran the top's ECO there from t39's route database, and t41 reran it in a secon
 on a copy of that build folder, so its stages before the ECO are t39's. Sign-off and the
 own checks ran one by one with the commands that ``make signoff`` runs. The release bars
 (``--release``) pass on the partitions (s58, s59) and on t41 (s63).
+``make handoff`` passed on r18, r19 and t39 (h9), and on t41's top (h10).
+
+Release 1.2 is commit 8ff1f1e, with t41 as its top. Its design and flow are those of
+6205d5b, and the commits after it up to 8ff1f1e change only documents and run records. The
+ECO that split the leaves (t40) stays in the history and runs at commit 13c4c2f. With the
+repair, the interface specification gained a table of response times and closed five gaps,
+and the plan's scan sentence was corrected (b95be6b).

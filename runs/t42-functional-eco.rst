@@ -3,7 +3,7 @@ t42: the tile-slot repair as a functional ECO on release 1.1's routed top
 
 Release 1.2 built the tile input's repair (b75437a) into the top by a new run from the RTL
 (t39 to t41). The new netlist placed and routed anew, and six of release 1.1's figures came
-out worse (release 1.2's section of the README). t42 builds the repair into release 1.1's
+out worse (run record of t39 to t41, section Figures). t42 builds the repair into release 1.1's
 layout instead, by a functional ECO on its routed database, so that the rest of the layout
 stays release 1.1's.
 
@@ -196,7 +196,8 @@ What is open
   other net held, then spliced back) would give back t37's parasitics away from the patch;
   the probe f1 on t37 found that 12 ps more in front of the selector's clock pin driver takes
   the worst pair to 89.6 ps. Neither is done.
-- t42 is not a release. Release 1.2 stays the current one.
+- t42 is not a release. Release 1.2 stays the current one. The stage that routes every
+  signal net again runs at commit 27d9ffe.
 
 How it was run
 --------------

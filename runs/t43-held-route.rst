@@ -125,7 +125,7 @@ Against release 1.1 (t37), three figures moved the wrong way: one cell more (+0.
 more wire, both the repair's own, and the top's setup margin at sign-off (+8.67 against
 +8.72 ps). The register-pair skew (92.0 against 100.7 ps) and the spread (44.6 against 50.7
 ps) improved, the power came out 0.02 mW lower, and every other figure of the README's
-table is release 1.1's. Against release 1.2 (t41), t43 is worse in the insertion, the
+table of releases is release 1.1's. Against release 1.2 (t41), t43 is worse in the insertion, the
 hold-side pair skew (-87.8 against -87.6 ps), the selector's SS figure, the top's hold
 margin at sign-off, the SLVT share, the wire length, the power and the IR drop, and better
 in the setup margins, flat hold, the register-pair skew, the spread, the cells and area,
@@ -142,6 +142,9 @@ whose database came out the same byte for byte as a scratch run's, so the finish
 up to date. Sign-off (s72, and s73 with ``--release``, side by side at -j 5 each), the own
 checks (k23) and ``make handoff`` (h12) ran one by one with make's commands, not as one
 ``make signoff``.
+
+Release 1.3 is commit 1514b63, with t43 as its top. Its design and flow are those of
+21eddca, and the commits after it up to 1514b63 change only documents and run records.
 
 After release 1.3 the functional ECO's scripts were tidied (shared LEF and file reading in
 ``flow/dfd_top/feco_procs.tcl``, shorter comments). The stage ran again on the same build in
