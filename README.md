@@ -129,14 +129,14 @@ traced further.
 
 Coverage (90% of lines and branches) runs in CI with the mutants. `make signoff` rebuilds
 every level from a clean checkout to GDS, the slice's and the top's ECO stages and the
-top's functional ECO included,
-with the partitions' views from their finished databases, runs the sign-off command at every level and then the project's own checks:
-the scan shift simulation, the four-state check, flat timing, bus latency, the
-utilisation, channel and SLVT targets (`checks/targets.py`) and the IR budget shared
-between the levels (`checks/ir_budget.py`). It takes several hours and is not run in CI.
-`make bench-columns`, also outside CI, runs the top-level testbench at `COLUMNS_PER_CLOCK` 3
-and 4 from a patched copy of `dfd_pkg` under `build/` (see Verification, section
-Other column settings).
+top's functional ECO included, with the partitions' views from their finished databases,
+runs the sign-off command at every level and then the project's own checks: the scan shift
+simulation, the four-state check, flat timing, bus latency, the utilisation, channel and
+SLVT targets (`checks/targets.py`) and the IR budget shared between the levels
+(`checks/ir_budget.py`). It takes several hours and is not run in CI.
+`make bench-columns`, also outside CI, runs the top-level testbench at `COLUMNS_PER_CLOCK`
+3 and 4 from a patched copy of `dfd_pkg` under `build/` (see Verification, section Other
+column settings).
 
 `make handoff` collects every level's GDS, netlist, SPEF, LEF and Liberty in
 `build/handoff/LEVEL` with an SDC for each mode and corner whose port budgets are plain
